@@ -1,0 +1,321 @@
+Interface
+=========
+
+The block has one level, ``im2c``. All data ports are timed to ``clk_core``, the
+output of the clock switch, in both rate modes. APB4 is timed to ``pclk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``tx_i``, ``tx_q``
+     - in
+     - 16 each
+     - clk_core
+     - west
+     - TX baseband reference from the TX DFE, two's complement, 1.15
+   * - ``tx_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - TX sample strobe, at most one every 4 cycles
+   * - ``rx_in_i``, ``rx_in_q``
+     - in
+     - 16 each
+     - clk_core
+     - west
+     - RX decimator output, two's complement, 1.15
+   * - ``rx_in_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - RX sample strobe, at most one every 8 cycles
+   * - ``rx_out_i``, ``rx_out_q``
+     - out
+     - 16 each
+     - clk_core
+     - east
+     - residual to the channel filter, two's complement, 1.15, registered
+   * - ``rx_out_valid``
+     - out
+     - 1
+     - clk_core
+     - east
+     - residual strobe, 2 cycles after ``rx_in_valid``, registered
+   * - ``apb_paddr``
+     - in
+     - 16
+     - pclk
+     - north
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - north
+     - APB4 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - north
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - pclk
+     - north
+     - byte strobes; a write with any strobe low ends with PSLVERR and changes nothing
+   * - ``apb_pprot``
+     - in
+     - 3
+     - pclk
+     - north
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - north
+     - read data, registered
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - north
+     - registered
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - resets the clk_core domain, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north
+     - resets the APB registers, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static in each mode
+     - north
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan_clk
+     - north
+     - scan chains; ``scan_out`` is driven low in the RTL and joined to the chains after placement
+   * - ``clk_a``, ``clk_b``
+     - in
+     - 1 each
+     -
+     - south
+     - 1228.8 MHz and 983.04 MHz sources of the clock switch
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - 100 MHz APB clock
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     - 100 MHz scan shift clock
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Bits not listed read 0 and
+ignore writes. An access to an address not listed ends with PSLVERR. The
+columns are the byte offset, the name, the access type and the reset value.
+
+Registers marked *shadowed* are copied into the clk_core domain only when
+firmware writes ``CONFIG_UPDATE``. Until then the core runs on the previous
+copy, so firmware can change several fields and commit them together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Type
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x494D_3243
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW, shadowed
+     - 0x0000_0000
+     - [0] ``CANCEL_EN`` subtract the estimate (0 passes ``rx_in`` through);
+       [1] ``ADAPT_EN`` taps adapt; [2] ``TLL_HOLD`` freeze the timing loop;
+       [3] ``SIDE_HOLD`` only the main tap adapts
+   * - 0x0008
+     - ``CONFIG_UPDATE``
+     - WO
+     - 0
+     - [0] write 1 to copy every shadowed register into the core
+   * - 0x000C
+     - ``CLK_SEL``
+     - RW
+     - 0
+     - [0] 0 selects ``clk_a`` (func_A), 1 selects ``clk_b`` (func_B)
+   * - 0x0010
+     - ``CLK_STATUS``
+     - RO
+     - 0
+     - [0] branch A active; [1] branch B active
+   * - 0x0014
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``CAPTURE_DONE``; [1] ``CAPTURE_BUSY``; [2] ``CORE_RESET``, the
+       core or the pclk end of its handshake is in reset; [3] ``ABANDONED``,
+       an abandoned core access has not yet been acknowledged
+   * - 0x0018
+     - ``OVERRUN``
+     - RO
+     - 0
+     - [15:0] dropped ``tx_valid`` strobes; [31:16] dropped ``rx_in_valid``
+       strobes; each saturates at 0xFFFF and clears on a core reset
+   * - 0x001C
+     - ``CAPTURE_START``
+     - WO
+     - 0
+     - [0] write 1 to capture the next 2,048 pairs
+   * - 0x0020
+     - ``COARSE_DELAY``
+     - RW, shadowed
+     - 0
+     - [10:0] reference delay in TX samples, 0 to 2047
+   * - 0x0024
+     - ``ENV_SHIFT``
+     - RW, shadowed
+     - 0
+     - [4:0] right shift of the squared envelope, 0 to 17; larger values
+       read back as written and act as 17
+   * - 0x0028
+     - ``NCO_FREQ``
+     - RW, shadowed
+     - 0
+     - [23:0] phase step per reference sample, two's complement, in units of
+       2^-24 of a cycle
+   * - 0x002C
+     - ``MU``
+     - RW, shadowed
+     - 0
+     - [15:0] NLMS step, unsigned 0.16; a write above 0x8000 (0.5) stores
+       0x8000
+   * - 0x0030
+     - ``EPS``
+     - RW, shadowed
+     - 0x0000_0100
+     - [23:0] regularization added to the regressor power, in the power's
+       units
+   * - 0x0034
+     - ``TLL_GAIN``
+     - RW, shadowed
+     - 0x0000_1408
+     - [4:0] ``KP_SHIFT``, proportional gain 2^-KP_SHIFT; [12:8]
+       ``KI_SHIFT``, integral gain 2^-KI_SHIFT
+   * - 0x0038
+     - ``MAIN_TAP``
+     - RW, shadowed
+     - K/2
+     - [3:0] index c of the main tap, 1 to K-2
+   * - 0x003C
+     - ``DELAY_INIT``
+     - RW, shadowed
+     - 0x0001_8000
+     - [17:0] fractional delay of the Farrow, unsigned 2.16 samples (pointer
+       offset and mu), loaded into the timing loop at each ``CONFIG_UPDATE``
+       while ``TLL_HOLD`` is set
+   * - 0x0040
+     - ``TLL_STATUS``
+     - RO
+     - 0
+     - [17:0] present fractional delay, unsigned 2.16 samples
+   * - 0x0080 to 0x00BC
+     - ``POLY_COEF[0..15]``
+     - RW, shadowed
+     - 0
+     - [15:0] coefficient h[j] = h[31-j] of the 32-tap decimation filter,
+       two's complement 1.15
+   * - 0x0100 to 0x017C
+     - ``TAP[0..15]``
+     - RW, core
+     - 0
+     - tap k at 0x100 + 8k: real weight; at 0x104 + 8k: imaginary weight;
+       [19:0] two's complement 2.18, sign-extended on read. Taps at and
+       above K end with PSLVERR.
+   * - 0x4000 to 0x7FFC
+     - ``CAPTURE[0..2047]``
+     - RO, core
+     - undefined
+     - pair p at 0x4000 + 8p: reference [31:16] I, [15:0] Q; at
+       0x4004 + 8p: residual [31:16] I, [15:0] Q
+
+Registers of type *core* live in the clk_core domain and are reached through
+the access handshake. ``PREADY`` stays low until the core answers.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - capture write and an APB read of a capture bank in one cycle
+     - the write takes the bank; the read is served in the next cycle of the
+       frame in which no capture write uses that bank, so it waits at most
+       one cycle
+   * - APB read of a pair that the running capture has not yet written
+     - returns the bank's present contents, the previous capture's or
+       undefined after power-on
+   * - tap write while ``ADAPT_EN`` is set in the core's shadow
+     - ends with PSLVERR and writes nothing
+   * - tap write with adaptation frozen
+     - the write lands in the working weight when the request arrives; the
+       estimate uses it from the next weight copy at E7
+   * - tap read while the taps adapt
+     - returns the working weight as it stood in one clk_core cycle, which
+       may be between the real and imaginary update of one frame
+   * - ``CONFIG_UPDATE`` during a running RX frame
+     - the shadows load at the first E7 edge after the synchronized toggle
+       arrives, so a frame never sees two configurations
+   * - ``CONFIG_UPDATE`` or ``CAPTURE_START`` while ``STATUS.CORE_RESET`` is
+       set, or while no clock switch branch is active
+     - ends with PSLVERR and has no effect
+   * - ``CAPTURE_START`` while a capture runs
+     - ends with PSLVERR; the running capture goes on
+   * - core access while the core is in reset, or while no switch branch is
+       active
+     - ends with PSLVERR at once
+   * - core access in flight when either reset asserts
+     - ends with PSLVERR; an abandoned write may or may not take effect
+   * - core access without an answer after 64 pclk cycles
+     - ends with PSLVERR; ``STATUS.ABANDONED`` is set and every core access
+       ends with PSLVERR until the late answer has arrived and been dropped,
+       or a reset clears both ends of the handshake; an abandoned write may
+       still take effect
+   * - ``CLK_SEL`` written while an access is in flight
+     - the write completes; the access completes or times out as above
