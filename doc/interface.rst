@@ -274,7 +274,18 @@ copy, so firmware can change several fields and commit them together.
        0x4004 + 8p: residual [31:16] I, [15:0] Q
 
 Registers of type *core* live in the clk_core domain and are reached through
-the access handshake. ``PREADY`` stays low until the core answers.
+the access handshake. ``PREADY`` stays low until the core answers. A write of
+1 to ``CONFIG_UPDATE`` or ``CAPTURE_START`` also holds ``PREADY`` low until
+the core has taken it, with the same 64-cycle time-out. Writing 0 to either
+ends OKAY and does nothing. Writes to ``ID``, ``CLK_STATUS``, ``STATUS``,
+``OVERRUN`` and ``TLL_STATUS`` end OKAY and are ignored. A write to the
+capture window ends with PSLVERR.
+
+``STATUS.CORE_RESET`` is the core reset carried into pclk, ORed with the APB
+reset. The pclk copy of ``OVERRUN``, ``STATUS.CAPTURE_DONE``,
+``STATUS.CAPTURE_BUSY`` and ``TLL_STATUS`` is refreshed every few pclk cycles
+and cleared by either reset. Once ``CAPTURE_START`` is accepted, ``STATUS``
+reads ``CAPTURE_BUSY`` = 1 and ``CAPTURE_DONE`` = 0 at once.
 
 Where requests meet
 -------------------
@@ -316,6 +327,8 @@ Where requests meet
      - ends with PSLVERR; ``STATUS.ABANDONED`` is set and every core access
        ends with PSLVERR until the late answer has arrived and been dropped,
        or a reset clears both ends of the handshake; an abandoned write may
-       still take effect
+       still take effect. The same holds for ``CONFIG_UPDATE`` and
+       ``CAPTURE_START``, and until the late answer arrives writes to
+       shadowed registers end with PSLVERR
    * - ``CLK_SEL`` written while an access is in flight
      - the write completes; the access completes or times out as above

@@ -229,15 +229,24 @@ whole phase of one source. No phase is shorter than the shorter source phase
 (407 ps for ``clk_a`` at the 1 ps resolution of the netlist simulation, since
 half of 813.8 ps is 406.9 ps).
 
-The request is ``CLK_SEL`` (pclk). ``CLK_STATUS`` reports the enables,
-synchronized to ``pclk``. A switch takes at most 3 cycles of the old clock and
-3 of the new one after the request reaches them, and the data path's output
+Each branch synchronizes the request (``CLK_SEL``) and the other branch's
+enable with separate two-flop synchronizers, and an enable flop with
+asynchronous reset drives its clock gate, whose test enable is tied low. The
+request is ``CLK_SEL`` (pclk). ``CLK_STATUS`` reports the enables,
+synchronized to ``pclk``. A switch takes 3 edges of the old clock to turn off
+and then 3 edges of the new one to turn on. Writes of ``CLK_SEL`` must
+therefore be further apart than one switch. A branch whose clock stops while
+it is active cannot turn off, because its gate needs its own clock, and only
+both resets recover from that. A request for a branch whose clock is not
+running turns the old branch off and leaves ``clk_core`` stopped until
+``CLK_SEL`` is written back, and the data path's output
 is valid again within 64 ``clk_core`` cycles of the switch. Firmware
 reprograms ``NCO_FREQ`` with ``CLK_SEL`` (the frequency word is normalized to
 the reference rate) and commits it with ``CONFIG_UPDATE``.
 
 In the reset of the switch (both resets asserted) both gates are off and
-``clk_core`` stops. After release the selected branch starts.
+``clk_core`` stops. After release the selected branch starts. ``clk_a``,
+``clk_b`` and ``pclk`` must run while both resets are asserted.
 
 Resets
 ------
@@ -292,8 +301,11 @@ flops and two plain flops, then the handshake register, which is five pclk
 edges. Two cycles are added for the asynchronous assertion between edges, and
 one for margin. In clk_core the same chain is five edges of at most 1017 ps,
 well inside 80 ns. After both resets, the core's synchronous reset is still
-held for at least four ``clk_core`` edges after the switch starts, because the
-synchronizer and the plain flops only release on edges of the running clock.
+held for at least four ``clk_core`` edges after the switch starts. The two
+plain flops of the clk_core domain are set asynchronously while both resets
+are asserted, because ``clk_core`` is stopped then and could not carry the
+reset into them. Their release still takes the synchronizer's two edges and
+their own two.
 
 Crossings
 ---------

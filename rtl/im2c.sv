@@ -40,6 +40,7 @@ module im2c (
   logic clk_core;
   logic pclk_root;
   logic switch_rst_n;
+  logic core_stop_hold_n;
   logic clk_sel;
   logic enable_a;
   logic enable_b;
@@ -143,6 +144,7 @@ module im2c (
 
   // clock switch, test multiplexers
   assign switch_rst_n = core_rst_n | presetn;
+  assign core_stop_hold_n = switch_rst_n | test_mode;
 
   im2c_clk_mux u_clk_mux (
     .clk_a        (clk_a),
@@ -180,6 +182,7 @@ module im2c (
 
   im2c_reset_retime u_core_reset_retime (
     .clk        (clk_core),
+    .hold_n     (core_stop_hold_n),
     .rst_sync_n (core_rst_sync_n),
     .rst        (core_rst)
   );
@@ -194,6 +197,7 @@ module im2c (
 
   im2c_reset_retime u_apb_reset_retime_core (
     .clk        (clk_core),
+    .hold_n     (core_stop_hold_n),
     .rst_sync_n (apb_rst_core_sync_n),
     .rst        (apb_rst_core)
   );
@@ -210,6 +214,7 @@ module im2c (
 
   im2c_reset_retime u_apb_reset_retime (
     .clk        (pclk_root),
+    .hold_n     (1'b1),
     .rst_sync_n (apb_rst_sync_n),
     .rst        (apb_rst)
   );
@@ -224,6 +229,7 @@ module im2c (
 
   im2c_reset_retime u_core_reset_retime_pclk (
     .clk        (pclk_root),
+    .hold_n     (1'b1),
     .rst_sync_n (core_rst_pclk_sync_n),
     .rst        (core_rst_pclk)
   );
@@ -240,6 +246,7 @@ module im2c (
 
   im2c_reset_retime u_switch_reset_retime_pclk (
     .clk        (pclk_root),
+    .hold_n     (1'b1),
     .rst_sync_n (switch_rst_pclk_sync_n),
     .rst        (clk_sel_rst)
   );
