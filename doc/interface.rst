@@ -51,7 +51,8 @@ Ports
      - 1
      - clk_core
      - east
-     - residual strobe, 2 cycles after ``rx_in_valid``, registered
+     - residual strobe, registered at the second edge after the edge that
+       samples ``rx_in_valid``, so it is high 3 cycles after it at the pins
    * - ``apb_paddr``
      - in
      - 16
