@@ -1,0 +1,20 @@
+set platform $::env(PLATFORM_DIR)
+read_db $::env(FLOW_DIR)/floorplan/im2c.odb
+source flow/setup.tcl
+read_sdc constraints/im2c_flow.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# first placement, then the chains by location
+global_placement -timing_driven -routability_driven -density 0.62
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# supply pins of the buffers and resized cells that repair added
+global_connect
+
+write_stage im2c
