@@ -1,0 +1,113 @@
+{
+ "top": "im2c",
+ "files": [
+  "rtl/im2c_pkg.sv",
+  "rtl/im2c.sv",
+  "rtl/im2c_apb_regs.sv",
+  "rtl/im2c_capture.sv",
+  "rtl/im2c_clk_mux.sv",
+  "rtl/im2c_clock_gate.sv",
+  "rtl/im2c_clock_mux2.sv",
+  "rtl/im2c_clock_or.sv",
+  "rtl/im2c_coarse_delay.sv",
+  "rtl/im2c_config_cdc.sv",
+  "rtl/im2c_core_access.sv",
+  "rtl/im2c_envelope.sv",
+  "rtl/im2c_farrow.sv",
+  "rtl/im2c_nco_mixer.sv",
+  "rtl/im2c_nlms.sv",
+  "rtl/im2c_nlms_step.sv",
+  "rtl/im2c_nlms_tap.sv",
+  "rtl/im2c_polyphase_decim.sv",
+  "rtl/im2c_reciprocal_rom.sv",
+  "rtl/im2c_reset_retime.sv",
+  "rtl/im2c_reset_sync.sv",
+  "rtl/im2c_rx_path.sv",
+  "rtl/im2c_sine_rom.sv",
+  "rtl/im2c_sram_256x32.sv",
+  "rtl/im2c_sram_256x64.sv",
+  "rtl/im2c_status_cdc.sv",
+  "rtl/im2c_sync.sv",
+  "rtl/im2c_timing_loop.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_a",
+   "period_ns": 0.8138,
+   "target_ns": 0.8138
+  },
+  {
+   "port": "clk_b",
+   "period_ns": 1.01725,
+   "target_ns": 1.01725
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "im2c_tb",
+  "files": [
+   "tb/im2c_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=resets",
+   "+test=reset_sweep",
+   "+test=clock_switch",
+   "+test=capture_taps",
+   "+test=overrun_gap",
+   "+test=bypass",
+   "+test=apb_errors",
+   "+test=timing_step",
+   "+test=max_step"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/im2c_model.py",
+ "macros": [
+  "fakeram7_256x32",
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/im2c_flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "setup_slack_ns",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and got only the requirements and the plan. Each finding below shows a failing
+case, and the plan was changed as stated. A second review of the plan added
+the cases S1 to S5. The last column names the testbench run (``+test=NAME``)
+or the layout run that covers the case. A run that is not yet in place says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Clock insertion in RVT cells is about 435 ps with the 5% late derate,
+       against 380 ps.
+     - high
+     - The whole clock path (switch gates, OR, test multiplexers, tree
+       buffers, leaf gates) is SLVT, 350 ps with the derate.
+     - insertion and skew script on the routed database (not yet run); an
+       estimate on the first placed tree
+   * - R2
+     - A multiplier load of undefined depth moved the weight writes and let
+       the estimate read the real and imaginary weights from two updates.
+     - high
+     - A load registers stage 1 and the product follows one or two edges
+       later. Each tap keeps a weight copy loaded at E7 for the estimate. The
+       canceller is a delayed LMS with two samples of delay.
+     - ``workload`` (bit-exact against the model); assertion in
+       ``im2c_nlms_tap`` that no copy is taken while a weight write is
+       pending
+   * - R3
+     - After the taps converge, the slope correlation averages to zero and
+       the timing loop random-walks.
+     - medium
+     - Detector through the main tap, loop bandwidth well below the NLMS, a
+       hold bit, and the acquire and track sequence of S1.
+     - ``timing_step``
+   * - R4
+     - Half of 813.8 ps is 406.9 ps, so ``clk_a`` itself has a phase under
+       407 ps.
+     - medium
+     - The floor is read at the netlist simulation's 1 ps resolution, at the
+       switch output and at a flop clock pin.
+     - ``clock_switch`` at RTL; the netlist simulation of A-to-B-to-A
+       switches (not yet run)
+   * - R5
+     - ``core_rst_n`` alone in func_B reset the switch to ``clk_a`` and could
+       give a 10 ps phase. ``presetn`` alone cleared ``CLK_SEL``.
+     - high
+     - The switch and ``CLK_SEL`` are reset only while both resets are
+       asserted.
+     - ``resets``
+   * - R6
+     - ``presetn`` alone reset the configuration toggle, and a tap write in
+       the core's synchronizer at a core reset was written after release.
+     - high
+     - Each reset reaches the other domain through its own synchronizer and
+       clears the handshake state at both ends, never a shadow or APB
+       register. An access in flight ends with PSLVERR.
+     - ``resets``, ``reset_sweep``
+   * - R7
+     - With ``scan_en`` held at 1 in the flow, no gated register is timed in
+       shift, and pclk-to-clk_core paths become same-clock hold paths.
+     - high
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
+       the sign-off modes hold them by case analysis.
+     - sign-off slack in shift at FF (not yet run); the scan shift
+       simulation (not yet run)
+   * - R8
+     - With TX stopped, the held sample shifted in every frame, and an early
+       ``tx_valid`` had no stated outcome.
+     - medium
+     - Early strobes on either stream are overruns, dropped and counted. A
+       frame with no new reference shifts in zero and pauses adaptation and
+       capture. The Farrow steps only on input.
+     - ``overrun_gap``
+   * - R9
+     - ``CLK_SEL`` = 1 with ``clk_b`` stopped, then a capture read, held
+       PREADY low for ever.
+     - medium
+     - A core access ends with PSLVERR while no switch branch is active,
+       when a reset meets it, or after 64 pclk cycles.
+     - ``clock_switch``, ``apb_errors``
+   * - R10
+     - An 80 ps skew budget lets the west and east port registers sit 80 ps
+       apart, against 5% of the period at sign-off.
+     - medium
+     - Port registers within 30 ps of their own mean, on leaves of equal
+       depth.
+     - skew script on the routed database and sign-off's clocks check (not
+       yet run)
+   * - R11
+     - A grid fed along every M7 strap passes easily while the chip's feed is
+       not modelled.
+     - medium
+     - Feed points only where an assumed chip M8 pattern crosses the M7
+       pins.
+     - sign-off ``ir`` with those sources (not yet run)
+   * - R12
+     - With the delayed update, a step that is legal for plain NLMS diverges.
+       The bound with two samples of delay is 2 sin(pi/10), about 0.62.
+     - medium
+     - ``MU`` is limited to 0.5 in the register and the specification.
+     - the model's self-test at MU = 0.5; ``max_step``
+   * - R13
+     - The frame ran to E9, so the overrun rule dropped every second RX
+       sample.
+     - medium
+     - The frame is exactly 8 cycles; an overrun is a strobe less than 8 (RX)
+       or 4 (TX) cycles after the previous accepted one.
+     - ``workload`` (no overrun counted at full rate), ``overrun_gap``
+   * - S1
+     - Converged taps make the slope detector's mean zero at any fractional
+       delay, so the loop stops short of alignment and then drifts.
+     - medium
+     - ``SIDE_HOLD`` holds the side taps while the loop acquires; the loop is
+       then held while all taps adapt. Firmware alternates the two phases
+       (specification, timing loop sequence).
+     - ``timing_step``
+   * - S2
+     - An asynchronously asserted reset reached the synchronous resets of a
+       running domain without meeting setup, so a toggle and its previous
+       value cleared on different edges and the shadows loaded values never
+       committed.
+     - high
+     - Each synchronous reset is taken from its synchronizer through two more
+       plain flops of the receiving domain, so it asserts on an edge. They
+       count in the minimum reset length.
+     - ``reset_sweep``; the zero-delay simulation cannot show the original
+       fault, so the structure is also held by the crossings check
+   * - S3
+     - A timed-out access left its request open, and the next access
+       completed at once with old data.
+     - high
+     - After an abandoned request every core access ends with PSLVERR until
+       the late acknowledge has arrived and been dropped, or a reset clears
+       both ends. An abandoned write may still take effect.
+     - ``apb_errors``
+   * - S4
+     - ``CONFIG_UPDATE`` and ``CAPTURE_START`` written just after a core reset
+       returned OKAY and were lost.
+     - high
+     - Both end with PSLVERR while the core or the pclk end of its handshake
+       is in reset, or while no switch branch is active.
+     - ``resets``
+   * - S5
+     - With both resets asserted the switch stops ``clk_core``, so
+       ``rx_out_valid``, reset only synchronously, stayed at 1 for the whole
+       reset.
+     - medium
+     - Both gates are off in the switch's reset. ``rx_out_valid`` is also
+       cleared by the asynchronous core reset, and the core's synchronous
+       reset is held for at least four edges after the switch starts.
+     - ``resets``
