@@ -1,0 +1,220 @@
+Project checks
+==============
+
+The sign-off command judges placement, timing, crossings, the power grid,
+routing, DRC and LVS. The targets that it does not measure are held by short
+scripts of the project's own, described here. Each script prints one line per
+item, ``PASS item: detail`` or ``FAIL item: reason``, a ``FIGURE name value``
+line for each figure and a closing ``SUMMARY`` line. It exits non-zero on any
+failed item. A missing file, an input that cannot be read or an item that
+stops with an error is a failed item, never a skipped one.
+
+Floorplan and scan
+------------------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and the floorplan DEF
+with the kit's LEF views in OpenROAD, and the flow's scripts as text, on one
+thread::
+
+    CHECK_DEF=build/flow/place/im2c.def CHECK_FLOORPLAN_DEF=build/flow/floorplan/im2c.def \
+        openroad -threads 1 -exit -no_init scripts/check_floorplan.tcl
+
+The inputs come from the environment, since openroad passes no arguments to
+a script. ``CHECK_FLOW_SCRIPTS`` (default ``flow``) names the folder of the
+flow's scripts and ``PLATFORM_DIR`` the kit's platform folder. The targets
+are those of the physical design document and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``outline_aspect``
+     - the die is wider than high, at 1.40:1 within 0.05
+   * - ``utilization``
+     - the floorplan DEF's instances (standard cells with the scan flops,
+       taps and SRAMs, at their LEF footprints) cover 53% of the core, the
+       bounding box of the rows, within 3 points. This is the tolerance at
+       which the floorplan stage stops. The placed figure, higher after
+       repair, is printed and not judged.
+   * - ``macro_orientation``
+     - the SRAMs form face-to-face pairs of one master, with each pair's
+       signal pins facing a shared channel of 8.64 um (capture) or 6.48 um
+       (delay line). The capture SRAMs stand in one row above the middle of
+       the die with their clock pins at the lower end. The delay-line SRAMs
+       stand in two rows with their clock pins at the end facing the gap
+       between the rows.
+   * - ``keepout``
+     - no row and no cell lies within 1.08 um of an SRAM
+   * - ``channel_blockages``
+     - a soft placement blockage covers each pin channel, less the halos
+   * - ``ports_placed``
+     - every signal port has a pin shape
+   * - ``pin_sides``
+     - ``tx_*`` and ``rx_in_*`` lie on the west edge, ``rx_out_*`` on the
+       east, ``apb_*``, ``core_rst_n``, ``presetn``, ``scan_*`` and
+       ``test_mode`` on the north, and ``clk_a``, ``clk_b``, ``pclk`` and
+       ``scan_clk`` on the south. A port on no list fails.
+   * - ``pin_layers``
+     - west and east pins are on M4, north and south pins on M5
+   * - ``pin_order_west``, ``pin_order_east``, ``pin_order_north``,
+       ``pin_order_south``
+     - each edge holds exactly the ports of the integration notes' order,
+       in that order, 1.44 um apart (4.32 um for the clocks), within 1 nm
+   * - ``rx_in_out_level``
+     - each ``rx_out`` pin lies at the height of the ``rx_in`` pin of the
+       same bit, within 1 nm
+   * - ``west_pins_centred``
+     - the west pins are centred on the delay-line SRAMs within one pitch
+   * - ``clock_pins_centred``
+     - the clock pins are centred on the south edge within one pitch
+   * - ``scan_flops``
+     - every flop and latch is a scan flop except those of the clock switch
+       (``u_clk_mux``), the reset synchronizers (``*reset_sync*``), the
+       asynchronously set reset retimers (``*reset_retime*``) and
+       ``rx_out_valid``, which the specification keeps off the chains. No
+       flop of the clock switch or of a reset synchronizer is a scan flop.
+   * - ``scan_chains``
+     - each ``scan_out[k]`` traces back through buffers, inverters and scan
+       flops (QN to SI) to ``scan_in[k]``, and every scan flop lies on
+       exactly one of the 16 chains. An unstitched design fails here.
+   * - ``scan_enable``
+     - every scan flop's SE traces back through buffers and an even number
+       of inverters to ``scan_en``
+   * - ``scan_domains``
+     - each chain holds flops of one clock domain, and the ``pclk`` flops
+       take the top chains, as many as their share of the scan flops calls
+       for (at least one)
+   * - ``scan_synchronizers``
+     - on its chain, each synchronizer's first stage is followed by its
+       second stage, so no chain ends on a first stage
+   * - ``routing_layers``
+     - every routing layer setting in the flow's scripts
+       (``set_routing_layers``, top and bottom routing layer options and
+       variables) reaches no higher than M7, and at least one is found. A
+       line that names a routing layer setting and cannot be read fails.
+
+``CHECK_MODE=selftest`` runs the negative test. It first checks the good
+DEFs, then derives each bad input from them with
+``tests/cases/layout_faults.tcl`` (one fault, or a set of faults for
+different items), checks it, and looks for the expected item's line with the
+expected reason. A fault that is not caught fails the run, and so does one
+whose line the good input already gives. The routing case copies the flow's
+scripts with M8 as the top layer. The missing-file case points at a DEF that
+does not exist. One case is positive: with ``rx_out`` placed level with
+``rx_in``, ``rx_in_out_level`` must pass. The run writes its inputs to
+``build/checks/selftest``. ``CHECK_CASES`` limits it to the cases named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Item that must fail
+   * - missing DEF
+     - ``read``
+   * - ``tx_valid`` moved to the east edge
+     - ``pin_sides``
+   * - two ``rx_in_i`` bits swapped
+     - ``pin_order_west``
+   * - a port without a pin shape, ``scan_en`` on M3, two ``rx_out_q`` and
+       two APB bits swapped, ``clk_a`` and ``clk_b`` swapped and the clocks
+       moved 20 um east, the west pins moved 9.6 um south
+     - ``ports_placed``, ``pin_layers``, ``pin_order_east``,
+       ``pin_order_north``, ``pin_order_south``, ``clock_pins_centred``,
+       ``west_pins_centred``
+   * - one ``rx_out`` bit 4.8 um below its ``rx_in`` bit
+     - ``rx_in_out_level``
+   * - capture SRAM turned from MX to R0 (clock pin at the upper end)
+     - ``macro_orientation``
+   * - delay-line SRAM turned from R180 to MX (pins facing away)
+     - ``macro_orientation``
+   * - lower-row delay-line SRAM turned from R0 to MX (clock pin away from
+       the gap)
+     - ``macro_orientation``
+   * - a cell moved into an SRAM's halo
+     - ``keepout``
+   * - one channel blockage removed
+     - ``channel_blockages``
+   * - die widened to 1.8:1
+     - ``outline_aspect``
+   * - every inverter of the floorplan DEF at its largest size
+     - ``utilization``
+   * - a scan input and a scan enable cut, and a scan enable inverted
+     - ``scan_chains``, ``scan_enable``
+   * - a scan flop turned back into a plain flop
+     - ``scan_flops``
+   * - a first stage and its second stage swapped on their chain
+     - ``scan_synchronizers``
+   * - a chain's ``scan_out`` taken from a first stage
+     - ``scan_synchronizers``
+   * - a ``pclk`` flop moved to chain 0
+     - ``scan_domains``
+   * - chains 14 and 15 swapped at their ports
+     - ``scan_domains``
+   * - the flow's routing layers raised to M8
+     - ``routing_layers``
+
+Limits of this check:
+
+- Wires above M7 on the routed database are judged by the sign-off
+  command's routing check, whose top layer is M7 in the sign-off
+  configuration. This check judges only the flow's settings. Settings given
+  through a Tcl variable cannot be read and fail.
+- Clock domains come from tracing each flop's clock pin back through
+  buffers, inverters, clock gates (clock input only) and the clock switch to
+  the clock ports, not from the timer. A flop reached from ``clk_a`` or
+  ``clk_b`` is counted in ``clk_core``.
+- Synchronizers are found by name: the flop ``stage`` of an instance whose
+  name ends in ``_sync``, with its ``data_out`` as the second stage. A
+  synchronizer built otherwise is not seen. The reset retimers' first flops
+  are not treated as synchronizers.
+- The flops kept off the chains are listed by instance name. The chains are
+  traced for connection only: the shift itself, the inversion along a chain
+  and the scan enable's polarity are left to the scan shift simulation.
+- The delay-line clock pins are held to the end facing the gap between the
+  two rows, as the physical design document's SRAM table gives it. The upper
+  row's clock pins then lie below the die's middle.
+- The exact positions of the SRAMs, the strip sizes and the die and core
+  sizes of the integration notes are not compared. Only the aspect ratio is
+  judged.
+- Pins are judged by their first shape.
+
+SLVT share
+----------
+
+``scripts/check_slvt.tcl`` counts the instances whose master ends in
+``_SL``, in a placed DEF or a Verilog netlist::
+
+    CHECK_DEF=build/flow/place/im2c.def openroad -threads 1 -exit -no_init scripts/check_slvt.tcl
+    CHECK_NETLIST=build/flow/synth/im2c.v openroad -threads 1 -exit -no_init scripts/check_slvt.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``slvt_share``
+     - SLVT instances are at most 32% of all instances, taps and SRAMs
+       included, as the specification counts them (``CHECK_SLVT_CAP``
+       changes the cap). The figure is ``slvt_share_pct``. The share of the
+       logic cells alone is printed beside it and not judged.
+   * - ``clock_path_slvt``
+     - every cell on the clock path is SLVT. The path is traced forward
+       from ``clk_a``, ``clk_b``, ``pclk`` and ``scan_clk`` through every
+       combinational cell and through clock gates' clock inputs, up to the
+       registers and SRAMs. The figures are ``clock_path_cells`` and
+       ``clock_path_slvt_pct``.
+
+``CHECK_MODE=selftest`` runs the check on the good DEF, then with the cap at
+half the measured share, on a copy whose clock switch gate
+``u_clk_mux.u_gate_a.u_cell`` is turned back to RVT, and on a missing DEF.
+Each must fail on its item, or the run fails.
+
+Limits of this check:
+
+- The flavour is read from the master's name alone.
+- A clock net that also feeds data logic would draw that logic into the
+  clock path.
+- The floorplan stage moves the clock path to SLVT, so on a synthesized
+  netlist ``clock_path_slvt`` fails by design. The tree buffers are judged
+  only on a DEF from the clock tree stage onwards.
