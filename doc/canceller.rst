@@ -4,7 +4,7 @@ Canceller
 The canceller subtracts an estimate of the IM2 product from the RX stream.
 ``im2c_rx_path`` registers ``rx_in``, forms the residual ``e`` and registers
 ``rx_out``. ``im2c_nlms`` holds the regressor of aligned reference samples and
-``NLMS_TAPS`` (K, 12, valid 8 to 16) complex taps (``im2c_nlms_tap``), forms
+``NLMS_TAPS`` (K, 8, valid 8 to 16) complex taps (``im2c_nlms_tap``), forms
 the estimate ``y`` and adapts the taps with the step of ``im2c_nlms_step``.
 ``im2c_timing_loop`` correlates the residual against the slope of the
 reference through the main tap and steers the Farrow's fractional delay.
@@ -109,12 +109,13 @@ RX frame
 --------
 
 Each tap owns one multiplier of three registers: the operands (the load), the
-partial products of three slices of the 16-bit operand, and the product, which
-is either taken alone or added to or subtracted from the previous product. A
-load at edge Ex therefore gives its product at Ex+2. The load at E0 is the
-idle default, so a tap needs no warning of a frame. The regressor holds K+1
-positions, 0 to K. Tap k multiplies position k for the estimate and position
-k+1 for the update.
+sum and carry of the radix-4 Booth partial products, and the product. The
+partial products are negated when the product is to be subtracted, and the
+product is one carry-propagate addition of the sum and carry to zero, to the
+update rounding or to the previous product. A load at edge Ex therefore gives
+its product at Ex+2. The load at E0 is the idle default, so a tap needs no
+warning of a frame. The regressor holds K+1 positions, 0 to K. Tap k
+multiplies position k for the estimate and position k+1 for the update.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +247,13 @@ real sample in position 1 the detector value is
 
 from the copy w_c and the regressor positions c and c+2 of frame n (the
 samples one newer and one older than the one that tap c weighs for e[n]). The
-timing loop's single multiplier forms s and D_n in six loads. With G = D_n 2^16
-(2^-32 sample units), the loop filter does
+timing loop's single multiplier forms s and D_n in six loads. It has the same
+three registers as a tap's multiplier, the third being the accumulator, so a
+load at edge Ex reaches the accumulator at Ex+2. The products of s load at E3
+to E6. Each part of s is saturated to 4.16 as it is loaded back as an operand
+against e (the real part at E7, the imaginary part at E9), and D_n is in the
+accumulator from E11. With G = D_n 2^16 (2^-32 sample units), the loop filter
+does
 
    integrator = clamp(integrator - floor(G / 2^KI_SHIFT), 0, 0x2_FFFF_FFFF)
 
@@ -256,9 +262,10 @@ timing loop's single multiplier forms s and D_n in six loads. With G = D_n 2^16
 so that the integral gain is 2^(15 - KI_SHIFT) and the proportional gain
 2^(15 - KP_SHIFT) samples per unit of detector value. A larger ``tll_delay``
 delays the reference more, and a residual that lags the estimate gives a
-negative detector value, so the loop subtracts. The new ``tll_delay`` is
-registered at E13 of the frame and is used for decimated samples that the
-Farrow takes at E14 or later. The upper clamp keeps the Farrow's pointer
+negative detector value, so the loop subtracts. The shifted terms are
+registered at E12 and the integrator at E13. The new ``tll_delay`` is
+registered at E14 of the frame and is used for decimated samples that the
+Farrow takes at E15 or later. The upper clamp keeps the Farrow's pointer
 offset at 2 or less.
 
 ``TLL_HOLD``, ``KP_SHIFT`` and ``KI_SHIFT`` are latched for each frame when
@@ -395,8 +402,9 @@ falls on one edge reads the state left by earlier edges, as registers do.
 TX (standard deviation 5,800 per component) through the front end, and an RX
 stream made of the paired references through a three-tap complex channel
 starting at tap 4, plus Gaussian noise of 30 LSB per component, with
-``MU`` = 0x8000 (0.5, the largest allowed), ``EPS`` = 0x100 and K = 12. It
+``MU`` = 0x8000 (0.5, the largest allowed), ``EPS`` = 0x100 and K = 8. It
 fails unless the residual power over the last 500 frames is at least 20 dB
-below the RX power and no weight accumulate saturates. Its run gave an RX
-power of 66.9 dB, a residual of 38.3 dB (a drop of 28.6 dB, with the noise at
-32.6 dB), a largest weight of 112,395 of 524,287, and no saturation.
+below the RX power and no weight accumulate saturates. Its run at K = 8 gave
+an RX power of 66.9 dB, a residual of 36.7 dB (a drop of 30.2 dB, with the
+noise at 32.6 dB), a largest weight of 118,766 of 524,287, and no
+saturation. At K = 12 the drop was 28.6 dB.

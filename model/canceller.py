@@ -32,7 +32,7 @@ FRAME_SHIFT_EDGE = 7
 FRAME_ERROR_EDGE = 1
 FRAME_OUTPUT_EDGE = 2
 FRAME_PAIR_EDGE = 2
-TIMING_LOOP_EDGE = 13
+TIMING_LOOP_EDGE = 14
 
 
 def saturate(value, bits):
@@ -159,7 +159,7 @@ class RxStrobeFilter:
 # nlms engine
 
 class Nlms:
-    def __init__(self, taps=12):
+    def __init__(self, taps=8):
         assert 8 <= taps <= 16
         self.taps = taps
         self.weights_i = [0] * taps

@@ -77,6 +77,12 @@ module im2c_nlms #(
   logic                     execute;
   logic                     request_error;
   logic signed       [19:0] selected_weight;
+  logic signed       [19:0] main_weight_i;
+  logic signed       [19:0] main_weight_q;
+  logic signed       [15:0] main_newer_i;
+  logic signed       [15:0] main_newer_q;
+  logic signed       [15:0] main_older_i;
+  logic signed       [15:0] main_older_q;
 
   // frame stages: stage[k] is high in the cycle after edge Ek
   assign stage[0] = rx_start;
@@ -252,6 +258,26 @@ module im2c_nlms #(
     end
   end
 
+  // main tap's weight copy and neighbors, selected only from 1 to K-2
+  always_comb begin
+    main_weight_i = copy_i[1];
+    main_weight_q = copy_q[1];
+    main_newer_i = regressor_i[1];
+    main_newer_q = regressor_q[1];
+    main_older_i = regressor_i[3];
+    main_older_q = regressor_q[3];
+    for (int tap = 2; tap <= NLMS_TAPS - 2; tap++) begin
+      if (main_tap == 4'(tap)) begin
+        main_weight_i = copy_i[tap];
+        main_weight_q = copy_q[tap];
+        main_newer_i = regressor_i[tap];
+        main_newer_q = regressor_q[tap];
+        main_older_i = regressor_i[tap + 2];
+        main_older_q = regressor_q[tap + 2];
+      end
+    end
+  end
+
   // capture pair and detector inputs at E2
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,10 +297,10 @@ module im2c_nlms #(
       pair_res_q <= e_q;
       detector_error_i <= e_i;
       detector_error_q <= e_q;
-      detector_weight_i <= copy_i[main_tap];
-      detector_weight_q <= copy_q[main_tap];
-      detector_slope_i <= 17'(regressor_i[main_tap]) - 17'(regressor_i[main_tap + 2]);
-      detector_slope_q <= 17'(regressor_q[main_tap]) - 17'(regressor_q[main_tap + 2]);
+      detector_weight_i <= main_weight_i;
+      detector_weight_q <= main_weight_q;
+      detector_slope_i <= 17'(main_newer_i) - 17'(main_older_i);
+      detector_slope_q <= 17'(main_newer_q) - 17'(main_older_q);
     end
   end
 

@@ -19,7 +19,12 @@ module im2c_timing_loop (
   localparam logic        [17:0] DELAY_RESET = 18'h1_8000;
   localparam logic        [17:0] DELAY_MAX = 18'h2_FFFF;
   localparam logic        [33:0] INTEGRATOR_MAX = 34'h2_FFFF_FFFF;
-  localparam logic signed [37:0] SLOPE_ROUNDING = 38'sd65536;
+  localparam logic        [37:0] SLOPE_ROUNDING = 38'd65536;
+  localparam int                DIGITS = 9;
+
+  // sign extension of the nine booth rows as one constant row,
+  // minus 2^20 times the sum of 4^k over the rows, modulo 2^38
+  localparam logic        [37:0] SIGN_CORRECTION = 38'h2A_AAB0_0000;
 
   // operations of the shared multiplier
   localparam logic [1:0] OPERATION_NONE = 2'd0;
@@ -34,21 +39,37 @@ module im2c_timing_loop (
   logic               [4:0] frame_ki_shift;
   logic signed       [15:0] error_i;
   logic signed       [15:0] error_q;
+  logic signed       [19:0] slope;
   logic signed       [19:0] multiplicand;
   logic signed       [16:0] multiplier;
   logic               [1:0] operation;
   logic                     rounding;
-  logic signed       [28:0] partial_high;
-  logic signed       [28:0] partial_low;
+  logic signed       [19:0] operand_a;
+  logic signed       [16:0] operand_b;
+  logic               [1:0] operand_operation;
+  logic                     operand_rounding;
+  logic                     operand_negate;
+  logic              [18:0] recode_bits;
+  logic              [20:0] operand_wide;
+  logic               [2:0] booth_triple [DIGITS];
+  logic        [DIGITS-1:0] booth_one;
+  logic        [DIGITS-1:0] booth_two;
+  logic        [DIGITS-1:0] booth_negative;
+  logic              [20:0] booth_row [DIGITS];
+  logic              [37:0] row [DIGITS + 1];
+  logic              [37:0] level_one [7];
+  logic              [37:0] level_two [5];
+  logic              [37:0] level_three [4];
+  logic              [37:0] level_four [3];
+  logic              [37:0] reduced_sum;
+  logic              [37:0] reduced_carry;
+  logic              [36:0] partial_sum;
+  logic              [36:7] partial_carry;
+  logic                     partial_carry_five;
   logic               [1:0] partial_operation;
   logic                     partial_rounding;
-  logic signed       [37:0] high_term;
-  logic signed       [37:0] low_term;
-  logic signed       [37:0] term;
-  logic signed       [37:0] base;
+  logic              [37:0] base;
   logic signed       [37:0] accumulator;
-  logic signed       [19:0] slope_i;
-  logic signed       [19:0] slope_q;
   logic signed       [53:0] scaled;
   logic signed       [37:0] integral_term;
   logic signed       [37:0] proportional_term;
@@ -58,7 +79,7 @@ module im2c_timing_loop (
   logic signed       [38:0] delay_next;
   logic signed       [22:0] delay_whole;
 
-  // sequence: stage j is high j cycles after detector_valid
+  // sequence: stage j is high j + 1 cycles after detector_valid
   assign load_delay = cfg_load & cfg_tll_hold;
 
   always_ff @(posedge clk) begin
@@ -78,6 +99,9 @@ module im2c_timing_loop (
       error_q <= detector_error_q;
     end
   end
+
+  // slope through the main tap, 4.16, taken from the accumulator as an operand
+  assign slope = saturate_slope(accumulator);
 
   // loads: w_i d_i, w_q d_q, w_i d_q, w_q d_i, then s_i e_i and s_q e_q
   always_comb begin
@@ -100,46 +124,92 @@ module im2c_timing_loop (
       multiplicand = detector_weight_q;
       operation = OPERATION_ADD;
     end else if (sequence_stage[3]) begin
-      multiplicand = slope_i;
+      multiplicand = slope;
       multiplier = 17'(error_i);
       operation = OPERATION_FIRST;
     end else if (sequence_stage[5]) begin
-      multiplicand = slope_q;
+      multiplicand = slope;
       multiplier = 17'(error_q);
       operation = OPERATION_ADD;
     end
   end
 
-  // multiplier stage 1, partial products
+  // multiplier stage 1, operands
   always_ff @(posedge clk) begin
-    partial_high <= multiplicand * $signed(multiplier[16:8]);
-    partial_low <= multiplicand * $signed({1'b0, multiplier[7:0]});
-    partial_operation <= operation;
-    partial_rounding <= rounding;
+    operand_a <= multiplicand;
+    operand_b <= multiplier;
+    operand_operation <= operation;
+    operand_rounding <= rounding;
   end
 
-  // multiplier stage 2, product and accumulate
-  assign high_term = partial_high;
-  assign low_term = partial_low;
-  assign term = (high_term <<< 8) + low_term;
-  assign base = partial_rounding ? SLOPE_ROUNDING : 38'sd0;
+  // multiplier stage 2, radix-4 booth rows, negated for a subtraction
+  assign operand_negate = (operand_operation == OPERATION_SUBTRACT);
+  assign recode_bits = {operand_b[16], operand_b, 1'b0};
+  assign operand_wide = {operand_a[19], operand_a};
 
-  always_ff @(posedge clk) begin
-    case (partial_operation)
-      OPERATION_FIRST: accumulator <= base + term;
-      OPERATION_ADD: accumulator <= accumulator + term;
-      OPERATION_SUBTRACT: accumulator <= accumulator - term;
-      default: accumulator <= accumulator;
-    endcase
-  end
-
-  // slope through the main tap, 4.16
-  always_ff @(posedge clk) begin
-    if (sequence_stage[2]) begin
-      slope_i <= saturate_slope(accumulator);
+  always_comb begin
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      booth_triple[digit] = recode_bits[2 * digit +: 3];
+      booth_one[digit] = booth_triple[digit][1] ^ booth_triple[digit][0];
+      booth_two[digit] = (booth_triple[digit] == 3'b100) | (booth_triple[digit] == 3'b011);
+      booth_negative[digit] = booth_triple[digit][2] ^ operand_negate;
+      booth_row[digit] = ({21{booth_one[digit]}} & operand_wide)
+                       | ({21{booth_two[digit]}} & {operand_wide[19:0], 1'b0});
+      booth_row[digit] = booth_row[digit] ^ {21{booth_negative[digit]}};
     end
-    if (sequence_stage[4]) begin
-      slope_q <= saturate_slope(accumulator);
+  end
+
+  // rows with inverted sign bits, each holding the previous row's negation
+  always_comb begin
+    row[0] = 38'({~booth_row[0][20], booth_row[0][19:0]});
+    for (int digit = 1; digit < DIGITS; digit++) begin
+      row[digit] = (38'({~booth_row[digit][20], booth_row[digit][19:0]}) << (2 * digit))
+                 | (38'(booth_negative[digit - 1]) << (2 * digit - 2));
+    end
+    row[DIGITS] = SIGN_CORRECTION | (38'(booth_negative[DIGITS - 1]) << (2 * DIGITS - 2));
+  end
+
+  // ten rows to two, carry-save
+  always_comb begin
+    {level_one[1], level_one[0]} = compress(row[0], row[1], row[2]);
+    {level_one[3], level_one[2]} = compress(row[3], row[4], row[5]);
+    {level_one[5], level_one[4]} = compress(row[6], row[7], row[8]);
+    level_one[6] = row[9];
+    {level_two[1], level_two[0]} = compress(level_one[0], level_one[1], level_one[2]);
+    {level_two[3], level_two[2]} = compress(level_one[3], level_one[4], level_one[5]);
+    level_two[4] = level_one[6];
+    {level_three[1], level_three[0]} = compress(level_two[0], level_two[1], level_two[2]);
+    level_three[2] = level_two[3];
+    level_three[3] = level_two[4];
+    {level_four[1], level_four[0]} = compress(level_three[0], level_three[1], level_three[2]);
+    level_four[2] = level_three[3];
+    {reduced_carry, reduced_sum} = compress(level_four[0], level_four[1], level_four[2]);
+  end
+
+  // The reduction leaves sum bit 37 always set and no carry into
+  // columns 0 to 4, 6 and 37, so those bits are not registered.
+  always_ff @(posedge clk) begin
+    partial_sum <= reduced_sum[36:0];
+    partial_carry <= reduced_carry[36:7];
+    partial_carry_five <= reduced_carry[5];
+    partial_operation <= operand_operation;
+    partial_rounding <= operand_rounding;
+  end
+
+  // multiplier stage 3, carry-propagate add into the accumulator
+  always_comb begin
+    if (partial_operation != OPERATION_FIRST) begin
+      base = accumulator;
+    end else if (partial_rounding) begin
+      base = SLOPE_ROUNDING;
+    end else begin
+      base = 38'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_operation != OPERATION_NONE) begin
+      accumulator <= base + {1'b1, partial_sum} + {1'b0, partial_carry, 1'b0, partial_carry_five, 5'd0};
     end
   end
 
@@ -147,7 +217,7 @@ module im2c_timing_loop (
   assign scaled = 54'(accumulator) <<< 16;
 
   always_ff @(posedge clk) begin
-    if (sequence_stage[7]) begin
+    if (sequence_stage[8]) begin
       integral_term <= saturate_term(scaled >>> frame_ki_shift);
       proportional_term <= saturate_term(scaled >>> frame_kp_shift);
       terms_hold <= frame_hold;
@@ -168,7 +238,7 @@ module im2c_timing_loop (
       end else begin
         integrator <= {cfg_delay_init, 16'd0};
       end
-    end else if (sequence_stage[8] & ~terms_hold) begin
+    end else if (sequence_stage[9] & ~terms_hold) begin
       if (integral_next < 39'sd0) begin
         integrator <= 34'd0;
       end else if (integral_next > $signed({5'd0, INTEGRATOR_MAX})) begin
@@ -184,7 +254,7 @@ module im2c_timing_loop (
       tll_delay <= DELAY_RESET;
     end else if (load_delay) begin
       tll_delay <= (cfg_delay_init > DELAY_MAX) ? DELAY_MAX : cfg_delay_init;
-    end else if (sequence_stage[9] & ~terms_hold) begin
+    end else if (sequence_stage[10] & ~terms_hold) begin
       if (delay_whole < 23'sd0) begin
         tll_delay <= 18'd0;
       end else if (delay_whole > $signed({5'd0, DELAY_MAX})) begin
@@ -194,6 +264,16 @@ module im2c_timing_loop (
       end
     end
   end
+
+  // carry-save adder, carry above sum
+  function automatic logic [75:0] compress(input logic [37:0] first, input logic [37:0] second,
+                                           input logic [37:0] third);
+    logic [37:0] sum;
+    logic [37:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
 
   function automatic logic signed [19:0] saturate_slope(input logic signed [37:0] value);
     logic signed [20:0] shifted;
