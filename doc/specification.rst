@@ -49,7 +49,7 @@ Data path
      - steers the fractional delay from the residual
    * - ``im2c_nlms``
      - 8
-     - K complex taps (``NLMS_TAPS``, 12), delayed NLMS update
+     - K complex taps (``NLMS_TAPS``, 8), delayed NLMS update
    * - ``im2c_rx_path``
      - 8
      - subtracts the estimate from ``rx_in`` with saturation
@@ -161,6 +161,12 @@ and adaptation, the timing loop and capture pause for that frame.
 
 Throughput is one reference sample per 4 cycles and one RX sample per 8
 cycles, in either mode and for any K, with no back-pressure.
+
+K is 8. The plan allowed 8 to 16 taps, to be set after the first synthesis so
+that the block comes nearest 50,000 instances plus the 16 SRAMs. The first
+synthesis at K = 12 gave 61,856 cells with the SRAMs, and each tap costs about
+2,080 cells, so K = 8 (about 53,500) is the nearest that the range allows.
+The model and the RTL take K as a parameter from 8 to 16.
 
 Timing loop sequence
 ~~~~~~~~~~~~~~~~~~~~

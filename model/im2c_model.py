@@ -66,7 +66,7 @@ class Result:
         self.nlms = None
 
 
-def run(tx, rx, config, taps=12, initial_weights=None, references=None):
+def run(tx, rx, config, taps=8, initial_weights=None, references=None):
     """Run the data path.
 
     tx and rx are lists of (cycle, i, q) strobes. config holds the shadowed
@@ -200,7 +200,7 @@ def power_db(values):
     return 10.0 * math.log10(max(total, 1) / max(len(values), 1))
 
 
-def selftest(frames=3000, taps=12, seed=1, mu=0x8000):
+def selftest(frames=3000, taps=8, seed=1, mu=0x8000):
     """Synthetic IM2 coupling at MU = 0.5: the residual must fall by 20 dB without saturation."""
     generator = random.Random(seed)
     tx_start = 16

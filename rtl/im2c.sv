@@ -34,7 +34,7 @@ module im2c (
   output logic [15:0] scan_out
 );
 
-  localparam int NLMS_TAPS = 12;
+  localparam int NLMS_TAPS = 8;
 
   // clocks
   logic clk_core;
