@@ -137,7 +137,9 @@ module im2c_core_access #(
       serving <= 1'b0;
       tap_req <= 1'b0;
       cap_req <= 1'b0;
-      response_error <= 1'b0;
+      // a reset can make the toggles equal, which the pclk end takes for an
+      // answer, so that answer must be an error
+      response_error <= 1'b1;
       response_data <= 32'd0;
     end else begin
       tap_req <= 1'b0;
