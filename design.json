@@ -79,12 +79,13 @@
   "plusargs": [
    "+test=workload",
    "+test=resets",
-   "+test=reset_sweep",
-   "+test=clock_switch",
+   "+test=reset_sweep +access=write +seed=1",
+   "+test=reset_sweep +access=read +seed=2",
+   "+test=clock_switch +seed=3",
    "+test=capture_taps",
    "+test=overrun_gap",
-   "+test=bypass",
-   "+test=apb_errors",
+   "+test=bypass +seed=4",
+   "+test=apb_errors +seed=5",
    "+test=timing_step",
    "+test=max_step"
   ]
