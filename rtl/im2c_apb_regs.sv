@@ -236,7 +236,11 @@ module im2c_apb_regs #(
         registers.delay_init <= pwdata[17:0];
       end
       if (hit_poly) begin
-        registers.coef[16 * coef_index +: 16] <= pwdata[15:0];
+        for (int slot = 0; slot < 16; slot++) begin
+          if (coef_index == 4'(slot)) begin
+            registers.coef[16 * slot +: 16] <= pwdata[15:0];
+          end
+        end
       end
     end
   end
