@@ -36,6 +36,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# clock gates from register enables, on the kit's gate with a test enable;
+# the floorplan stage ties each test enable to scan_en
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
+
 read_rtl -top im2c {*}[lsort [glob rtl/*.sv]]
 read_sdc -read_dir /opt/signoff constraints/im2c_flow.sdc
 
