@@ -14,6 +14,11 @@ source constraints/im2c_crossings.sdc
 set_input_delay {*}$core_reference -max 200 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
+# The pclk test multiplexer passes pclk or scan_clk to the APB registers,
+# never both, so paths launched by one and caught by the other exist in no
+# mode.
+set_clock_groups -logically_exclusive -group [get_clocks pclk] -group [get_clocks scan_clk]
+
 # In shift scan_clk is the master of clk_core, so only hold between them is
 # real here. Setup is bounded like a crossing instead of at the few ps that two
 # unrelated periods give.

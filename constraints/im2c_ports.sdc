@@ -37,9 +37,21 @@ set_output_delay {*}$apb_reference -max 4500 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # scan data, north edge
-# The chains shift on clk_core and, for the APB chains, on the APB clock. In the
+# The chains shift on clk_core and, for the APB chain, on the APB clock. Scan
+# stitching gives the APB registers the last chain (index 15), so its ports
+# count from the APB clock's mean arrival, the others from clk_core's. In the
 # functional modes the ports only reach scan inputs that scan_en deselects.
-set_input_delay {*}$core_reference -max 400 [get_ports scan_in*]
-set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_reference -max 400 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_reference -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_reference -max 400 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_reference -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb_reference -max 400 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_reference -max 400 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[15]}]
