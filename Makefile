@@ -18,10 +18,22 @@ floorplan_key = $(call content_key,$(FLOW_DIR)/synth/im2c.v $(SDC) $(FLOW_COMMON
 	flow/clock_cells.tcl)
 place_key = $(call content_key,$(FLOW_DIR)/floorplan/im2c.odb $(SDC) $(FLOW_COMMON) \
 	flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/picture.tcl)
+cts_key = $(call content_key,$(FLOW_DIR)/place/im2c.odb $(SDC) $(FLOW_COMMON) \
+	flow/cts.tcl flow/clock_cells.tcl flow/timing_report.tcl)
+route_key = $(call content_key,$(FLOW_DIR)/cts/im2c.odb $(SDC) $(FLOW_COMMON) \
+	flow/route.tcl flow/clock_cells.tcl flow/timing_report.tcl)
+final_key = $(call content_key,$(FLOW_DIR)/route/im2c.odb $(FLOW_COMMON) \
+	flow/final.tcl flow/stream_gds.py flow/picture.tcl)
 
-.PHONY: all synth floorplan place cts route final clean-flow
+# timing of a stage in the three modes at both corners
+MODES := func_A func_B shift
+CORNERS := SS FF
+timing_reports = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	$(call layout,timing_report,$(1),$(mode),$(corner)) &&)) true
 
-all: place
+.PHONY: all synth floorplan place cts route final clock_report clean-flow
+
+all: final
 
 synth:
 	@$(MAKE) --no-print-directory $(FLOW_DIR)/synth/key.$(synth_key)
@@ -48,14 +60,54 @@ $(FLOW_DIR)/place/key.%:
 	rm -rf $(FLOW_DIR)/place
 	mkdir -p $(FLOW_DIR)/place
 	$(call layout,place,$(FLOW_DIR)/place)
-	$(call layout,timing_report,$(FLOW_DIR)/place,func_A)
+	$(call layout,timing_report,$(FLOW_DIR)/place,func_A,SS)
 	STAGE_DIR=$(FLOW_DIR)/place PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
 	touch $@
 
-cts route final:
-	@echo "the $@ stage is not written yet" >&2
-	@false
+cts: place
+	@$(MAKE) --no-print-directory $(FLOW_DIR)/cts/key.$(cts_key)
+
+route: cts
+	@$(MAKE) --no-print-directory $(FLOW_DIR)/route/key.$(route_key)
+
+final: route
+	@$(MAKE) --no-print-directory $(FLOW_DIR)/final/key.$(final_key)
+
+$(FLOW_DIR)/cts/key.%:
+	rm -rf $(FLOW_DIR)/cts
+	mkdir -p $(FLOW_DIR)/cts
+	$(call layout,cts,$(FLOW_DIR)/cts)
+	$(call timing_reports,$(FLOW_DIR)/cts)
+	touch $@
+
+$(FLOW_DIR)/route/key.%:
+	rm -rf $(FLOW_DIR)/route
+	mkdir -p $(FLOW_DIR)/route
+	$(call layout,route,$(FLOW_DIR)/route)
+	$(call timing_reports,$(FLOW_DIR)/route)
+	touch $@
+
+$(FLOW_DIR)/final/key.%:
+	rm -rf $(FLOW_DIR)/final
+	mkdir -p $(FLOW_DIR)/final
+	$(call layout,final,$(FLOW_DIR)/final)
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt PLATFORM_DIR=$(PLATFORM_DIR) \
+		klayout -zz -r flow/stream_gds.py -rd def=$(FLOW_DIR)/final/im2c.def -rd gds=$(FLOW_DIR)/final/im2c.gds \
+		> $(FLOW_DIR)/final/stream_gds.log 2>&1
+	STAGE_DIR=$(FLOW_DIR)/final PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
+	touch $@
+
+# insertion delay and skew from the routed database (CLOCK_STAGE=cts: from the
+# placed tree), one mode and one corner a run
+CLOCK_STAGE ?= final
+clock_report: $(CLOCK_STAGE)
+	for mode in func_A func_B; do for corner in $(CORNERS); do \
+		MODE=$$mode CORNER=$$corner STAGE=$(CLOCK_STAGE) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report_$${mode}_$${corner}.log 2>&1 \
+		|| { tail -n 5 $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report_$${mode}_$${corner}.log; exit 1; }; \
+		grep '^FIGURE' $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report_$${mode}_$${corner}.log; done; done
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -5,52 +5,66 @@ Physical design
 placed by script around the data flow: the delay-line banks in the west middle
 next to the TX inputs, the capture banks in one row along the north under the
 APB registers, the canceller in the centre and east, and the clock switch in
-the south centre beside the clock pins. This document derives the outline, the
-SRAM and pin placement, the power grid and the threshold-voltage plan. The
-scripts are in ``flow/``, the constraints in ``constraints/``, and the figures
-quoted here come from the runs listed in ``runs/runs.rst``.
+the south centre beside the clock pins. One clock tree behind the clock switch
+reaches every flop and SRAM, and the block is routed on M2 to M7. This
+document derives the outline, the SRAM and pin placement, the power grid, the
+threshold-voltage plan, the clock gating and the clock tree, and gives the
+routed results. The scripts are in ``flow/``, the constraints in
+``constraints/``, and the figures quoted here come from the runs listed in
+``runs/runs.rst``.
 
 Outline
 -------
 
-The outline follows from the measured area at a starting utilization of 53%,
+The outline follows from the netlist's area at a starting utilization of 53%,
 counted as standard cells (scan flops included), taps and SRAMs over the core,
-and an aspect ratio of 1.4:1 with the long side horizontal. The figures are
-those of runs ``synth-01`` and ``place-02`` at ``NLMS_TAPS`` = 12.
+and an aspect ratio of 1.4:1 with the long side horizontal. The floorplan
+stage derives it from the netlist it reads, before anything is placed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - How it is counted
+   * - cells
+     - the synthesized netlist's standard cells, by their LEF footprints
+   * - scan growth
+     - for each DFFHQN that is swapped, the SDFH twin's area less its own
+   * - SRAMs
+     - LEF footprints, 8 x 351.1 and 8 x 702.2 um2
+   * - taps and end caps
+     - one tap every 20 um and two end caps in each row, about 0.029 um2
+       each, for the core being derived (two rounds settle it)
+
+The core area is the sum over 0.53. Its width is the square root of 1.4 times
+that area and its height the square root of the area over 1.4, each rounded
+to whole sites (0.054 um) and rows (0.27 um). The die adds a margin of 2.16 um
+(eight rows) on each side for the pins. The stage then counts the placed
+cells, taps and SRAMs and stops if the utilization lies more than one point
+from 53%, which would mean that the tap estimate no longer fits. Until the
+RTL is frozen the outline follows each netlist; at the freeze its figures
+become the fixed outline.
+
+.. list-table:: Outline of run ``final-04`` (``NLMS_TAPS`` = 8)
+   :header-rows: 1
+
+   * - Item
      - Area (um2)
-     - Source
-   * - logic cells after synthesis, 61,856 instances
-     - 8,349
-     - synthesis report, SRAMs excluded
-   * - scan flops, 8,981 DFFHQN swapped for SDFH
-     - about 650 more
-     - floorplan report
-   * - taps and row end caps, 6,319 cells
-     - 184
-     - floorplan report
-   * - SRAMs, 8 x 351.1 and 8 x 702.2 (LEF footprints)
+   * - cells, 49,210 from synthesis with 193 clock gates
+     - 7,037
+   * - scan growth, 8,247 flops swapped for SDFH
+     - 601
+   * - taps and end caps (estimate)
+     - 198
+   * - SRAMs
      - 8,427
-     - kit LEF
-   * - total at the floorplan
-     - 17,615
-     - floorplan report
+   * - total
+     - 16,263
 
-17,615 um2 at 53% needs 33,240 um2 of core, which at 1.4:1 is 215.7 x 154.1 um.
-Rounded to whole sites (0.054 um) and rows (0.27 um), the core is
-214.92 x 153.63 um (3,980 sites by 569 rows, 1.40:1), which gives 53.3%. The
-die adds a margin of 2.16 um (eight rows) on each side for the pins and is
-219.24 x 157.95 um. The floorplan stage recomputes the utilization from the
-netlist it reads and stops if it lies more than three points from 53%, so a
-grown netlist cannot pass unnoticed into placement.
-
-The outline is sized for the committed RTL. A different ``NLMS_TAPS`` changes
-it: each tap adds about 2,080 logic cells, so the outline is fixed again once
-the tap count is frozen.
+16,263 um2 at 53% needs 30,685 um2 of core, which is 207.25 x 147.96 um
+(3,838 sites by 548 rows, 1.40:1). The die is 211.57 x 152.28 um, and the
+floorplan counts 53.0%. At ``NLMS_TAPS`` = 12 (``final-01``) the same
+derivation gave a core of 214.87 x 153.36 um.
 
 Floorplan
 ---------
@@ -82,9 +96,9 @@ Floorplan
      - clock pins, clock switch and the root of the tree
      - placed by the timing-driven placer
 
-The vertical budget is 14.04 um of APB strip, 42 um of capture row and
-97.59 um below it, in which the 89.4 um delay-line block is centred with about
-4 um to spare above and below.
+The vertical budget is 14.04 um of APB strip, 42 um of capture row and the
+rest of the core below it (91.92 um in ``final-04``), in which the 89.4 um
+delay-line block is centred with about 4 um to spare above and below.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -147,7 +161,8 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the cells'
-own pins and the rails, so nothing of the block rises above M7.
+own pins, the router's short pin access and the rails, so no signal of the
+block rises above M7.
 
 Power grid
 ----------
@@ -195,8 +210,7 @@ the kit's deck.
 
 The drop analysis (at most 2% per rail) feeds each rail only where the chip's
 M8 straps cross the M7 pins, with 2.0 mW per 256x64 and 1.2 mW per 256x32.
-It has not been run yet on this grid; the figures will come with the routed
-database.
+It has not been run on this grid; the routed database is ready for it.
 
 Threshold voltages
 ------------------
@@ -215,13 +229,16 @@ Threshold voltages
      - SLVT
      - the floorplan stage moves every cell of the clock path to its SLVT
        twin, with the same footprint and pins
-   * - tree buffers
+   * - tree buffers and the SRAM clock leaves
      - SLVT
-     - the tree builder's buffer list (clock tree stage, not written yet)
+     - the tree builder's buffer list has only SLVT buffers; after the tree
+       and after each repair the clock network is followed from the four
+       clock pins to every register and SRAM clock pin, and any cell on it
+       that is not SLVT moves to its SLVT twin
 
-The SLVT share is held under 32% of the instances. After placement
-(``place-03``) it is 8.8% of the logic cells: 38,685 RVT, 20,594 LVT and
-5,702 SLVT.
+The SLVT share is held under 32% of the instances. In run ``final-04`` it is
+8.1% of the instances (4,429 of 54,664, taps and fillers left out), of which
+the clock path holds about 630 cells.
 
 Port environment
 ----------------
@@ -230,7 +247,16 @@ The constraints model the neighbours as follows. The DFE blocks, the APB
 fabric and the test controller drive every input through a BUFx4 (RVT), and
 the chip's clock tree drives every clock pin through a BUFx4 (SLVT), both
 within the drive strength of 8 that sign-off allows. Every output sees 3 fF, a
-buffer input and a short abutted wire.
+buffer input and a short abutted wire. Placement puts a buffer on every port
+that switches (``buffer_ports``), so that no port meets logic directly.
+
+The scan ports have a budget of 400 ps of the clock that shifts their chain.
+Chains 0 to 14 shift on ``clk_core`` and chain 15, which holds the APB
+registers alone, on the APB clock, so ``scan_in[15]`` and ``scan_out[15]``
+count from the APB clock's mean arrival and the others from ``clk_core``'s.
+Timed against ``clk_core``, ``scan_in[15]`` was a crossing into the APB
+registers: in ``shift`` its hold was never repaired (-6.9 ps at FF in
+``final-02``), and in the functional modes sign-off read its setup 7 ps short.
 
 Scan
 ----
@@ -238,48 +264,299 @@ Scan
 After the floorplan every plain rising-edge flop is swapped for the SDFH of
 the same size and flavour, with its scan enable on ``scan_en``. The reset
 synchronizers and the flops of the clock switch keep their flops. The scan
-flops (9,447 in ``place-03``) are stitched after the first global placement
-into 16 chains by location. The ``clk_core`` flops are cut into vertical
-strips of equal count and the APB flops get chains of their own at the top
-indices. Each chain runs down the west half of its strip and back up the east
-half, so that both of its ends lie near the north pins. A synchronizer's first
+flops (8,247 in ``final-04``) are stitched after the first global placement
+into 16 chains by location. The ``clk_core`` flops are cut into 15 vertical
+strips of equal count and the APB flops take the last chain alone. Each
+chain runs down the west half of its strip and back up the east half, so that
+both of its ends lie near the north pins. A synchronizer's first
 stage is always followed by its second stage, so its output reaches nothing
 else and no chain ends on it. The stitch script stops if any scan flop is left
 off a chain, or if a chain ends on a first stage.
 
-Placement results
------------------
+Every clock gate but the two of the clock switch takes ``scan_en`` on its test
+enable (SE), so that every gated register shifts. Synthesis ties the test
+enable of the gates it infers low, so the same step moves each SE pin to
+``scan_en`` and removes the tie cell that is left without a load.
 
-Run ``place-03``, at the slow corner (SS) in ``func_A`` with ideal clocks,
-5% derates (10% on the SRAMs), scan flops and uncertainty included. Its RTL
-is newer than that of the outline and fills the core to 54.1% at the
-floorplan.
+Clock gating
+------------
 
-.. list-table::
+Synthesis turns register enables into clock gates (``ICGx2``, RVT in the
+netlist, SLVT after the floorplan) wherever four bits or more share one enable.
+Most gated registers are in the data path that runs at the reference rate or
+the RX rate: the decimator (647 bits), the Farrow (476), the NLMS engine
+(276), the timing loop (158), the envelope (148) and the NCO (105), then the
+status crossings, the capture buffer and the coarse delay. Only registers
+with a plain enable are gated: registers whose synchronous reset overrides
+their enable keep their enable multiplexers, because synthesis gates no
+enable that a reset overrides.
+
+.. list-table:: Clock gating in run ``final-04``
    :header-rows: 1
 
    * - Figure
      - Value
-     - Target
-   * - setup WNS
-     - -28.0 ps
-     - no worse than -41 ps (5% of 813.8 ps)
-   * - setup TNS
-     - -115.8 ps
-     -
-   * - hold WNS (ideal clocks)
-     - -4.2 ps
-     - repaired after the clock tree
-   * - utilization after repair
-     - 55.1%
-     -
-   * - SLVT share of logic cells
-     - 8.8%
-     - at most 32% of instances
-   * - slew, capacitance and fanout violations
-     - none
-     -
+   * - clock gates (switch gates excluded)
+     - 193
+   * - registers behind a gate
+     - 2,121 of 8,292 (25.6%)
+   * - enables left ungated as late or untimed
+     - 34 bits
 
-The failing paths are the NLMS taps' second multiplier stage and the timing
-loop's accumulate, both logic depth; the run record lists them. The clock
-tree, routing and the sign-off of every mode and corner are not run yet.
+Clock tree
+----------
+
+``flow/cts.tcl`` builds one tree for each clock root. For ``clk_core`` the
+tree builder follows ``clk_a`` through the clock switch to the output of the
+test multiplexer and builds one tree from there to every flop, with the
+193 clock gates as branch points balanced against the ungated leaves.
+``pclk`` and ``scan_clk`` get trees of their own (the APB registers behind the
+pclk test multiplexer), and ``clk_b`` gets a short tree to the switch's own
+flops. The tree uses SLVT buffers only (BUFx4 to BUFx12f, a BUFx16f at the
+root), clusters of up to 24 sinks and a skew limit of 40 ps. Clock wires are
+estimated on M5 (19 ohm/um), on which the tree is routed, not at the
+platform's 51 ohm/um for clock wires.
+
+The SRAM clock pins are taken off ``clk_core`` before the tree is built,
+because the tree builder would give them a macro tree of their own, clocked
+well ahead of the flops. After the tree each SRAM gets a leaf buffer of its
+own (BUFx4f, SLVT) beside its clock pin, driven from the net that feeds the
+register leaf nearest to that pin, so the SRAMs sit at the depth of the
+register leaves. Hung straight on a register leaf, an SRAM pin and its wire
+slowed that leaf by about 40 ps, and the port registers on it went 44 ps off
+their mean (run ``cts-02``).
+
+After the tree the constraints are read again with the tree built, so that
+the port budgets refer to the mean clock arrival at the registers. Setup is
+repaired with a margin of 10 ps, then hold with a margin of 15 ps at both
+corners (SS and FF loaded together), because the SRAM inputs need about 50 ps
+of hold and the routed wires move small margins. Detailed placement follows.
+
+The insertion delay and skew are measured by ``scripts/clock_report.tcl``
+(``make clock_report``) on the final DEF with the extracted SPEF, one mode and
+one corner at a time, from the ``clk_a`` or ``clk_b`` pin through the switch
+to every flop and SRAM clock pin. Insertion is the late arrival with the 5%
+derate; skew is the spread of the late arrivals over all sinks; the port
+registers (the first registers behind ``tx_*`` and ``rx_in_*`` and the last
+ahead of ``rx_out_*``, 104 in all) are held to their own mean of the midpoint
+of early and late arrival. The script fails on a missed limit, on a missing
+section (fewer than 1,000 register sinks, other than 16 SRAM pins, fewer than
+99 port registers) and on an arrival that it cannot read.
+
+.. list-table:: Clock figures of run ``final-04``, routed and extracted (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Insertion max
+     - Insertion min (early)
+     - Mean
+     - Skew
+     - SRAM pins
+     - Port registers from their mean
+   * - func_A, SS
+     - 282.2
+     - 206.6
+     - 253.5
+     - 37.0
+     - 273.0 to 282.2
+     - 5.2
+   * - func_A, FF
+     - 178.5
+     - 132.2
+     - 162.2
+     - 22.8
+     - 170.4 to 178.5
+     - 4.8
+   * - func_B, SS
+     - 282.3
+     - 205.6
+     - 253.6
+     - 37.0
+     - 273.1 to 282.3
+     - 5.2
+   * - func_B, FF
+     - 177.9
+     - 131.0
+     - 161.5
+     - 22.8
+     - 169.7 to 177.9
+     - 4.8
+   * - limit
+     - 380
+     -
+     -
+     - 80
+     -
+     - 30
+
+The SRAM pins are the latest sinks, up to 29 ps after the mean, since each
+BUFx4f leaf drives a 25 fF pin, and they set the skew; the registers alone
+spread by less. Sign-off's own clock figures on ``final-04`` are 14.3 ps of
+tree skew and 6.7 ps of port-register spread.
+
+Routing
+-------
+
+``flow/route.tcl`` reads the tree's database with both corners, maps the
+crowded places of a trial route (``congestion.rpt``), and routes globally
+with the capacity of M2 cut by 45%, M3 by 30% and M4 to M7 by 20%, since M2
+and M3 carry the pin access of the dense rows. Global routing stops the stage
+if overflow is left. Timing is then repaired on the global routes (setup
+margin 10 ps, hold 15 ps), the cells are legalized and the changed nets are
+routed again. The kit's technology LEF states no antenna rules, so the
+antenna check finds nothing; it still runs, and a violation would stop the
+stage (the kit has no diode cell). Detailed routing runs on M2 to M7, then
+setup and hold are repaired on extracted wires at SS and FF (setup margin
+12 ps, hold 10 ps), rerouted and extracted again. The setup margins cover the
+11 ps by which sign-off's extraction read a path worse than the flow's in
+``final-01``. Filler cells of each flavour fill every gap, the supply pins
+are connected again, and the router's checker counts the violations left.
+
+.. list-table:: Routing of run ``final-04``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - trial route, crowded places
+     - none listed
+   * - first global routes
+     - 3,819 tracks over on 2,653 gcell edges, cleared in two rounds
+   * - global route overflow at the end
+     - 0
+   * - tightest gcell
+     - (22.8, 88.9) um, 87% of what detailed routing can fill
+   * - usage by layer, M2 to M7
+     - 16%, 20%, 19%, 11%, 18%, 11%
+   * - detailed route violations
+     - 0
+   * - antenna violations
+     - 0 (no rules in the kit's LEF)
+
+Final views
+-----------
+
+``flow/final.tcl`` writes the database, ``build/flow/final/im2c.def`` (the
+DEF that sign-off reads), the routed netlist (fillers and taps left out) and
+the SPEF of one extraction, which serves both corners since the kit has one
+set of rules. ``flow/stream_gds.py`` merges ``build/flow/final/im2c.gds`` in
+KLayout with the platform's layer map: each cell stays an instance of its
+layout from the kit's GDS, and every LEF is named by its full path. The
+platform's ``.lyt`` names its technology LEF relative to the DEF's folder, and
+a DEF streamed from elsewhere then loses its vias with warnings only. The
+script stops on a cell without layout other than the SRAMs, which have no GDS
+in the kit and stay as their LEF abstracts. ``flow/picture.tcl`` draws
+``build/flow/final/im2c.png`` from the DEF.
+
+Timing results
+--------------
+
+Each stage is timed in the three sign-off modes at SS and FF, one corner a
+session, with the sign-off constraints, 5% derates (10% on the SRAMs) and
+uncertainty (``flow/timing_report.tcl``). Before the tree the clocks are
+ideal and the wires estimated; after the tree the clocks are propagated; after
+routing the parasitics are extracted. Hold slack counts the 8 ps of hold
+uncertainty.
+
+.. list-table:: Run ``final-04`` (``NLMS_TAPS`` = 8), routed and extracted (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - func_A, SS
+     - +20.3
+     - 0
+     - +34.3
+   * - func_A, FF
+     - +257.1
+     - 0
+     - +11.2
+   * - func_B, SS
+     - +223.7
+     - 0
+     - +34.3
+   * - func_B, FF
+     - +460.5
+     - 0
+     - +11.2
+   * - shift, SS
+     - +415.3
+     - 0
+     - +34.3
+   * - shift, FF
+     - +575.6
+     - 0
+     - +9.6
+
+The worst setup path is the timing loop's multiplier
+(``u_timing_loop.operand_operation[1]`` to ``partial_sum[19]``, +20.3 ps in
+``func_A``). The worst hold is ``apb_paddr[11]`` into
+``u_core_access.request_address[11]`` in ``shift`` at FF (+9.6 ps). The
+core-to-APB crossings in ``shift``, which the flow sees only through its own
+``scan_clk`` to ``clk_core`` relation, come next. Slew, capacitance and fanout
+show no violation in any mode.
+
+Sign-off was run on this layout for the checks ``constrained``, ``slack``,
+``clocks``, ``electrical`` and ``routing``, with its own extraction, and
+passed all five:
+
+.. list-table:: Sign-off figures of run ``final-04`` (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - func_A
+     - +28.3
+     - +266.7
+     - +34.0
+     - +13.8
+   * - func_B
+     - +231.8
+     - +470.2
+     - +34.0
+     - +13.8
+   * - shift
+     - +417.1
+     - +576.4
+     - +33.8
+     - +7.9
+
+Its clock figures: insertion 256 ps (mean), tree skew 14.3 ps, port registers
+6.7 ps from their mean, clock slew 24.7 ps; 0 router violations.
+
+.. list-table:: Layout of run ``final-04``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - instances (cells and SRAMs, taps and fillers left out)
+     - 54,664
+   * - hold buffers
+     - 2,083
+   * - clock tree buffers, SRAM leaves included
+     - 433
+   * - utilization (cells, taps, SRAMs over the core)
+     - 54.9%
+   * - SLVT share of the instances
+     - 8.1%
+
+Before hold repair after the tree, 1,000 endpoints missed hold at FF, by up
+to 36.6 ps, most of them scan inputs (SI) fed straight from the previous
+flop's output. The flow's constraints make ``pclk`` and ``scan_clk``
+logically exclusive, as the pclk test multiplexer is; without that, every APB
+path was also checked from ``pclk`` to ``scan_clk`` and the repair added
+about 3,800 hold buffers more (``final-03``).
+
+The RX input registers (``u_rx_path.input_*``) are not kept in the west
+strip: the timing-driven placer puts them up to about 130 um east of their
+pins, next to the subtractor. Their 360 ps budget is met, but the strip holds
+only the TX input registers, and a region for the RX registers is an open
+item.
+
+Not run here: the drop analysis, DRC and LVS on the GDS, and the other
+sign-off checks (function, equivalence, crossings, placement, grid, power,
+IR drop, decks).

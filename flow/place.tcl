@@ -9,6 +9,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.62
 source flow/scan_stitch.tcl
 
+# a buffer at every port that switches, as the block's pins need
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,5 +1,5 @@
 # Sixteen chains, stitched by location after global placement. The APB
-# registers (pclk) get chains of their own at the top indices. Each chain takes
+# registers (pclk) get the last chain of their own. Each chain takes
 # a vertical strip of its domain's flops and snakes through it in bands, top
 # to bottom, so that neighbours in the chain are neighbours on the die.
 set block [ord::get_db_block]
@@ -71,7 +71,10 @@ foreach inst $scan_flops {
 
 set apb_count [llength [dict get $units apb]]
 set core_count [llength [dict get $units core]]
-set apb_chains [expr {max(1, round($chain_count * double($apb_count) / ($apb_count + $core_count)))}]
+# The APB registers (about 570, as many as a core chain holds) take the last
+# chain alone; the constraints time scan_in[15] and scan_out[15] on the APB
+# clock for that reason.
+set apb_chains 1
 set core_chains [expr {$chain_count - $apb_chains}]
 
 # strips by x; each strip runs down its west half and back up its east half

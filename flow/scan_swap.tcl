@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops swapped, $kept switch and synchronizer flops kept"
 
 # Clock gates hold their gate open while scan_en is high, except the clock
-# switch's own, which must follow the switch.
+# switch's own, which must follow the switch. Synthesis ties the test enable
+# of the gates that it infers low, and the tie cells go with it.
 set gates_joined 0
+set clock_gates 0
+set gated_registers 0
 foreach inst [$block getInsts] {
     if {![string match "ICG*" [[$inst getMaster] getName]]} {
         continue
@@ -46,11 +49,34 @@ foreach inst [$block getInsts] {
     if {[string match "*clk_mux.*" [$inst getName]]} {
         continue
     }
+    incr clock_gates
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match "SDFH*" [[[$load getInst] getMaster] getName]]} {
+            incr gated_registers
+        }
+    }
     set test_enable [$inst findITerm SE]
-    if {[$test_enable getNet] ne $scan_enable} {
-        $test_enable disconnect
-        $test_enable connect $scan_enable
-        incr gates_joined
+    set tie [$test_enable getNet]
+    if {$tie eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates_joined
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+        set pins [$tie getITerms]
+        if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal]} {
+            odb::dbInst_destroy [[lindex $pins 0] getInst]
+            odb::dbNet_destroy $tie
+        }
+    }
+}
+set register_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
+        incr register_count
     }
 }
 puts "scan swap: $gates_joined clock gates joined to scan_en"
+puts "scan swap: $clock_gates clock gates in front of $gated_registers of $register_count registers"

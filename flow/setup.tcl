@@ -1,18 +1,29 @@
-# kit views, slow corner
+# kit views: the slow corner (SS) alone, or each corner that a stage lists in
+# corners before it sources this file
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
+if {![info exists corners]} {
+    set corners SS
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
 
 set lib_dir $platform/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour {RVT LVT SLVT} {
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+    # the SRAMs have a typical view only, derated in the constraints
+    read_liberty {*}$scope $lib_dir/fakeram7_256x32.lib
+    read_liberty {*}$scope $lib_dir/fakeram_256x64.lib
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
-read_liberty $lib_dir/fakeram_256x64.lib
 
 # Weak cells crowd the pins. DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

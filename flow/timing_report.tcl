@@ -1,12 +1,24 @@
+# one mode at one corner; clocks propagated once the tree is built, and
+# parasitics extracted once the design is routed
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
+set corners [expr {$::env(CORNER) eq "" ? "SS" : $::env(CORNER)}]
+set stage [file tail $::env(STAGE_DIR)]
 read_db $::env(STAGE_DIR)/im2c.odb
 source flow/setup.tcl
+set ::clock_tree_built [expr {$stage in {cts route final}}]
 read_sdc constraints/im2c_$mode.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage in {route final}} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    if {$::clock_tree_built} {
+        set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+}
 
-set prefix $stage_dir/$mode
+set prefix $stage_dir/$mode.$corners
 report_worst_slack -max -digits 1 > $prefix.summary.rpt
 report_tns -digits 1 >> $prefix.summary.rpt
 report_worst_slack -min -digits 1 >> $prefix.summary.rpt
@@ -16,8 +28,28 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
     -digits 1 > $prefix.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
+# Inputs that nothing reads (APB address bits 1 and 0, pprot, the upper
+# pwdata byte) show as unconstrained endpoints once port delays refer to a
+# register clock pin; they are listed apart, and anything else fails.
 check_setup -verbose > $prefix.check_setup.rpt
-if {[file size $prefix.check_setup.rpt] > 0} {
+set unread {}
+set other {}
+set channel [open $prefix.check_setup.rpt]
+foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} {
+        continue
+    }
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+        lappend unread $name
+    } else {
+        lappend other $line
+    }
+}
+close $channel
+puts "timing report: [llength $unread] unread inputs left unconstrained: $unread"
+if {[llength $other] > 0} {
     error "timing report: check_setup finds unconstrained or unclocked parts in $mode, see $prefix.check_setup.rpt"
 }
 
@@ -25,7 +57,7 @@ if {[file size $prefix.check_setup.rpt] > 0} {
 set counts {R 0 L 0 SL 0 other 0}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match "TAPCELL*" [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         dict incr counts other
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
         dict incr counts $flavour

@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow, rebuilt from the stage whose inputs had
-changed, at the RTL of its day (``NLMS_TAPS`` = 12), at the slow corner (SS). Setup and hold
-are the worst slacks in ``func_A``; before the clock tree they are taken with
-ideal clocks. Area is the placed cell area with the SRAMs. A dash marks a
-figure that the stage does not produce yet.
+changed, at the RTL of its day (``NLMS_TAPS`` = 12 up to ``final-01``, 8 from
+``final-02``). Setup (WNS, TNS) is the worst in ``func_A`` at the slow corner
+(SS); hold is the worst over the three modes at the fast corner (FF) once the
+tree is built, and in ``func_A`` at SS with ideal clocks before it. After routing the parasitics are extracted.
+Area is the cell area with the SRAMs (taps included, fillers not). A dash
+marks a figure that the stage does not produce.
 
 .. list-table::
    :header-rows: 1
@@ -56,5 +58,91 @@ figure that the stage does not produce yet.
      - 18,134
      - ``place-03.rst``
 
-Global routing, detailed routing and the DRC check are not run yet, so
-overflow and DRC count are open in every row.
+   * - ``place-04``
+     - detailed placement
+     - -95.9
+     - -2,492.7
+     - -6.0
+     - -
+     - -
+     - 18,121
+     - ``synth-02.rst``
+   * - ``cts-01``
+     - clock tree
+     - +9.1
+     - 0
+     - +25.4 (SS)
+     - -
+     - -
+     - 18,275
+     - ``cts-01.rst``
+   * - ``cts-02``
+     - clock tree
+     - +16.8
+     - 0
+     - +7.4 (FF)
+     - -
+     - -
+     - 18,268
+     - ``cts-01.rst``
+   * - ``route-01``
+     - fill (stopped)
+     - +7.8 (flow)
+     - 0
+     - +12.9 (flow)
+     - 0
+     - 0
+     - -
+     - ``route-01.rst``
+   * - ``route-02``
+     - routed, filled
+     - +17.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - not kept
+     - ``cts-01.rst``
+   * - ``final-01``
+     - final DEF, GDS, netlist
+     - +4.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 18,315
+     - ``final-01.rst``
+   * - ``final-02``
+     - final DEF, GDS, netlist
+     - +27.7
+     - 0
+     - -6.9 (FF)
+     - 0
+     - 0
+     - 16,980
+     - ``final-02.rst``
+   * - ``final-03``
+     - final DEF, GDS, netlist
+     - +29.2
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 17,007
+     - ``final-02.rst``
+   * - ``final-04``
+     - final DEF, GDS, netlist
+     - +20.3
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 16,820
+     - ``final-04.rst``
+
+``route-01`` stopped before its timing reports; its figures are the router's
+repair summary against the flow's constraints. ``cts-01`` stopped after its
+first timing report (``func_A`` at SS), on the unread APB inputs that
+``check_setup`` lists once the port delays refer to a register clock pin; the
+report now lists those apart. The database of ``route-02`` was replaced by
+the next run before its area was noted.

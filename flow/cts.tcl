@@ -1,0 +1,122 @@
+set corners {SS FF}
+read_db $::env(FLOW_DIR)/place/im2c.odb
+source flow/setup.tcl
+read_sdc constraints/im2c_flow.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The tree is routed on the wide upper layers, so its wires are estimated on
+# M5 (19 ohm/um) and not at the platform's 51 ohm/um for clock wires.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the flops. They are taken off before the tree and hung on leaves of
+# the register tree after it.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set root [$pin getNet]
+    set neighbours {}
+    foreach load [$root getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[[$load getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match "ICG*" [$master getName]]} {
+            lappend neighbours [[$load getInst] getName]
+        }
+    }
+    dict set sram_clocks [$inst getName] $neighbours
+    $pin disconnect
+}
+puts "clock tree: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+
+# one tree for each clock root, SLVT buffers only
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 \
+    -max_skew 40
+
+# Each SRAM gets a leaf buffer of its own, driven from the net that feeds
+# the register leaf nearest to its clock pin, so it sits at the depth of the
+# register leaves. Hung straight on a register leaf, its pin and wire slowed
+# that leaf by about 40 ps, and the registers on it with it. The leaves
+# searched are those of the flops that shared the SRAM's net before the tree.
+set db [ord::get_db]
+set sram_buffer [$db findMaster BUFx4f_ASAP7_75t_SL]
+set index 0
+dict for {name neighbours} $sram_clocks {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach flop_name $neighbours {
+        set leaf [[[$block findInst $flop_name] findITerm CLK] getNet]
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [$driver getInst]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no register leaf found for $name"
+    }
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+    set leaf [odb::dbNet_create $block "clknet_sram_$index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    $pin connect $leaf
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s on its own leaf from %s, beside %s (%.1f um)" \
+        $name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr index
+}
+detailed_placement
+
+# new tree and repair cells on the clock path stay SLVT
+source flow/clock_cells.tcl
+
+# Port budgets follow the tree: the constraints are read again with the
+# tree built, so the port delays refer to the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/im2c_flow.sdc
+estimate_parasitics -placement
+
+proc report_tree {file} {
+    report_clock_skew -digits 1 > $file
+    report_clock_latency -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    report_wns -digits 1 >> $file
+    report_wns -min -digits 1 >> $file
+}
+report_tree $stage_dir/skew_before_repair.rpt
+
+# Setup, then hold at both corners. Setup aims 10 ps past the target, since
+# sign-off's extraction read about 11 ps worse than the flow's on the routed
+# block. Hold aims 15 ps past the uncertainty, because the SRAM inputs need
+# about 50 ps of hold at every corner and the routed wires move the small
+# margins.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+source flow/clock_cells.tcl
+global_connect
+
+estimate_parasitics -placement
+report_tree $stage_dir/skew.rpt
+
+write_stage im2c

@@ -1,0 +1,156 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set platform $::env(PLATFORM_DIR)
+# the routed block, or with STAGE=cts the placed tree on estimated wires
+set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "final"}]
+set stage_dir $::env(FLOW_DIR)/$stage
+# limits in ps, each open to a lower figure for a test of the script itself
+proc limit {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set insertion_limit [limit INSERTION_LIMIT 380]
+set skew_limit [limit SKEW_LIMIT 80]
+set port_limit [limit PORT_SPREAD_LIMIT 30]
+if {$mode ni {func_A func_B} || $corner ni {SS FF}} {
+    error "clock report: MODE must be func_A or func_B and CORNER SS or FF"
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeram_256x64.lef
+set lib_dir $platform/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_def $stage_dir/im2c.def
+
+# The port budgets in the constraints refer to the mean arrival, which needs
+# the parasitics; the SPEF is read again after the loads that the
+# constraints set.
+set ::clock_tree_built 1
+if {$stage eq "final"} {
+    read_spef $stage_dir/im2c.spef
+    read_sdc constraints/im2c_$mode.sdc
+    read_spef $stage_dir/im2c.spef
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    read_sdc constraints/im2c_$mode.sdc
+    estimate_parasitics -placement
+}
+
+# sinks: every rising-edge register of clk_core and the SRAM clock pins
+set register_pins [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins]
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+if {[llength $register_pins] < 1000} {
+    error "clock report: only [llength $register_pins] register clock pins found on clk_core"
+}
+if {[llength $sram_pins] != 16} {
+    error "clock report: [llength $sram_pins] SRAM clock pins found, 16 expected"
+}
+
+# arrival of the rising clk_core edge at a pin, early and late, in ps
+proc arrival {pin} {
+    sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock report: no clk_core arrival read at [get_full_name $pin]: $text"
+    }
+    list $early $late
+}
+
+set early_all {}
+set late_all {}
+set late_by_pin {}
+foreach pin [concat $register_pins $sram_pins] {
+    lassign [arrival $pin] early late
+    lappend early_all $early
+    lappend late_all $late
+    dict set late_by_pin [get_full_name $pin] [list $early $late]
+}
+set sink_count [llength $late_all]
+set late_sorted [lsort -real $late_all]
+set insertion_max [lindex $late_sorted end]
+set insertion_min [lindex [lsort -real $early_all] 0]
+set insertion_mean [expr {[tcl::mathop::+ {*}$late_all] / $sink_count}]
+set skew [expr {$insertion_max - [lindex $late_sorted 0]}]
+
+set sram_late [lmap pin $sram_pins {lindex [dict get $late_by_pin [get_full_name $pin]] 1}]
+set sram_max [tcl::mathfunc::max {*}$sram_late]
+set sram_min [tcl::mathfunc::min {*}$sram_late]
+
+# port registers: the first registers behind tx_* and rx_in_*, and the last
+# registers ahead of rx_out_*
+set port_cells {}
+foreach path_end [find_timing_paths -from [get_ports {tx_* rx_in_*}] -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [[$path_end pin] instance]] 1
+}
+foreach path_end [find_timing_paths -to [get_ports rx_out_*] -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {$name ne "" && [get_pins -quiet $name/CLK] ne ""} {
+            dict set port_cells $name 1
+            break
+        }
+    }
+}
+set port_middle {}
+foreach name [dict keys $port_cells] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+        error "clock report: port register $name has no CLK pin"
+    }
+    lassign [dict get $late_by_pin [get_full_name $clock_pin]] early late
+    lappend port_middle [expr {($early + $late) / 2.0}]
+}
+if {[llength $port_middle] < 99} {
+    error "clock report: only [llength $port_middle] port registers found, 99 expected"
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_middle] / [llength $port_middle]}]
+set port_spread 0.0
+foreach time $port_middle {
+    set port_spread [expr {max($port_spread, abs($time - $port_mean))}]
+}
+
+proc figure {name value} {
+    puts [format "FIGURE %s %s %s %.1f" $::mode $::corner $name $value]
+}
+figure sinks $sink_count
+figure insertion_max_ps $insertion_max
+figure insertion_min_ps $insertion_min
+figure insertion_mean_ps $insertion_mean
+figure skew_ps $skew
+figure sram_insertion_max_ps $sram_max
+figure sram_insertion_min_ps $sram_min
+figure port_registers [llength $port_middle]
+figure port_mean_ps $port_mean
+figure port_spread_ps $port_spread
+
+set missed {}
+if {$insertion_max > $insertion_limit} {
+    lappend missed [format "insertion %.1f ps over %s ps" $insertion_max $insertion_limit]
+}
+if {$skew > $skew_limit} {
+    lappend missed [format "skew %.1f ps over %s ps" $skew $skew_limit]
+}
+if {$port_spread > $port_limit} {
+    lappend missed [format "port registers %.1f ps from their mean, over %s ps" $port_spread $port_limit]
+}
+if {[llength $missed] > 0} {
+    error "clock report: $mode $corner misses: [join $missed {; }]"
+}
+puts "clock report: $mode $corner meets insertion $insertion_limit ps, skew $skew_limit ps, port spread $port_limit ps"
