@@ -118,7 +118,10 @@ Ports
      - 16 each
      - scan_clk
      - north
-     - scan chains; ``scan_out`` is driven low in the RTL and joined to the chains after placement
+     - scan chains, 400 ps in and out in every mode; chains 0 to 14 hold
+       the clk_core flops and chain 15 the APB registers, so ``scan_in[15]``
+       and ``scan_out[15]`` are timed on the APB clock; ``scan_out`` is
+       driven low in the RTL and joined to the chains after placement
    * - ``clk_a``, ``clk_b``
      - in
      - 1 each

@@ -10,7 +10,14 @@ read_def $::env(STAGE_DIR)/im2c.def
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+set picture $::env(STAGE_DIR)/im2c.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set picture $::env(PICTURE_FILE)
+}
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1200 \
-    $::env(STAGE_DIR)/im2c.png
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width $picture
 exit
