@@ -21,6 +21,7 @@
   "rtl/im2c_polyphase_decim.sv",
   "rtl/im2c_reciprocal_rom.sv",
   "rtl/im2c_reset_retime.sv",
+  "rtl/im2c_reset_retime_hold.sv",
   "rtl/im2c_reset_sync.sv",
   "rtl/im2c_rx_path.sv",
   "rtl/im2c_sine_rom.sv",

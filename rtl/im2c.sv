@@ -180,7 +180,7 @@ module im2c (
     .rst_sync_n  (core_rst_sync_n)
   );
 
-  im2c_reset_retime u_core_reset_retime (
+  im2c_reset_retime_hold u_core_reset_retime (
     .clk        (clk_core),
     .hold_n     (core_stop_hold_n),
     .rst_sync_n (core_rst_sync_n),
@@ -195,7 +195,7 @@ module im2c (
     .rst_sync_n  (apb_rst_core_sync_n)
   );
 
-  im2c_reset_retime u_apb_reset_retime_core (
+  im2c_reset_retime_hold u_apb_reset_retime_core (
     .clk        (clk_core),
     .hold_n     (core_stop_hold_n),
     .rst_sync_n (apb_rst_core_sync_n),
@@ -214,7 +214,6 @@ module im2c (
 
   im2c_reset_retime u_apb_reset_retime (
     .clk        (pclk_root),
-    .hold_n     (1'b1),
     .rst_sync_n (apb_rst_sync_n),
     .rst        (apb_rst)
   );
@@ -229,7 +228,6 @@ module im2c (
 
   im2c_reset_retime u_core_reset_retime_pclk (
     .clk        (pclk_root),
-    .hold_n     (1'b1),
     .rst_sync_n (core_rst_pclk_sync_n),
     .rst        (core_rst_pclk)
   );
@@ -246,7 +244,6 @@ module im2c (
 
   im2c_reset_retime u_switch_reset_retime_pclk (
     .clk        (pclk_root),
-    .hold_n     (1'b1),
     .rst_sync_n (switch_rst_pclk_sync_n),
     .rst        (clk_sel_rst)
   );
