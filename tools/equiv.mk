@@ -1,0 +1,83 @@
+# Equivalence of the placed netlist with the RTL, in two proofs that chain:
+# the RTL against the synthesized netlist, guided by the synthesis stages, and
+# the synthesized netlist against the placed one, register by register. The
+# flow through placement runs first; these targets only read its outputs.
+
+EQUIV_DIR ?= build/equiv
+EQUIV_DEF ?= build/flow/place/im2c.def
+EQUIV_SYNTH ?= build/flow/synth/im2c.v
+EQUIV_STAGES ?= build/flow/synth/stages
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 1800
+EQUIV_LAYOUT_BUDGET ?= 300
+EQUIV_PLATFORM ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+
+# sources in the order of the design description, the package first
+EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# the libraries that the flow maps to, at the slow corner, the SRAMs last
+EQUIV_LIB_DIR = $(realpath $(EQUIV_PLATFORM))/lib/NLDM
+EQUIV_LIBS = $(foreach flavour,RVT LVT SLVT, \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+	$(EQUIV_LIB_DIR)/fakeram7_256x32.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+equiv_comma := ,
+equiv_space := $(subst ,, )
+EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
+
+# $(call equiv_job,TEMPLATE,CANDIDATE,NAME,BUDGET): job file NAME.yaml
+equiv_job = sed -e "s|@CANDIDATE@|$(2)|" -e "s|@NAME@|$(3)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	-e "s|@BUDGET@|$(4)|" -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" \
+	tools/equiv/$(1).yaml.in > $(EQUIV_DIR)/$(3).yaml
+
+# $(call equiv_netlist,SOURCE,FULL,COMPARED[,MUTANT]): Verilog from a DEF or a netlist
+equiv_netlist = $(if $(filter %.def,$(1)),DEF,VERILOG)=$(1) PLATFORM_DIR=$(EQUIV_PLATFORM) \
+	NETLIST=$(2) COMPARED_NETLIST=$(3) $(if $(4),MUTANT=1) \
+	openroad -exit -no_splash -no_init -threads 1 tools/equiv/write_netlist.tcl
+
+# $(call equiv_run,NAME): the checker in the real path of EQUIV_DIR, its exit code in NAME.exit
+equiv_run = (cd -P $(EQUIV_DIR) && start=$$(date +%s) && \
+	{ eqcheck --config $(1).yaml > $(1).out 2>&1; echo $$? > $(1).exit; } && \
+	echo "$(1): exit $$(cat $(1).exit), $$(( $$(date +%s) - start )) s" && { grep -h 'Verdict' $(1).out || echo 'no verdict line'; } | cut -c 1-600)
+
+.PHONY: equiv equiv-inputs equiv-negative
+
+# The reference, the stages and the compared netlists lie in in/ below the
+# folder where the check runs, which is named by its real path, since the
+# checker refuses both a path through a link and inputs beside its job.
+equiv-inputs:
+	test -s $(EQUIV_DEF) && test -s $(EQUIV_SYNTH) && test -s $(EQUIV_STAGES)/ladder.txt
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/*.exit
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	gatesyn ref --top im2c $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		-o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/ref.findings $(EQUIV_RTL) \
+		> $(EQUIV_DIR)/ref.log 2>&1
+	$(call equiv_netlist,$(EQUIV_SYNTH),$(EQUIV_DIR)/synth.v,$(EQUIV_DIR)/in/synth.v) \
+		> $(EQUIV_DIR)/synth_netlist.log 2>&1
+	$(call equiv_netlist,$(EQUIV_DEF),$(EQUIV_DIR)/placed.v,$(EQUIV_DIR)/in/placed.v) \
+		> $(EQUIV_DIR)/placed_netlist.log 2>&1
+	$(call equiv_job,rtl_job,synth.v,rtl,$(EQUIV_BUDGET))
+	$(call equiv_job,layout_job,placed.v,layout,$(EQUIV_LAYOUT_BUDGET))
+
+# Only exit 0 passes: 1 is a difference, 2 no answer within the budget. The
+# quick layout proof goes first, and both run whatever the first one gave.
+# The proof against the RTL needs over 20 minutes on 4 threads, hence 1800 s.
+equiv: equiv-inputs
+	$(call equiv_run,layout)
+	$(call equiv_run,rtl)
+	test "$$(cat $(EQUIV_DIR)/layout.exit) $$(cat $(EQUIV_DIR)/rtl.exit)" = "0 0"
+
+# A copy of the placed netlist with one AND gate in front of a data register
+# made an OR must give a difference (exit 1) against the synthesized netlist;
+# a pass or no answer fails this target.
+equiv-negative: equiv-inputs
+	$(call equiv_netlist,$(EQUIV_DEF),$(EQUIV_DIR)/mutant.v,$(EQUIV_DIR)/in/mutant.v,1) \
+		> $(EQUIV_DIR)/mutant_netlist.log 2>&1
+	grep -h 'mutant' $(EQUIV_DIR)/mutant_netlist.log
+	$(call equiv_job,layout_job,mutant.v,mutant,$(EQUIV_LAYOUT_BUDGET))
+	$(call equiv_run,mutant)
+	test "$$(cat $(EQUIV_DIR)/mutant.exit)" = 1
