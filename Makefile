@@ -111,3 +111,13 @@ clock_report: $(CLOCK_STAGE)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+include tools/sim.mk
+include tools/equiv.mk
+include ci.mk
+
+# the whole sign-off on the final layout, then the project's own checks
+.PHONY: signoff
+signoff: final
+	signoff run signoff/im2c.toml -j $(THREADS)
+	$(MAKE) --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative

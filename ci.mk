@@ -1,0 +1,39 @@
+# Continuous integration: the function checks of the sign-off, the flow through
+# placement, equivalence of its netlist, the early sign-off on its database, and
+# the project's own checks. Each sign-off run gets its own folder.
+
+CI_DIR ?= build/ci
+CI_CORES ?= 8
+
+.PHONY: ci ci-function ci-early ci-own
+
+ci: ci-function place equiv ci-early ci-own
+
+ci-function:
+	signoff run signoff/im2c.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/function
+
+ci-early: place
+	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early
+
+ci-own: place xcheck xcheck-negative check-floorplan check-slvt
+
+# own checks of the placed design
+check-floorplan: place
+	CHECK_DEF=$(FLOW_DIR)/place/im2c.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/im2c.def PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -threads 1 -exit -no_init scripts/check_floorplan.tcl
+
+check-slvt: place
+	CHECK_DEF=$(FLOW_DIR)/place/im2c.def PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 1 -exit -no_init scripts/check_slvt.tcl
+
+check-selftest: place
+	CHECK_MODE=selftest CHECK_DEF=$(FLOW_DIR)/place/im2c.def CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/im2c.def \
+		PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 1 -exit -no_init scripts/check_floorplan.tcl
+	CHECK_MODE=selftest CHECK_DEF=$(FLOW_DIR)/place/im2c.def PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -threads 1 -exit -no_init scripts/check_slvt.tcl
+
+.PHONY: check-floorplan check-slvt check-selftest
+
+# the README's small picture of the routed layout
+doc/im2c_layout.png: $(FLOW_DIR)/final/im2c.def flow/picture.tcl
+	STAGE_DIR=$(FLOW_DIR)/final PICTURE_FILE=$@ PICTURE_WIDTH=480 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/final/readme_picture.log 2>&1
