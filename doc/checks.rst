@@ -218,3 +218,116 @@ Limits of this check:
 - The floorplan stage moves the clock path to SLVT, so on a synthesized
   netlist ``clock_path_slvt`` fails by design. The tree buffers are judged
   only on a DEF from the clock tree stage onwards.
+
+Scan shift simulation
+---------------------
+
+``make scan_shift`` shifts data through every scan chain of the routed
+netlist and checks what comes out. The sign-off command does not trace the
+chains, so this run is the project's evidence that each of the 16 chains
+shifts from ``scan_in[k]`` to ``scan_out[k]`` in ``shift``. ``SCAN_NETLIST``
+names the netlist (default ``build/flow/final/im2c.v``) and ``SCAN_DIR`` the
+build folder (default ``build/scan``). The run has three steps:
+
+- ``scripts/make_cell_models.py`` writes zero-delay models of the kit cells
+  that the netlist uses, for all three flavours, from the functions of the
+  kit's TT Liberty files: combinational outputs, flops with their
+  asynchronous set and reset, and the clock gates as a latch open while the
+  clock is low followed by an AND. Fillers and taps become empty modules. The
+  models are written into the build folder at each run. The SRAMs use the
+  project's own models from the testbench folder.
+- ``scripts/scan_chains.py trace`` follows each ``scan_out[k]`` back through
+  buffers, inverters and scan flops (QN to SI) to ``scan_in[k]``. It writes
+  each chain's length and the parity of its inversions (one for each SDFH,
+  one for each inverter) as plusargs for the bench, and fails if a chain
+  meets any other cell, ends elsewhere, shares a flop with another chain, or
+  if a scan flop is on no chain. With ``SCAN_STITCH_LOG`` set to the
+  placement log of the run, the lengths must also equal the stitching
+  report's.
+- ``tb/im2c_scan_tb.sv`` runs the netlist in the simulator from an unknown
+  state.
+
+The bench holds ``test_mode`` and ``scan_en`` at 1 for the whole run and
+clocks ``scan_clk`` at 10 ns. Both resets are asserted for the first 100 ns
+and then released. ``clk_a`` (814 ps) and ``clk_b`` (1,018 ps) keep running,
+and ``pclk`` runs at 10.3 ns, a little slower than ``scan_clk``, so that an
+edge of any of them that passed a test multiplexer would change the count of
+shifts. Each chain gets the same sequence shape: zeros for 64 cycles more
+than the longest chain, to flush it, one walking one, the same count of
+zeros again, then twice the longest chain plus 64 bits of a 31-bit
+pseudo-random sequence (x^31 + x^28 + 1) with a seed of its own, so that
+chains that were joined by mistake would carry each other's data. The bench
+drives ``scan_in`` 1 ns after the falling edge and samples ``scan_out`` at the
+same time. Each chain passes when:
+
+- the walking one appears at ``scan_out[k]`` exactly the traced length after
+  it went in,
+- the flushed output is the traced polarity (inverted for an odd count of
+  inversions),
+- every sample from the traced length on equals the input of that many
+  cycles before, inverted for an odd count, and
+- none of those samples is unknown.
+
+The bench prints ``PASS chain_k`` or ``FAIL chain_k`` with the measured
+length, a ``FIGURE chain_k_length`` line for each chain, a ``SUMMARY`` line
+and ``SCAN PASS`` or ``SCAN FAIL``. It stops with an error on a fail, and on
+a missing or out-of-range length.
+
+``make scan_shift-negative`` runs the same steps on a copy of the netlist in
+which ``scripts/scan_chains.py break`` moves the SI of the middle flop of
+chain 7 (``SCAN_BROKEN_CHAIN``) to the net that feeds the SI of the flop
+before it, so that the chain skips one flop. The expected lengths still come
+from the intact netlist. The target fails unless the bench ends with
+``SCAN FAIL`` and chain 7 is the only chain that fails.
+
+.. list-table:: Scan chains of run ``final-04``, routed netlist
+   :header-rows: 1
+
+   * - Chains
+     - Clock in shift
+     - Length (flops)
+     - Output
+   * - 0, 1, 3, 4, 5, 8, 9, 10, 11, 13, 14
+     - ``scan_clk`` through the ``clk_core`` test multiplexer
+     - 512
+     - as shifted in
+   * - 2, 7, 12
+     - ``scan_clk`` through the ``clk_core`` test multiplexer
+     - 511
+     - inverted
+   * - 6
+     - ``scan_clk`` through the ``clk_core`` test multiplexer
+     - 516
+     - as shifted in
+   * - 15
+     - ``scan_clk`` through the ``pclk`` test multiplexer
+     - 566
+     - as shifted in
+
+In run ``final-04`` all 16 chains passed, with 8,247 scan flops, equal to the
+stitching report's lengths. Every chain also passes an even count of
+inverters (2 to 14) between its flops, so its polarity is that of its
+length. The run shifts 2,457 cycles and takes about 6 s, the models and the
+trace included. In the negative run chain 7 showed its walking one after 510
+cycles instead of 511, with the other polarity, and failed alone. The same
+bench and models, compiled by hand in Icarus Verilog, gave the same 16 passes
+in about 3.5 minutes.
+
+Limits of this check:
+
+- The models have no delays, so the run shows the connection of the chains,
+  their clocks through the test multiplexers and the clock gates' test
+  enables, not their timing. Hold and setup in ``shift`` are judged by the
+  sign-off command.
+- Only shifting is simulated. No capture cycle with ``scan_en`` low is run,
+  and no fault coverage is measured.
+- The expected lengths come from the netlist's own trace, or from the
+  stitching report when one is given. The order of the flops along a chain
+  is not compared with the stitching order.
+- The cell models come from the Liberty functions, not from the kit's
+  Verilog models, which exist only for RVT cells. A cell whose Liberty
+  function differed from its layout would not be seen.
+- The negative run cuts one chain in one way. The bench was also seen to fail
+  by hand, not in a target, with ``scan_en`` held low (every sample unknown),
+  with ``test_mode`` held low (every chain failed) and with one expected
+  length one too long.
