@@ -113,6 +113,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/sim.mk
+include tools/netsim.mk
 include tools/equiv.mk
 include ci.mk
 
@@ -120,4 +121,5 @@ include ci.mk
 .PHONY: signoff
 signoff: final
 	signoff run signoff/im2c.toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative
+	$(MAKE) --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
+		scan_shift scan_shift-negative

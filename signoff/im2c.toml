@@ -2,10 +2,14 @@ include = "signoff/im2c.limits.toml"
 design = "design.json"
 patience = 2
 
+# the flow's build folder; a run on a kept copy names it with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/im2c.v"
-def = "build/flow/final/im2c.def"
-gds = "build/flow/final/im2c.gds"
+synth = "$flow/synth/im2c.v"
+def = "$flow/final/im2c.def"
+gds = "$flow/final/im2c.gds"
 
 [[mode]]
 name = "func_A"
