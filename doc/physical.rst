@@ -210,7 +210,14 @@ the kit's deck.
 
 The drop analysis (at most 2% per rail) feeds each rail only where the chip's
 M8 straps cross the M7 pins, with 2.0 mW per 256x64 and 1.2 mW per 256x32.
-It has not been run on this grid; the routed database is ready for it.
+The chip's M8 pattern is an assumption of this specification, since the chip
+is not drawn yet: horizontal straps, each supply every 40 um, VDD at
+y = 16 + 40k um and VSS at y = 36 + 40k um from the block's lower edge. On
+the 152.3 um die that gives four VDD straps and three VSS straps, so each of
+the 19 VDD pins is fed at 4 points and each of the 20 VSS pins at 3.
+``scripts/power_sources.py`` writes these points into the sign-off
+configuration from the routed DEF. Because the block is one level, the whole
+2% is its own.
 
 Threshold voltages
 ------------------

@@ -91,3 +91,78 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# Feed points only where the chip's M8 straps, assumed horizontal with each
+# supply every 40 um (physical design, power grid), cross the block's M7
+# supply pins. Written by scripts/power_sources.py from the routed DEF.
+sources.VDD = [
+  ["M7", 4.524, 16.000], ["M7", 4.524, 56.000], ["M7", 4.524, 96.000], ["M7", 4.524, 136.000],
+  ["M7", 15.324, 16.000], ["M7", 15.324, 56.000], ["M7", 15.324, 96.000], ["M7", 15.324, 136.000],
+  ["M7", 26.124, 16.000], ["M7", 26.124, 56.000], ["M7", 26.124, 96.000], ["M7", 26.124, 136.000],
+  ["M7", 36.924, 16.000], ["M7", 36.924, 56.000], ["M7", 36.924, 96.000], ["M7", 36.924, 136.000],
+  ["M7", 47.724, 16.000], ["M7", 47.724, 56.000], ["M7", 47.724, 96.000], ["M7", 47.724, 136.000],
+  ["M7", 58.524, 16.000], ["M7", 58.524, 56.000], ["M7", 58.524, 96.000], ["M7", 58.524, 136.000],
+  ["M7", 69.324, 16.000], ["M7", 69.324, 56.000], ["M7", 69.324, 96.000], ["M7", 69.324, 136.000],
+  ["M7", 80.124, 16.000], ["M7", 80.124, 56.000], ["M7", 80.124, 96.000], ["M7", 80.124, 136.000],
+  ["M7", 90.924, 16.000], ["M7", 90.924, 56.000], ["M7", 90.924, 96.000], ["M7", 90.924, 136.000],
+  ["M7", 101.724, 16.000], ["M7", 101.724, 56.000], ["M7", 101.724, 96.000], ["M7", 101.724, 136.000],
+  ["M7", 112.524, 16.000], ["M7", 112.524, 56.000], ["M7", 112.524, 96.000], ["M7", 112.524, 136.000],
+  ["M7", 123.324, 16.000], ["M7", 123.324, 56.000], ["M7", 123.324, 96.000], ["M7", 123.324, 136.000],
+  ["M7", 134.124, 16.000], ["M7", 134.124, 56.000], ["M7", 134.124, 96.000], ["M7", 134.124, 136.000],
+  ["M7", 144.924, 16.000], ["M7", 144.924, 56.000], ["M7", 144.924, 96.000], ["M7", 144.924, 136.000],
+  ["M7", 155.724, 16.000], ["M7", 155.724, 56.000], ["M7", 155.724, 96.000], ["M7", 155.724, 136.000],
+  ["M7", 166.524, 16.000], ["M7", 166.524, 56.000], ["M7", 166.524, 96.000], ["M7", 166.524, 136.000],
+  ["M7", 177.324, 16.000], ["M7", 177.324, 56.000], ["M7", 177.324, 96.000], ["M7", 177.324, 136.000],
+  ["M7", 188.124, 16.000], ["M7", 188.124, 56.000], ["M7", 188.124, 96.000], ["M7", 188.124, 136.000],
+  ["M7", 198.924, 16.000], ["M7", 198.924, 56.000], ["M7", 198.924, 96.000], ["M7", 198.924, 136.000],
+]
+sources.VSS = [
+  ["M7", 3.660, 36.000], ["M7", 3.660, 76.000], ["M7", 3.660, 116.000], ["M7", 14.460, 36.000],
+  ["M7", 14.460, 76.000], ["M7", 14.460, 116.000], ["M7", 25.260, 36.000], ["M7", 25.260, 76.000],
+  ["M7", 25.260, 116.000], ["M7", 36.060, 36.000], ["M7", 36.060, 76.000], ["M7", 36.060, 116.000],
+  ["M7", 46.860, 36.000], ["M7", 46.860, 76.000], ["M7", 46.860, 116.000], ["M7", 57.660, 36.000],
+  ["M7", 57.660, 76.000], ["M7", 57.660, 116.000], ["M7", 68.460, 36.000], ["M7", 68.460, 76.000],
+  ["M7", 68.460, 116.000], ["M7", 79.260, 36.000], ["M7", 79.260, 76.000], ["M7", 79.260, 116.000],
+  ["M7", 90.060, 36.000], ["M7", 90.060, 76.000], ["M7", 90.060, 116.000], ["M7", 100.860, 36.000],
+  ["M7", 100.860, 76.000], ["M7", 100.860, 116.000], ["M7", 111.660, 36.000], ["M7", 111.660, 76.000],
+  ["M7", 111.660, 116.000], ["M7", 122.460, 36.000], ["M7", 122.460, 76.000], ["M7", 122.460, 116.000],
+  ["M7", 133.260, 36.000], ["M7", 133.260, 76.000], ["M7", 133.260, 116.000], ["M7", 144.060, 36.000],
+  ["M7", 144.060, 76.000], ["M7", 144.060, 116.000], ["M7", 154.860, 36.000], ["M7", 154.860, 76.000],
+  ["M7", 154.860, 116.000], ["M7", 165.660, 36.000], ["M7", 165.660, 76.000], ["M7", 165.660, 116.000],
+  ["M7", 176.460, 36.000], ["M7", 176.460, 76.000], ["M7", 176.460, 116.000], ["M7", 187.260, 36.000],
+  ["M7", 187.260, 76.000], ["M7", 187.260, 116.000], ["M7", 198.060, 36.000], ["M7", 198.060, 76.000],
+  ["M7", 198.060, 116.000], ["M7", 208.860, 36.000], ["M7", 208.860, 76.000], ["M7", 208.860, 116.000],
+]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot",
+         "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, PPROT is ignored, and no register is wider than 24 bits (interface, register map)"
+
+# clock switch, configuration, status and access handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.clk_sel", "u_clk_mux.enable_a", "u_clk_mux.enable_b",
+        "u_config_cdc.update_toggle", "u_config_cdc.update_ack",
+        "u_config_cdc.capture_toggle", "u_config_cdc.capture_ack",
+        "u_core_access.request_toggle", "u_core_access.ack_toggle",
+        "u_status_cdc.send_toggle", "u_status_cdc.receive_toggle"]
+reason = "each is a level or toggle that goes through a two-flop im2c_sync in the receiving domain (specification, crossings)"
+
+# held bundles, loaded on a synchronized toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.registers", "u_core_access.request_address", "u_core_access.request_write",
+        "u_core_access.request_wdata", "u_core_access.request_capture",
+        "u_core_access.response_data", "u_core_access.response_error",
+        "u_status_cdc.hold_tx_count", "u_status_cdc.hold_rx_count", "u_status_cdc.hold_tll_delay",
+        "u_status_cdc.hold_done", "u_status_cdc.hold_busy", "u_status_cdc.hold_sequence",
+        "u_config_cdc.capture_refused"]
+reason = "held stable while its toggle is open and taken only after the toggle has been synchronized (specification, crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func_A", "func_B"]
+reason = "both resets are asserted asynchronously and released through im2c_reset_sync in each domain that they reach (specification, resets)"
