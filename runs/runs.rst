@@ -146,3 +146,28 @@ first timing report (``func_A`` at SS), on the unread APB inputs that
 ``check_setup`` lists once the port delays refer to a register clock pin; the
 report now lists those apart. The database of ``route-02`` was replaced by
 the next run before its area was noted.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Checks
+     - Verdict
+     - Record
+   * - ``signoff-01``
+     - ``final-04``
+     - all
+     - FAIL: structure, crossings, record; 26 passed, setup +28.3 ps, hold
+       +7.9 ps
+     - ``signoff-01.rst``
+   * - ``signoff-02``
+     - ``final-04``
+     - structure, crossings
+     - PARTIAL: both passed once the allowed inputs and the crossings were
+       listed
+     - ``signoff-01.rst``
+
