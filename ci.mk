@@ -10,7 +10,7 @@ CI_CORES ?= 8
 ci: ci-function place equiv ci-early ci-own
 
 ci-function:
-	signoff run signoff/im2c.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/function
+	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/function
 
 ci-early: place
 	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early

@@ -55,8 +55,14 @@ for {set round 0} {$round < 2} {incr round} {
     set taps [expr {$rows * (sqrt($core_area * $aspect) / $tap_distance + 2)}]
     set core_area [expr {($netlist_cell_area + $scan_growth + $macro_area + $taps * $tap_area) / $target_utilization}]
 }
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set derived_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set derived_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+puts [format "outline: derived core %.3f x %.3f um" $derived_width $derived_height]
+
+# The outline was fixed at RTL freeze from this derivation (3,838 sites by
+# 548 rows), so later netlists keep the die that chip integration plans with.
+set core_width [expr {3838 * $site_width}]
+set core_height [expr {548 * $row_height}]
 set core_margin 2.16
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
