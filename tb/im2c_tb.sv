@@ -1724,8 +1724,68 @@ module im2c_tb;
     wait_ticks(20 * RX_FRAME);
     switch_clock(1'b0, "switch after the recovery, B to A", switched);
     wait_ticks(20 * RX_FRAME);
+
+    // clk_b stopped while branch B is active, then CLK_SEL = 0, twice
+    for (int round = 0; round < 2; round++) begin
+      wait_ticks($urandom_range(200, 1));
+      delay_ps(2 * $urandom_range(5000, 0));
+      switch_clock(1'b1, $sformatf("stopped clk_b %0d, A to B", round), switched);
+      wait_ticks(20 * RX_FRAME);
+      interlock_with_b_stopped(round);
+    end
     check(short_cycles == 0, "no short clk_core cycle seen at rx_out_valid");
     idle_streams();
+  endtask
+
+  // Branch B cannot turn off while its clock is stopped, and branch A turns
+  // on only after B's turn-off has been seen, so CLK_STATUS must keep showing
+  // B alone until clk_b runs again, then A alone, and never both.
+  task automatic interlock_with_b_stopped(input int round);
+    string what;
+    logic [31:0] data;
+    int status;
+    int cycles;
+    bit reached;
+    what = $sformatf("stopped clk_b %0d", round);
+    idle_streams();
+    wait_pclk($urandom_range(3, 0));
+    delay_ps(2 * $urandom_range(5000, 0));
+    run_b = 1'b0;
+    wait_pclk(2);
+    reg_write(ADDR_CLK_SEL, 32'h0);
+    for (int sample = 0; sample < 24; sample++) begin
+      apb_xfer(1'b0, ADDR_CLK_STATUS, '0, 4'h0, data, status, cycles);
+      check(status == APB_OKAY, {what, ": CLK_STATUS read failed"});
+      check(data[1:0] == 2'b10,
+            $sformatf("%s: CLK_STATUS reads %s %0d reads after CLK_SEL = 0 with clk_b stopped, expected branch B alone",
+                      what, hex(data), sample));
+    end
+    expect_read(ADDR_CLK_SEL, 32'h0, {what, ": CLK_SEL"});
+
+    // clk_b runs again: B turns off, then A turns on
+    run_b = 1'b1;
+    reached = 1'b0;
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      apb_xfer(1'b0, ADDR_CLK_STATUS, '0, 4'h0, data, status, cycles);
+      check(status == APB_OKAY, {what, ": CLK_STATUS read failed"});
+      check(data[1:0] != 2'b11, {what, ": CLK_STATUS shows both branches active after clk_b restarts"});
+      if (data[1:0] == 2'b01) begin
+        reached = 1'b1;
+        break;
+      end
+    end
+    check(reached, {what, ": CLK_STATUS never showed branch A alone after clk_b restarted"});
+
+    // the streams go on in func_A with the output exact
+    drive_b = 1'b0;
+    allow_a = 1'b1;
+    allow_b = 1'b0;
+    wait_pclk(2);
+    reset_counts();
+    periodic_streams(EXPECT_BYPASS);
+    wait_ticks(30 * RX_FRAME);
+    check(exact_outputs >= 20, $sformatf("%s: %0d outputs on time in func_A after the switch", what, exact_outputs));
+    expect_read(tap_address(2, 1'b0), 32'h0, {what, ": tap read in func_A"});
   endtask
 
   // capture 2,048 pairs, read them back, seed the taps
