@@ -37,6 +37,9 @@ module im2c_timing_loop (
   logic                     frame_hold;
   logic               [4:0] frame_kp_shift;
   logic               [4:0] frame_ki_shift;
+  logic                     filter_hold;
+  logic               [4:0] filter_kp_shift;
+  logic               [4:0] filter_ki_shift;
   logic signed       [15:0] error_i;
   logic signed       [15:0] error_q;
   logic signed       [19:0] slope;
@@ -213,14 +216,25 @@ module im2c_timing_loop (
     end
   end
 
+  // The next frame's detector inputs can arrive 8 cycles after this frame's,
+  // before the filter reads the frame's settings at stage 8, so the settings
+  // move on to a second copy while they are still this frame's.
+  always_ff @(posedge clk) begin
+    if (sequence_stage[5]) begin
+      filter_hold <= frame_hold;
+      filter_kp_shift <= frame_kp_shift;
+      filter_ki_shift <= frame_ki_shift;
+    end
+  end
+
   // loop filter terms from the detector value
   assign scaled = 54'(accumulator) <<< 16;
 
   always_ff @(posedge clk) begin
     if (sequence_stage[8]) begin
-      integral_term <= saturate_term(scaled >>> frame_ki_shift);
-      proportional_term <= saturate_term(scaled >>> frame_kp_shift);
-      terms_hold <= frame_hold;
+      integral_term <= saturate_term(scaled >>> filter_ki_shift);
+      proportional_term <= saturate_term(scaled >>> filter_kp_shift);
+      terms_hold <= filter_hold;
     end
   end
 
