@@ -331,3 +331,182 @@ Limits of this check:
   by hand, not in a target, with ``scan_en`` held low (every sample unknown),
   with ``test_mode`` held low (every chain failed) and with one expected
   length one too long.
+
+Clock switch netlist simulation
+-------------------------------
+
+``make switch_sim`` runs ``CLK_SEL`` switches from ``clk_a`` to ``clk_b``
+and back at random phases on the routed netlist, with the delays of its own
+layout, and measures every ``clk_core`` phase at the switch output
+(``u_clk_mux.u_core_test_mux.u_cell/Y``) and at the clock pin of the
+``rx_out_valid`` register. It is the netlist simulation that the requirements
+ask for and the run of design review finding R4. ``SWITCH_NETLIST`` and
+``SWITCH_DEF`` name the routed netlist and DEF (default those of run
+``final-04``), and ``SWITCH_DIR`` the build folder (default
+``build/switchsim``). The run has four steps:
+
+- ``scripts/write_sdf.tcl`` reads the kit's LEF views, the Liberty files of
+  the three flavours at one corner with the SRAM views, the DEF and the
+  routed SPEF, then the func_A constraints with propagated clocks, and writes
+  an SDF in OpenROAD. The SPEF is taken only when the DEF written beside it
+  (``SWITCH_SPEF_DEF``) is the same file as ``SWITCH_DEF``. Otherwise the
+  wires are extracted with the platform's RC rules (run once by hand on
+  ``final-04``, it gave the same phases as the SPEF for seed 1 at SS). A
+  driver with a load and no parasitics stops the script. The 179 full adder outputs without a load
+  have none and are counted. One SDF is written for SS and one for FF, from
+  the same SPEF.
+- ``scripts/sim_cell_models.py`` copies the kit's RVT Verilog models, with
+  their specify blocks, into the build folder and writes the LVT and SLVT
+  models as the same modules under the other suffixes. The kit has Verilog
+  models for its RVT cells only.
+- ``scripts/switch_netlist.py`` copies the netlist without its filler cells.
+- ``tb/im2c_switch_netlist_tb.sv`` runs in the simulator with every time
+  scale set to 1 ps and the maximum delays of the SDF on every cell and wire.
+  The SRAMs are the project's models, timed at their pins from the SDF.
+  Timing checks are reported and do not change any value.
+
+The bench runs ``clk_a`` at 407 ps high and 407 ps low, and ``clk_b`` at
+509 ps high and 508 ps low, with one more picosecond in every fourth low
+phase (1017.25 ps on average), from a random start. ``pclk`` (10 ns) also
+starts at a random offset, and ``scan_clk`` runs with ``test_mode`` and
+``scan_en`` low. Both resets are held from power-on for 10 ``pclk`` cycles
+and a random part of one more, then released. The canceller stays off
+(``CTRL`` = 0, committed with ``CONFIG_UPDATE``), so ``rx_out`` is ``rx_in``
+delayed. The streams are launched 560 ps after each rising edge at the
+``rx_out_valid`` register's clock pin, as a neighbour on ``clk_core`` would
+launch them, with ``tx_valid`` every 4 cycles and ``rx_in_valid`` every 8 and
+random data. The outputs are taken at the same edges. APB inputs change 1 ns
+after the rising ``pclk`` edge. Each seed writes ``CLK_SEL`` = 1 and 0 three
+times (``SWITCH_ROUNDS``), each write 20 to 120 ``pclk`` cycles after the
+last at random, so that it meets both sources at random phases. The log gives
+the phase of each source at each write. A switch window runs from the write
+until 72 ``clk_core`` cycles after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - phase floor
+     - every high and low phase at both points, from the reset release on,
+       is at least 407 ps
+   * - phases in a switch
+     - no phase in a switch window is shorter than the shortest phase of the
+       same kind at the same point outside the windows, less 2 ps for the
+       rounding of the delays to 1 ps
+   * - switch sequence
+     - the new branch's gated clock first rises at least two periods of the
+       new clock after the old branch's gated clock last fell, and the old
+       one does not rise again. The new enable waits for the old one through
+       a two-flop synchronizer of the new clock, so this is the least that an
+       intact interlock gives.
+   * - valid back
+     - the first ``rx_out_valid`` with correct data registered on the new
+       clock comes within 64 ``clk_core`` cycles, counted at the register's
+       clock pin, of the ``pclk`` edge at which the ``CLK_SEL`` write's
+       access phase is taken. The write completes on APB one ``pclk`` cycle
+       later, and ``CLK_STATUS`` shows the new branch later still, so the
+       limit holds whichever of them is taken as the end of the switch.
+   * - data
+     - every ``rx_in`` sample comes out exactly 4 edges later with its data,
+       no other ``rx_out_valid`` and no unknown value is seen, and
+       ``OVERRUN`` reads 0 at the end
+   * - run
+     - the SDF annotates every cell and wire, and after the reset release
+       every timing-check violation is on the first flop of a synchronizer
+
+``make switch_sim`` runs seeds 1 to 4 (``SWITCH_SEEDS``) at SS and FF
+(``SWITCH_CORNERS``), 48 switches in all, in about 3 minutes on 2 threads,
+and about half a minute more for each SDF when it is written. It passes when
+every run ends ``SWITCH PASS``. The figures below are those of that run on
+``final-04``.
+
+.. list-table:: Shortest clk_core phases, run ``final-04``, 24 switches per corner
+   :header-rows: 1
+
+   * - Corner
+     - Point
+     - High (ps)
+     - Low (ps)
+     - Low by seed 1, 2, 3, 4 (ps)
+   * - SS
+     - switch output
+     - 413
+     - 396
+     - 397, 396, 396, 397
+   * - SS
+     - ``rx_out_valid`` register clock pin
+     - 416
+     - 393
+     - 394, 393, 393, 394
+   * - FF
+     - switch output
+     - 408
+     - 404
+     - 404 in every seed
+   * - FF
+     - ``rx_out_valid`` register clock pin
+     - 410
+     - 402
+     - 402 in every seed
+
+The high phases are the same in every seed. The shortest phases in every
+switch window were those of steady running (at SS 413 and 397 ps at the
+switch output, 416 and 394 ps at the register), no more than 1 ps from the
+shortest outside the windows. The new branch started 2,715 to 3,731 ps
+(A to B, limit 2,034 ps) and 1,999 to 2,818 ps (B to A, limit 1,628 ps)
+after the old one stopped. The first correct output on the new clock came 5
+to 12 cycles after the write was taken. Between 618 and 790 outputs per run
+matched, none was missing, and the timing-check violations after the reset
+release (2 to 13 per run) were all on the first flops of
+``u_status_cdc.u_ack_sync`` and ``u_clk_mux.u_interlock_sync_a``.
+
+The phase floor is missed in every run, so ``make switch_sim`` fails and
+stands as a listed miss. The short phases are the low phases of ``clk_a`` in
+steady running, not cut by a switch. The cells of the clock path fall more
+slowly than they rise (at SS the switch's OR gate rises in 17 ps and falls
+in 20 ps, the test multiplexer in 23 ps and 27 ps), so the 407 ps low phase
+of ``clk_a`` arrives 10 to 11 ps shorter at the switch output and 13 to 14 ps
+shorter at the register (3 and 5 ps at FF), while its high phase arrives
+longer. The low phase
+also changes by 4 ps with the level of ``scan_clk`` on the test
+multiplexer's other input. A floor equal to the source's own phase can be
+met at these points only by a clock path with equal rise and fall delays.
+
+``make switch_sim-negative`` runs the same bench at SS for seeds 1 to 3
+(``SWITCH_NEGATIVE_SEEDS``) on a copy in which ``scripts/switch_netlist.py
+--break-interlock`` ties the D input of the first flop of each branch's
+interlock synchronizer (``u_clk_mux.u_interlock_sync_a.stage`` and
+``u_interlock_sync_b.stage``) to 0, so that each branch turns on without
+waiting for the other to turn off. The target fails unless every run ends
+``SWITCH FAIL`` and at least one phase is cut short in a switch window. The
+phase floor alone cannot tell the copies apart, since the intact netlist
+misses it too. On ``final-04`` all three runs failed. Every switch failed the
+sequence check (A to B 708 to 1,930 ps, B to A -653 to 258 ps, so the
+branches overlapped), and in B to A switches the shortest low phase of each
+run was 153, 250 and 368 ps at the switch output (150, 247 and 365 ps at the
+register). With the intact netlist in place of the copy the target failed,
+with no phase cut short (seed 1).
+
+Limits of this check:
+
+- Each run takes one corner's maximum delays. The minimum delays, other
+  corners and OCV derates are not simulated, and both corners share the one
+  SPEF of the routed run.
+- The notifiers of the timing checks are off, so a synchronizer's first flop
+  that misses setup or hold takes the new or the old value at once.
+  Metastability is not modelled.
+- Phases are measured from the reset release on. At power-on the switch's
+  enables are unknown until the asynchronous reset reaches them, and a
+  ``clk_b`` edge in that time passes as an unknown ``clk_core`` pulse while
+  the core is held in reset (seed 4 at SS, 338 to 854 ps). The timing-check
+  violations of that time are counted and not judged.
+- The streams follow the register's clock pin, so a neighbour whose own
+  clock keeps running while ``clk_core`` stops is not modelled. Only the
+  canceller's bypass is run, and a stopped ``clk_b`` (design review finding
+  R9) is left to the RTL testbench's ``clock_switch`` run.
+- The LVT and SLVT models are the RVT models under other names. A flavour
+  whose function differed would not be seen.
+- The bench names instances of this netlist (the switch output, the
+  register's clock pin and the two clock gates). A netlist with other names
+  does not compile, and the run then fails.
