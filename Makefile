@@ -114,12 +114,14 @@ clean-flow:
 
 include tools/sim.mk
 include tools/netsim.mk
+include tools/switchsim.mk
 include tools/equiv.mk
 include ci.mk
 
 # the whole sign-off on the final layout, then the project's own checks
 .PHONY: signoff
 signoff: final
-	signoff run signoff/im2c.toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
-		scan_shift scan_shift-negative
+	status=0; signoff run signoff/im2c.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
+		scan_shift scan_shift-negative switch_sim switch_sim-negative || status=1; \
+	exit $$status
