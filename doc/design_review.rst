@@ -23,8 +23,8 @@ so.
      - high
      - The whole clock path (switch gates, OR, test multiplexers, tree
        buffers, leaf gates) is SLVT, 350 ps with the derate.
-     - insertion and skew script on the routed database (not yet run); an
-       estimate on the first placed tree
+     - ``make clock_report`` on the routed database: 282.2 ps in func_A and
+       282.3 ps in func_B at SS (run ``final-04``)
    * - R2
      - A multiplier load of undefined depth moved the weight writes and let
        the estimate read the real and imaginary weights from two updates.
@@ -32,9 +32,9 @@ so.
      - A load registers stage 1 and the product follows one or two edges
        later. Each tap keeps a weight copy loaded at E7 for the estimate. The
        canceller is a delayed LMS with two samples of delay.
-     - ``workload`` (bit-exact against the model); assertion in
-       ``im2c_nlms_tap`` that no copy is taken while a weight write is
-       pending
+     - ``workload`` (bit-exact against the model); assertion
+       ``copy_consistent`` in ``im2c_nlms_tap`` that no copy is taken while
+       a weight write is pending
    * - R3
      - After the taps converge, the slope correlation averages to zero and
        the timing loop random-walks.
@@ -48,8 +48,9 @@ so.
      - medium
      - The floor is read at the netlist simulation's 1 ps resolution, at the
        switch output and at a flop clock pin.
-     - ``clock_switch`` at RTL; the netlist simulation of A-to-B-to-A
-       switches (not yet run)
+     - ``clock_switch`` at RTL; ``make switch_sim`` on the routed netlist,
+       which still misses the floor by the clock path's own duty-cycle
+       distortion (listed as open)
    * - R5
      - ``core_rst_n`` alone in func_B reset the switch to ``clk_a`` and could
        give a 10 ps phase. ``presetn`` alone cleared ``CLK_SEL``.
@@ -71,8 +72,8 @@ so.
      - high
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        the sign-off modes hold them by case analysis.
-     - sign-off slack in shift at FF (not yet run); the scan shift
-       simulation (not yet run)
+     - sign-off slack in shift at FF (hold +7.9 ps, run ``signoff-01``);
+       ``make scan_shift`` through all 16 chains
    * - R8
      - With TX stopped, the held sample shifted in every frame, and an early
        ``tx_valid`` had no stated outcome.
@@ -94,15 +95,15 @@ so.
      - medium
      - Port registers within 30 ps of their own mean, on leaves of equal
        depth.
-     - skew script on the routed database and sign-off's clocks check (not
-       yet run)
+     - ``make clock_report`` (5.2 ps at SS) and sign-off's clocks check
+       (run ``signoff-01``)
    * - R11
      - A grid fed along every M7 strap passes easily while the chip's feed is
        not modelled.
      - medium
      - Feed points only where an assumed chip M8 pattern crosses the M7
        pins.
-     - sign-off ``ir`` with those sources (not yet run)
+     - sign-off ``ir`` with those sources
    * - R12
      - With the delayed update, a step that is legal for plain NLMS diverges.
        The bound with two samples of delay is 2 sin(pi/10), about 0.62.

@@ -16,14 +16,14 @@ Outline and supply
    * - Item
      - Value
    * - die
-     - 219.24 x 157.95 um, long side horizontal
+     - 211.572 x 152.28 um, long side horizontal, fixed at RTL freeze
    * - core
-     - 214.92 x 153.63 um, 2.16 um inside the die on every side
+     - 207.252 x 147.96 um, 2.16 um inside the die on every side
    * - signal layers
      - M1 to M7; nothing of the block's own above M7
    * - supply pins
      - vertical M7 straps ``VDD`` and ``VSS``, 0.544 um wide, a pair every
-       10.8 um over the whole height of the core
+       5.4 um over the whole height of the core
    * - supply feed
      - from the chip's M8 straps where they cross the M7 pins; the drop
        analysis counts only those crossings

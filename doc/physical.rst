@@ -198,7 +198,7 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - straps; the block's supply pins
 
 The SRAMs' supply pins are horizontal M4 bars over their whole width. The
@@ -214,7 +214,9 @@ The chip's M8 pattern is an assumption of this specification, since the chip
 is not drawn yet: horizontal straps, each supply every 40 um, VDD at
 y = 16 + 40k um and VSS at y = 36 + 40k um from the block's lower edge. On
 the 152.3 um die that gives four VDD straps and three VSS straps, so each of
-the 19 VDD pins is fed at 4 points and each of the 20 VSS pins at 3.
+the VDD pins is fed at 4 points and each of the VSS pins at 3. With the M7
+straps every 10.8 um (run ``final-04``) VSS dropped 2.05%, 7.5 mV of it
+already under the feed rows, so the straps were doubled to every 5.4 um.
 ``scripts/power_sources.py`` writes these points into the sign-off
 configuration from the routed DEF. Because the block is one level, the whole
 2% is its own.
