@@ -96,41 +96,75 @@ to_ns = "workload_end_ns"
 # supply pins. Written by scripts/power_sources.py from the routed DEF.
 sources.VDD = [
   ["M7", 4.524, 16.000], ["M7", 4.524, 56.000], ["M7", 4.524, 96.000], ["M7", 4.524, 136.000],
+  ["M7", 9.924, 16.000], ["M7", 9.924, 56.000], ["M7", 9.924, 96.000], ["M7", 9.924, 136.000],
   ["M7", 15.324, 16.000], ["M7", 15.324, 56.000], ["M7", 15.324, 96.000], ["M7", 15.324, 136.000],
+  ["M7", 20.724, 16.000], ["M7", 20.724, 56.000], ["M7", 20.724, 96.000], ["M7", 20.724, 136.000],
   ["M7", 26.124, 16.000], ["M7", 26.124, 56.000], ["M7", 26.124, 96.000], ["M7", 26.124, 136.000],
+  ["M7", 31.524, 16.000], ["M7", 31.524, 56.000], ["M7", 31.524, 96.000], ["M7", 31.524, 136.000],
   ["M7", 36.924, 16.000], ["M7", 36.924, 56.000], ["M7", 36.924, 96.000], ["M7", 36.924, 136.000],
+  ["M7", 42.324, 16.000], ["M7", 42.324, 56.000], ["M7", 42.324, 96.000], ["M7", 42.324, 136.000],
   ["M7", 47.724, 16.000], ["M7", 47.724, 56.000], ["M7", 47.724, 96.000], ["M7", 47.724, 136.000],
+  ["M7", 53.124, 16.000], ["M7", 53.124, 56.000], ["M7", 53.124, 96.000], ["M7", 53.124, 136.000],
   ["M7", 58.524, 16.000], ["M7", 58.524, 56.000], ["M7", 58.524, 96.000], ["M7", 58.524, 136.000],
+  ["M7", 63.924, 16.000], ["M7", 63.924, 56.000], ["M7", 63.924, 96.000], ["M7", 63.924, 136.000],
   ["M7", 69.324, 16.000], ["M7", 69.324, 56.000], ["M7", 69.324, 96.000], ["M7", 69.324, 136.000],
+  ["M7", 74.724, 16.000], ["M7", 74.724, 56.000], ["M7", 74.724, 96.000], ["M7", 74.724, 136.000],
   ["M7", 80.124, 16.000], ["M7", 80.124, 56.000], ["M7", 80.124, 96.000], ["M7", 80.124, 136.000],
+  ["M7", 85.524, 16.000], ["M7", 85.524, 56.000], ["M7", 85.524, 96.000], ["M7", 85.524, 136.000],
   ["M7", 90.924, 16.000], ["M7", 90.924, 56.000], ["M7", 90.924, 96.000], ["M7", 90.924, 136.000],
+  ["M7", 96.324, 16.000], ["M7", 96.324, 56.000], ["M7", 96.324, 96.000], ["M7", 96.324, 136.000],
   ["M7", 101.724, 16.000], ["M7", 101.724, 56.000], ["M7", 101.724, 96.000], ["M7", 101.724, 136.000],
+  ["M7", 107.124, 16.000], ["M7", 107.124, 56.000], ["M7", 107.124, 96.000], ["M7", 107.124, 136.000],
   ["M7", 112.524, 16.000], ["M7", 112.524, 56.000], ["M7", 112.524, 96.000], ["M7", 112.524, 136.000],
+  ["M7", 117.924, 16.000], ["M7", 117.924, 56.000], ["M7", 117.924, 96.000], ["M7", 117.924, 136.000],
   ["M7", 123.324, 16.000], ["M7", 123.324, 56.000], ["M7", 123.324, 96.000], ["M7", 123.324, 136.000],
+  ["M7", 128.724, 16.000], ["M7", 128.724, 56.000], ["M7", 128.724, 96.000], ["M7", 128.724, 136.000],
   ["M7", 134.124, 16.000], ["M7", 134.124, 56.000], ["M7", 134.124, 96.000], ["M7", 134.124, 136.000],
+  ["M7", 139.524, 16.000], ["M7", 139.524, 56.000], ["M7", 139.524, 96.000], ["M7", 139.524, 136.000],
   ["M7", 144.924, 16.000], ["M7", 144.924, 56.000], ["M7", 144.924, 96.000], ["M7", 144.924, 136.000],
+  ["M7", 150.324, 16.000], ["M7", 150.324, 56.000], ["M7", 150.324, 96.000], ["M7", 150.324, 136.000],
   ["M7", 155.724, 16.000], ["M7", 155.724, 56.000], ["M7", 155.724, 96.000], ["M7", 155.724, 136.000],
+  ["M7", 161.124, 16.000], ["M7", 161.124, 56.000], ["M7", 161.124, 96.000], ["M7", 161.124, 136.000],
   ["M7", 166.524, 16.000], ["M7", 166.524, 56.000], ["M7", 166.524, 96.000], ["M7", 166.524, 136.000],
+  ["M7", 171.924, 16.000], ["M7", 171.924, 56.000], ["M7", 171.924, 96.000], ["M7", 171.924, 136.000],
   ["M7", 177.324, 16.000], ["M7", 177.324, 56.000], ["M7", 177.324, 96.000], ["M7", 177.324, 136.000],
+  ["M7", 182.724, 16.000], ["M7", 182.724, 56.000], ["M7", 182.724, 96.000], ["M7", 182.724, 136.000],
   ["M7", 188.124, 16.000], ["M7", 188.124, 56.000], ["M7", 188.124, 96.000], ["M7", 188.124, 136.000],
+  ["M7", 193.524, 16.000], ["M7", 193.524, 56.000], ["M7", 193.524, 96.000], ["M7", 193.524, 136.000],
   ["M7", 198.924, 16.000], ["M7", 198.924, 56.000], ["M7", 198.924, 96.000], ["M7", 198.924, 136.000],
+  ["M7", 204.324, 16.000], ["M7", 204.324, 56.000], ["M7", 204.324, 96.000], ["M7", 204.324, 136.000],
 ]
 sources.VSS = [
-  ["M7", 3.660, 36.000], ["M7", 3.660, 76.000], ["M7", 3.660, 116.000], ["M7", 14.460, 36.000],
-  ["M7", 14.460, 76.000], ["M7", 14.460, 116.000], ["M7", 25.260, 36.000], ["M7", 25.260, 76.000],
-  ["M7", 25.260, 116.000], ["M7", 36.060, 36.000], ["M7", 36.060, 76.000], ["M7", 36.060, 116.000],
-  ["M7", 46.860, 36.000], ["M7", 46.860, 76.000], ["M7", 46.860, 116.000], ["M7", 57.660, 36.000],
-  ["M7", 57.660, 76.000], ["M7", 57.660, 116.000], ["M7", 68.460, 36.000], ["M7", 68.460, 76.000],
-  ["M7", 68.460, 116.000], ["M7", 79.260, 36.000], ["M7", 79.260, 76.000], ["M7", 79.260, 116.000],
-  ["M7", 90.060, 36.000], ["M7", 90.060, 76.000], ["M7", 90.060, 116.000], ["M7", 100.860, 36.000],
-  ["M7", 100.860, 76.000], ["M7", 100.860, 116.000], ["M7", 111.660, 36.000], ["M7", 111.660, 76.000],
-  ["M7", 111.660, 116.000], ["M7", 122.460, 36.000], ["M7", 122.460, 76.000], ["M7", 122.460, 116.000],
-  ["M7", 133.260, 36.000], ["M7", 133.260, 76.000], ["M7", 133.260, 116.000], ["M7", 144.060, 36.000],
-  ["M7", 144.060, 76.000], ["M7", 144.060, 116.000], ["M7", 154.860, 36.000], ["M7", 154.860, 76.000],
-  ["M7", 154.860, 116.000], ["M7", 165.660, 36.000], ["M7", 165.660, 76.000], ["M7", 165.660, 116.000],
-  ["M7", 176.460, 36.000], ["M7", 176.460, 76.000], ["M7", 176.460, 116.000], ["M7", 187.260, 36.000],
-  ["M7", 187.260, 76.000], ["M7", 187.260, 116.000], ["M7", 198.060, 36.000], ["M7", 198.060, 76.000],
-  ["M7", 198.060, 116.000], ["M7", 208.860, 36.000], ["M7", 208.860, 76.000], ["M7", 208.860, 116.000],
+  ["M7", 3.660, 36.000], ["M7", 3.660, 76.000], ["M7", 3.660, 116.000], ["M7", 9.060, 36.000],
+  ["M7", 9.060, 76.000], ["M7", 9.060, 116.000], ["M7", 14.460, 36.000], ["M7", 14.460, 76.000],
+  ["M7", 14.460, 116.000], ["M7", 19.860, 36.000], ["M7", 19.860, 76.000], ["M7", 19.860, 116.000],
+  ["M7", 25.260, 36.000], ["M7", 25.260, 76.000], ["M7", 25.260, 116.000], ["M7", 30.660, 36.000],
+  ["M7", 30.660, 76.000], ["M7", 30.660, 116.000], ["M7", 36.060, 36.000], ["M7", 36.060, 76.000],
+  ["M7", 36.060, 116.000], ["M7", 41.460, 36.000], ["M7", 41.460, 76.000], ["M7", 41.460, 116.000],
+  ["M7", 46.860, 36.000], ["M7", 46.860, 76.000], ["M7", 46.860, 116.000], ["M7", 52.260, 36.000],
+  ["M7", 52.260, 76.000], ["M7", 52.260, 116.000], ["M7", 57.660, 36.000], ["M7", 57.660, 76.000],
+  ["M7", 57.660, 116.000], ["M7", 63.060, 36.000], ["M7", 63.060, 76.000], ["M7", 63.060, 116.000],
+  ["M7", 68.460, 36.000], ["M7", 68.460, 76.000], ["M7", 68.460, 116.000], ["M7", 73.860, 36.000],
+  ["M7", 73.860, 76.000], ["M7", 73.860, 116.000], ["M7", 79.260, 36.000], ["M7", 79.260, 76.000],
+  ["M7", 79.260, 116.000], ["M7", 84.660, 36.000], ["M7", 84.660, 76.000], ["M7", 84.660, 116.000],
+  ["M7", 90.060, 36.000], ["M7", 90.060, 76.000], ["M7", 90.060, 116.000], ["M7", 95.460, 36.000],
+  ["M7", 95.460, 76.000], ["M7", 95.460, 116.000], ["M7", 100.860, 36.000], ["M7", 100.860, 76.000],
+  ["M7", 100.860, 116.000], ["M7", 106.260, 36.000], ["M7", 106.260, 76.000], ["M7", 106.260, 116.000],
+  ["M7", 111.660, 36.000], ["M7", 111.660, 76.000], ["M7", 111.660, 116.000], ["M7", 117.060, 36.000],
+  ["M7", 117.060, 76.000], ["M7", 117.060, 116.000], ["M7", 122.460, 36.000], ["M7", 122.460, 76.000],
+  ["M7", 122.460, 116.000], ["M7", 127.860, 36.000], ["M7", 127.860, 76.000], ["M7", 127.860, 116.000],
+  ["M7", 133.260, 36.000], ["M7", 133.260, 76.000], ["M7", 133.260, 116.000], ["M7", 138.660, 36.000],
+  ["M7", 138.660, 76.000], ["M7", 138.660, 116.000], ["M7", 144.060, 36.000], ["M7", 144.060, 76.000],
+  ["M7", 144.060, 116.000], ["M7", 149.460, 36.000], ["M7", 149.460, 76.000], ["M7", 149.460, 116.000],
+  ["M7", 154.860, 36.000], ["M7", 154.860, 76.000], ["M7", 154.860, 116.000], ["M7", 160.260, 36.000],
+  ["M7", 160.260, 76.000], ["M7", 160.260, 116.000], ["M7", 165.660, 36.000], ["M7", 165.660, 76.000],
+  ["M7", 165.660, 116.000], ["M7", 171.060, 36.000], ["M7", 171.060, 76.000], ["M7", 171.060, 116.000],
+  ["M7", 176.460, 36.000], ["M7", 176.460, 76.000], ["M7", 176.460, 116.000], ["M7", 181.860, 36.000],
+  ["M7", 181.860, 76.000], ["M7", 181.860, 116.000], ["M7", 187.260, 36.000], ["M7", 187.260, 76.000],
+  ["M7", 187.260, 116.000], ["M7", 192.660, 36.000], ["M7", 192.660, 76.000], ["M7", 192.660, 116.000],
+  ["M7", 198.060, 36.000], ["M7", 198.060, 76.000], ["M7", 198.060, 116.000], ["M7", 203.460, 36.000],
+  ["M7", 203.460, 76.000], ["M7", 203.460, 116.000], ["M7", 208.860, 36.000], ["M7", 208.860, 76.000],
+  ["M7", 208.860, 116.000],
 ]
 
 [[allow]]
