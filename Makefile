@@ -2,6 +2,7 @@ FLOW_DIR ?= build/flow
 THREADS := 8
 
 include tools/tools.mk
+include tools/views.mk
 
 # A stage reruns only when the content of its inputs changes: each stage's key
 # is a hash of its input files and the tool versions, and the stage leaves a

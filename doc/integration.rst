@@ -164,3 +164,68 @@ whose output QN inverts, so the data at ``scan_out[k]`` is the data shifted in
 at ``scan_in[k]``, inverted once for each flop of the chain. The chain lengths
 are in the placement log of the run that made the database. The reset
 synchronizers and the flops of the clock switch are on no chain.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that the chip reads into
+``build/flow/views``, from the files of the final stage. It reads that stage
+and never reruns it, and it fails while the stage has not finished. The
+Liberty models and the abstract are written by the layout tool from the final
+database, and the other views are copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - What it leaves out
+   * - abstract
+     - ``im2c.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+       It has the outline, every signal pin with its shape, and ``VDD`` and
+       ``VSS`` as the M7 straps.
+     - Each of M1 to M7 is one obstruction over the whole outline, so the
+       chip routes over the block on M8 and above and meets the signal pins at
+       the edges. No antenna figures are given.
+   * - timing model, SS and FF
+     - ``im2c_SS.lib``, ``im2c_FF.lib``
+     - ``write_timing_model`` on the final database with its SPEF, clocks
+       propagated, under the ``func_A`` constraints less their
+       ``set_driving_cell`` lines, one corner in each session. The model
+       writer counts the clock ports' driving cell into every arc, and with
+       a second corner loaded it gives every model the slow corner's
+       clock-to-output, so the constraints carry no driving cell and each
+       session loads one corner.
+     - The model is an abstract of the routed timing in ``func_A`` only.
+       ``func_B`` has no model of its own, because it is the same netlist,
+       tree and port budgets at the slower ``clk_b``, reached through the
+       other branch of the clock switch. Shift has none, since ``scan_en``
+       and ``test_mode`` are held at 0. Exceptions that name ``-to`` or
+       ``-through`` (the crossing bounds and the hold false paths between
+       clocks) are left out, so the model can be tighter than the block.
+       Paths inside the block are not in it. The chip's own drivers set the
+       input slews.
+   * - routed netlist
+     - ``im2c.v``
+     - copy of the final stage's netlist
+     - filler and tap cells, and the supply connections
+   * - parasitics
+     - ``im2c.spef``
+     - copy of the final stage's extraction
+     - The kit has one set of extraction rules, so one SPEF serves both
+       corners.
+   * - layout
+     - ``im2c.gds``
+     - copy of the final stage's GDS, merged from the final DEF with the
+       kit's cell layouts
+     - The SRAMs have no layout in the kit and stay as their LEF outlines.
+   * - constraints by mode
+     - ``im2c_func_A.sdc``, ``im2c_func_B.sdc``, ``im2c_shift.sdc``
+     - copies of the sign-off constraints of each mode, with the pieces that
+       each one sources from ``constraints/`` written in their place
+     - They still source the sign-off command's ``sdc.tcl`` for
+       ``at_mean_arrival``, which needs the routed parasitics to find the
+       register nearest the mean clock arrival. The driving cells and loads
+       are the environment assumed in the port timing table above.

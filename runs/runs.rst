@@ -139,6 +139,24 @@ marks a figure that the stage does not produce.
      - 0
      - 16,820
      - ``final-04.rst``
+   * - ``final-05``
+     - final DEF, GDS, netlist
+     - +33.2
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 16,668
+     - ``final-06.rst``
+   * - ``final-06``
+     - final DEF, GDS, netlist
+     - +30.8
+     - 0
+     - +10.6 (FF)
+     - 1
+     - 0
+     - 16,682
+     - ``final-06.rst``
 
 ``route-01`` stopped before its timing reports; its figures are the router's
 repair summary against the flow's constraints. ``cts-01`` stopped after its
