@@ -35,6 +35,7 @@ timing_reports = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 .PHONY: all synth floorplan place cts route final clock_report clean-flow
 
 all: final
+	$(MAKE) --no-print-directory views
 
 synth:
 	@$(MAKE) --no-print-directory $(FLOW_DIR)/synth/key.$(synth_key)
@@ -122,6 +123,7 @@ include ci.mk
 # the whole sign-off on the final layout, then the project's own checks
 .PHONY: signoff
 signoff: final
+	$(MAKE) --no-print-directory views
 	status=0; signoff run signoff/im2c.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
 		scan_shift scan_shift-negative switch_sim switch_sim-negative || status=1; \
