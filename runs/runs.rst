@@ -188,4 +188,8 @@ Sign-off runs
      - PARTIAL: both passed once the allowed inputs and the crossings were
        listed
      - ``signoff-01.rst``
-
+   * - ``signoff-03``
+     - ``final-06``
+     - all, with ``--record``
+     - PASS: 28 passed, setup +34.0 ps, hold +10.7 ps, drop 1.63%
+     - ``signoff-03.rst``
