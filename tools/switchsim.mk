@@ -3,8 +3,8 @@
 # build folder and never committed.
 
 SWITCH_DIR ?= build/switchsim
-SWITCH_NETLIST ?= build/snap/final04/final/im2c.v
-SWITCH_DEF ?= build/snap/final04/final/im2c.def
+SWITCH_NETLIST ?= build/flow/final/im2c.v
+SWITCH_DEF ?= build/flow/final/im2c.def
 # the routed SPEF and the DEF that it was written with; when that DEF differs
 # from SWITCH_DEF, the wires are extracted again
 SWITCH_SPEF ?= build/flow/final/im2c.spef
