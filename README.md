@@ -35,8 +35,8 @@ check.
 | Cycles per RX sample | <= 8 | 8 | sign-off `bench`, workload run |
 | RX in to RX out | <= 4 cycles | 2 edges | sign-off `bench`, workload run |
 | Error to last tap update | <= 16 cycles | 9 cycles | frame schedule (specification), not measured |
-| clk_core phase after A-to-B-to-A switches | >= 407 ps | **393 ps** low at SS, 402 ps at FF (open) | `make switch_sim`, final-04 |
-| Output valid after a switch | <= 64 cycles | 5 to 12 cycles | `make switch_sim`, final-04 |
+| clk_core phase after A-to-B-to-A switches | >= 407 ps | **393 ps** low at a flop pin and 396 ps at the switch output (SS); 400 and 403 ps (FF) (open) | `make switch_sim`, final-06 |
+| Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make switch_sim`, final-06 |
 | Starting utilization | 53% | 52.7% at the floorplan, 54.4% routed | floorplan and final reports, final-06 |
 | Outline | about 1.4:1 | core 207.252 x 147.96 um (1.40:1), die 211.572 x 152.28 um | frozen at RTL freeze |
 | Instances | about 50,000 plus 16 SRAMs | 53,455 with the SRAMs, routed | final report, final-06 |
@@ -45,8 +45,8 @@ check.
 ## Open items
 
 - **Clock phase floor after a switch** (`signoff/pending`, `switch_sim_phase_floor`).
-  The netlist simulation with delays shows low phases of 393 to 397 ps at SS
-  and 402 to 404 ps at FF at the switch output and at a flop clock pin,
+  The netlist simulation with delays shows low phases of 393 ps at a flop
+  clock pin and 396 ps at the switch output at SS (400 and 403 ps at FF),
   against 407 ps. The clock path falls more slowly than it rises, so
   `clk_a`'s own 407 ps low phase arrives shorter with no switch at all; no
   phase in a switch window was shorter than the steady ones, and the switch
