@@ -72,8 +72,9 @@ equiv: equiv-inputs
 	test "$$(cat $(EQUIV_DIR)/layout.exit) $$(cat $(EQUIV_DIR)/rtl.exit)" = "0 0"
 
 # A copy of the placed netlist with one AND gate in front of a data register
-# made an OR must give a difference (exit 1) against the synthesized netlist;
-# a pass or no answer fails this target.
+# made an OR must give a difference (exit 1) against the synthesized netlist,
+# and the same change in the synthesized netlist one against the RTL; a pass
+# or no answer fails this target.
 equiv-negative: equiv-inputs
 	$(call equiv_netlist,$(EQUIV_DEF),$(EQUIV_DIR)/mutant.v,$(EQUIV_DIR)/in/mutant.v,1) \
 		> $(EQUIV_DIR)/mutant_netlist.log 2>&1
@@ -81,3 +82,9 @@ equiv-negative: equiv-inputs
 	$(call equiv_job,layout_job,mutant.v,mutant,$(EQUIV_LAYOUT_BUDGET))
 	$(call equiv_run,mutant)
 	test "$$(cat $(EQUIV_DIR)/mutant.exit)" = 1
+	$(call equiv_netlist,$(EQUIV_SYNTH),$(EQUIV_DIR)/synth_mutant.v,$(EQUIV_DIR)/in/synth_mutant.v,1) \
+		> $(EQUIV_DIR)/synth_mutant_netlist.log 2>&1
+	grep -h 'mutant' $(EQUIV_DIR)/synth_mutant_netlist.log
+	$(call equiv_job,rtl_job,synth_mutant.v,rtl_mutant,$(EQUIV_BUDGET))
+	$(call equiv_run,rtl_mutant)
+	test "$$(cat $(EQUIV_DIR)/rtl_mutant.exit)" = 1

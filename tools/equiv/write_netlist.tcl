@@ -31,7 +31,7 @@ proc data_path_and {block pattern} {
         }
         foreach load [$output getITerms] {
             set register [$load getInst]
-            if {[[$load getMTerm] getName] eq "D" && [string match "SDFH*" [[$register getMaster] getName]]
+            if {[[$load getMTerm] getName] eq "D" && [regexp {^(SDFH|DFFHQN)} [[$register getMaster] getName]]
                     && [string match $pattern [$register getName]]} {
                 lappend found [list [$register getName] $inst]
             }
