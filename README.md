@@ -65,8 +65,8 @@ check.
 - **Not checked here.** Flat timing across a hierarchy does not apply, since
   the block is one level. The Liberty models of `make views` leave out the
   crossing exceptions and were not compared with the routed timing. The
-  equivalence check holds `scan_en` at 0. The RTL proof of the equivalence
-  check has not been run on a bad input; the layout proof has.
+  equivalence check holds `scan_en` at 0, so scan shift is left to the scan
+  shift simulation.
 
 RTL and outline are frozen at commit 13ab339 (die 211.572 x 152.28 um, core
 207.252 x 147.96 um, 53% at the floorplan). One RTL change followed, commit
