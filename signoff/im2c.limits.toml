@@ -101,3 +101,8 @@ max = 8.0
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 211.572 x 152.28 um die, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32218.2
