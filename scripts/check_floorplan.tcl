@@ -7,7 +7,14 @@ proc setting {name default} {
     return $default
 }
 
-set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+# the platform of the flow, from PLATFORM_DIR or else FLOW_HOME
+set platform [setting PLATFORM_DIR ""]
+if {$platform eq "" && [setting FLOW_HOME ""] ne ""} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+}
+if {$platform eq ""} {
+    error "neither PLATFORM_DIR nor FLOW_HOME is set, so the ASAP7 platform is unknown"
+}
 set placed_def [setting CHECK_DEF build/flow/place/im2c.def]
 set floorplan_def [setting CHECK_FLOORPLAN_DEF build/flow/floorplan/im2c.def]
 set flow_scripts [setting CHECK_FLOW_SCRIPTS flow]

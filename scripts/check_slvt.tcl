@@ -7,7 +7,14 @@ proc setting {name default} {
     return $default
 }
 
-set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+# the platform of the flow, from PLATFORM_DIR or else FLOW_HOME
+set platform [setting PLATFORM_DIR ""]
+if {$platform eq "" && [setting FLOW_HOME ""] ne ""} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+}
+if {$platform eq ""} {
+    error "neither PLATFORM_DIR nor FLOW_HOME is set, so the ASAP7 platform is unknown"
+}
 set netlist [setting CHECK_NETLIST ""]
 set def_file [setting CHECK_DEF build/flow/place/im2c.def]
 set top [setting CHECK_TOP im2c]

@@ -2,7 +2,13 @@
 # good DEF by one fault (CHECK_FAULT). A fault that cannot be applied stops
 # with an error, so that the negative run fails rather than check a good copy.
 
-set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+    set platform $::env(PLATFORM_DIR)
+} elseif {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+} else {
+    error "neither PLATFORM_DIR nor FLOW_HOME is set, so the ASAP7 platform is unknown"
+}
 set fault $::env(CHECK_FAULT)
 
 foreach message {{ODB 127} {ODB 128} {ODB 130} {ODB 131} {ODB 132} {ODB 133} {ODB 134} {ODB 227} {ODB 394}} {
