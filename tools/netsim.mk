@@ -1,7 +1,6 @@
 # Simulator commands of the netlist benches. The cell models are made from the
 # kit's Liberty files in the build folder at each run and never committed.
 
-PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 SCAN_NETLIST ?= build/flow/final/im2c.v
 SCAN_DIR ?= build/scan
 SCAN_THREADS ?= 2

@@ -14,7 +14,7 @@ SWITCH_SEEDS ?= 1 2 3 4
 SWITCH_NEGATIVE_SEEDS ?= 1 2 3
 SWITCH_ROUNDS ?= 3
 SWITCH_THREADS ?= 2
-SWITCH_PLATFORM ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+SWITCH_PLATFORM ?= $(PLATFORM_DIR)
 
 switch_sdc := $(wildcard constraints/*.sdc)
 

@@ -1,7 +1,11 @@
 # Tool commands of the flow. The Makefile names only the steps.
 
-FLOW_HOME ?= /opt/orfs/flow
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ifeq ($(strip $(PLATFORM_DIR)),)
+ifeq ($(strip $(FLOW_HOME)),)
+$(error neither PLATFORM_DIR nor FLOW_HOME is set, so the ASAP7 platform is unknown)
+endif
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+endif
 
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
 LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -n 1)
