@@ -32,7 +32,7 @@ CORNERS := SS FF
 timing_reports = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	$(call layout,timing_report,$(1),$(mode),$(corner)) &&)) true
 
-.PHONY: all synth floorplan place cts route final clock_report clean-flow
+.PHONY: all synth floorplan place cts route final clock_report clock_gate_report clean-flow
 
 all: final
 	$(MAKE) --no-print-directory views
@@ -111,6 +111,13 @@ clock_report: $(CLOCK_STAGE)
 		|| { tail -n 5 $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report_$${mode}_$${corner}.log; exit 1; }; \
 		grep '^FIGURE' $(FLOW_DIR)/$(CLOCK_STAGE)/clock_report_$${mode}_$${corner}.log; done; done
 
+# setup and hold of the clock gate enables on the routed database, by mode and corner
+clock_gate_report: final
+	for mode in func_A func_B; do for corner in $(CORNERS); do \
+		$(call layout,clock_gate_report,$(FLOW_DIR)/final,$${mode},$${corner}) \
+		|| { tail -n 5 $(FLOW_DIR)/final/clock_gate_report_$${mode}_$${corner}.log; exit 1; }; \
+		grep '^FIGURE' $(FLOW_DIR)/final/clock_gate_report_$${mode}_$${corner}.log; done; done
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -125,6 +132,6 @@ include ci.mk
 signoff: final
 	$(MAKE) --no-print-directory views
 	status=0; signoff run signoff/im2c.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k --no-print-directory clock_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
+	$(MAKE) -k --no-print-directory clock_report clock_gate_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
 		scan_shift scan_shift-negative switch_sim switch_sim-negative || status=1; \
 	exit $$status
