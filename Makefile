@@ -127,11 +127,13 @@ include tools/switchsim.mk
 include tools/equiv.mk
 include ci.mk
 
-# the whole sign-off on the final layout, then the project's own checks
+# the whole sign-off on the final layout, then the project's own checks;
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory views
-	status=0; signoff run signoff/im2c.toml -j $(THREADS) || status=1; \
+	status=0; signoff run signoff/im2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory clock_report clock_gate_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
 		scan_shift scan_shift-negative switch_sim switch_sim-negative || status=1; \
 	exit $$status
