@@ -38,3 +38,13 @@ check-selftest: place
 doc/im2c_layout.png: $(FLOW_DIR)/final/im2c.def flow/picture.tcl
 	STAGE_DIR=$(FLOW_DIR)/final PICTURE_FILE=$@ PICTURE_WIDTH=480 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/final/readme_picture.log 2>&1
+
+# the README's floorplan picture and the integration notes' pin order, both
+# from the routed DEF; RUN_NAME names the run that made it
+.PHONY: unit_picture pin_table
+unit_picture: $(FLOW_DIR)/final/im2c.def flow/unit_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/unit_picture.py -rd def=$(FLOW_DIR)/final/im2c.def \
+		-rd png=doc/im2c_units.png -rd run=$(RUN_NAME)
+
+pin_table: $(FLOW_DIR)/final/im2c.def scripts/pin_table.py
+	python3 scripts/pin_table.py --run "$(RUN_NAME)" $(FLOW_DIR)/final/im2c.def doc/pin_order.rst

@@ -2,13 +2,17 @@ Integration notes
 =================
 
 The block is one hardened partition, ``im2c``, placed eight times on the chip,
-once for each receive chain. It has a fixed outline, pins on all four edges
-and its supply pins on M7. This document gives what the chip needs to place
-and connect it. The outline and the budgets behind it are derived in the
-physical design document.
+once for each receive chain. Each copy has the TX DFE and the RX decimator
+on its west edge and the channel filter on its east edge, the APB fabric and
+the test controller to the north, and its clock pins in the middle of the
+south edge. This document gives what the chip needs to place,
+connect, clock, reset, power and test the copies. The outline and the budgets
+behind it are derived in the physical design document. The figures come from
+the layout of run ``final-06`` and the sign-off run ``signoff-03`` on it,
+unless a table names another run.
 
-Outline and supply
-------------------
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +26,7 @@ Outline and supply
    * - signal layers
      - M1 to M7; nothing of the block's own above M7
    * - supply pins
-     - vertical M7 straps ``VDD`` and ``VSS``, 0.544 um wide, a pair every
-       5.4 um over the whole height of the core
-   * - supply feed
-     - from the chip's M8 straps where they cross the M7 pins; the drop
-       analysis counts only those crossings
+     - ``VDD`` and ``VSS`` on M7 (see Power)
 
 Edges
 -----
@@ -60,50 +60,127 @@ DFE-facing pin order
 --------------------
 
 The TX DFE, the RX decimator and the channel filter abut the west and east
-edges, so their pin order matches this one bit for bit. Each edge is listed
-from north to south. Every word runs from its top bit down, and the valid
-strobe comes first.
+edges, so their pin order must match this one bit for bit. On the west and
+east edges every group starts with its valid strobe, followed by each word
+from its top bit down. ``scripts/pin_table.py`` writes the tables below from
+the routed DEF (``make pin_table RUN_NAME=run``), and it stops if a west,
+east or clock port is missing, lies on another edge, or breaks that order.
 
-.. list-table::
+.. include:: pin_order.rst
+
+Clocks
+------
+
+``clk_a`` (1228.8 MHz, func_A) and ``clk_b`` (983.04 MHz, func_B) enter at
+the south pins and pass through the clock switch, whose output is the root of
+``clk_core``. One tree from there reaches every flop and all 16 SRAMs. ``pclk``
+(100 MHz) has its own test multiplexer and tree to the APB registers. The DFE
+neighbours are synchronous with ``clk_core``, so the chip balances their clock
+against the insertion delay below. The port budgets count from the mean clock
+arrival at the block's registers (see Timing at the ports).
+
+.. list-table:: Insertion delay from the clock pin, run ``final-06`` routed and extracted (``make clock_report``, ps)
    :header-rows: 1
 
-   * - Edge
-     - Positions from the north
-     - Ports
-   * - west
-     - 1
-     - ``tx_valid``
-   * - west
-     - 2 to 17
-     - ``tx_i[15]`` to ``tx_i[0]``
-   * - west
-     - 18 to 33
-     - ``tx_q[15]`` to ``tx_q[0]``
-   * - west
-     - 34
-     - ``rx_in_valid``
-   * - west
-     - 35 to 50
-     - ``rx_in_i[15]`` to ``rx_in_i[0]``
-   * - west
-     - 51 to 66
-     - ``rx_in_q[15]`` to ``rx_in_q[0]``
-   * - east
-     - 1
-     - ``rx_out_valid``
-   * - east
-     - 2 to 17
-     - ``rx_out_i[15]`` to ``rx_out_i[0]``
-   * - east
-     - 18 to 33
-     - ``rx_out_q[15]`` to ``rx_out_q[0]``
+   * - Clock
+     - Mode
+     - Corner
+     - Latest arrival
+     - Earliest arrival
+     - Mean arrival
+     - Skew
+     - Port registers, mean
+   * - ``clk_core``
+     - func_A
+     - SS
+     - 281.5
+     - 203.6
+     - 251.1
+     - 38.9
+     - 230.7
+   * - ``clk_core``
+     - func_A
+     - FF
+     - 177.0
+     - 127.6
+     - 158.9
+     - 27.1
+     - 147.3
+   * - ``clk_core``
+     - func_B
+     - SS
+     - 281.3
+     - 203.3
+     - 250.8
+     - 38.9
+     - 230.4
+   * - ``clk_core``
+     - func_B
+     - FF
+     - 176.5
+     - 127.3
+     - 158.4
+     - 27.1
+     - 146.9
+   * - ``pclk``
+     - func_A, func_B
+     - SS
+     - 156.2
+     - 128.8
+     - 154.9
+     - 3.8
+     -
+   * - ``pclk``
+     - func_A, func_B
+     - FF
+     - 100.5
+     - 81.8
+     - 98.6
+     - 4.9
+     -
 
-The north edge runs from west to east: ``scan_in[0]``, ``scan_out[0]`` and so
-on to chain 7, then ``test_mode``, ``scan_en``, ``presetn``, ``core_rst_n``,
-``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``,
-``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``,
-``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, and the ports of chains 8
-to 15. The exact pin centres are in the placed DEF.
+``clk_core`` is measured from the ``clk_a`` or ``clk_b`` pin through the
+switch to 7,733 sinks (every rising-edge register and the 16 SRAM clock pins),
+and ``pclk`` from its pin through its test multiplexer to 572 registers. The
+latest and the mean arrival are late arrivals with the 5% derate, the earliest
+is an early one, and the skew is the spread of the late arrivals. The port
+registers are the 104 first registers behind ``tx_*`` and ``rx_in_*`` and last
+registers ahead of ``rx_out_*``, each taken at the midpoint of its early and
+late arrival. Each clock pin is driven through a BUFx4 (SLVT) in these
+figures. The specification limits ``clk_core`` insertion to 380 ps and its
+skew to 80 ps, and sets no limit on ``pclk``.
+
+Clock switch
+~~~~~~~~~~~~
+
+The rate mode is changed by firmware, in this order (the specification,
+section "Clock switch", and the interface document, section "Register map"):
+
+#. Write ``NCO_FREQ`` with the new mode's frequency word. It is shadowed, so
+   it does not act yet.
+#. Write ``CLK_SEL`` (0x000C): 0 selects ``clk_a``, 1 selects ``clk_b``. The
+   old branch turns off after 3 edges of its own clock and the new one turns
+   on after 3 edges of the new clock. ``clk_core`` is stopped in between, and
+   every phase of it is a whole phase of one source.
+#. Read ``CLK_STATUS`` (0x0010) until it shows the new branch alone (bit 0
+   for ``clk_a``, bit 1 for ``clk_b``). While neither branch is active, core
+   accesses, ``CONFIG_UPDATE`` and ``CAPTURE_START`` end with PSLVERR.
+#. Write ``CONFIG_UPDATE`` to commit ``NCO_FREQ``.
+
+Output is valid again within 64 ``clk_core`` cycles of the switch. In the
+netlist simulation of run ``final-06`` (``make switch_sim``, 48 switches at
+SS and FF) the new branch gave its first edge 4.8 to 6.5 ns after the
+``CLK_SEL`` write was taken, and the first correct output followed 5 to 12
+``clk_core`` cycles after the write. The same runs show low phases of
+``clk_core`` of 393 ps at a flop clock pin at SS (400 ps at FF), against the
+specification's floor of 407 ps, because the clock path falls more slowly than
+it rises. This is an open item of the block.
+
+Writes of ``CLK_SEL`` must be further apart than one switch. A branch whose
+clock stops while it is active cannot turn off, and only both resets recover
+from that. A request for a branch whose clock is not running turns the old
+branch off and leaves ``clk_core`` stopped until ``CLK_SEL`` is written back.
+``clk_a``, ``clk_b`` and ``pclk`` must run while both resets are asserted.
 
 Timing at the ports
 -------------------
@@ -136,7 +213,7 @@ both rate modes, so the neighbours see the same budgets in ``func_A`` and
      - input and output delay 4.5 ns
      - BUFx4 drivers, 3 fF loads
    * - scan data
-     - ``clk_core``
+     - ``clk_core``, chain 15 on the APB clock
      - input and output delay 400 ps
      - BUFx4 drivers, 3 fF loads
    * - ``core_rst_n``, ``presetn``
@@ -152,18 +229,317 @@ both rate modes, so the neighbours see the same budgets in ``func_A`` and
 hold them by case analysis, and the layout's own constraints give ``scan_en``
 200 ps after the clock so that repair builds its buffer tree.
 
-Scan
+Timing exceptions
+-----------------
+
+The constraints of each mode are ``constraints/im2c_func_A.sdc``,
+``im2c_func_B.sdc`` and ``im2c_shift.sdc``, which source the clock, port and
+crossing pieces of the same folder. The table lists every exception that they
+set. They contain no multicycle path, no ``set_disable_timing`` and no clock
+groups. Every crossing bound is 813.8 ps (one ``clk_a`` period) of data path
+delay with the clock latency left out, so every bit of a held bundle settles
+within one cycle of the receiving clock, and its hold check is removed because
+hold has no meaning between unrelated clocks. The endpoint counts are those
+that sign-off found under each exception in run ``signoff-03``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 30 30
+
+   * - Exception
+     - Modes
+     - Endpoints
+     - Reason
+     - Proof or check behind it
+   * - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - func_A, func_B
+     -
+     - The test multiplexers pass ``clk_a`` or ``clk_b`` and ``pclk``, the
+       reset synchronizers act, and every scan flop takes D.
+     - None: the values are a condition on the chip's test controller. Every
+       testbench run holds both at 0, and the equivalence check compares the
+       netlist with ``scan_en`` at 0.
+   * - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - shift
+     -
+     - Both trees run on ``scan_clk``, the reset synchronizers are held
+       inactive, and every scan flop takes SI.
+     - None: a condition on the test controller. The scan shift simulation
+       (``make scan_shift``) shifts every chain with both at 1, and passed on
+       all 16 chains of ``final-06``.
+   * - ``create_generated_clock clk_core`` at the switch output, from the
+       source that the mode selects
+     - all
+     -
+     - The switch passes one source at a time, so one clock per mode is
+       defined on its output and the other sources are not carried through
+       it.
+     - No proof. The testbench run ``clock_switch`` checks that
+       ``CLK_STATUS`` never shows both branches and, with ``clk_b``
+       stopped, that the interlock keeps branch A off. The netlist
+       simulation (``make switch_sim``) follows every phase at the switch
+       output through A-to-B-to-A switches.
+   * - ``set_max_delay`` and ``set_false_path -hold``, ``pclk`` to
+       ``clk_core``
+     - func_A, func_B
+     - 422
+     - Configuration bundles, loaded into the shadows on a synchronized
+       toggle, and tap and capture requests, whose address and data are held
+       while the request is open.
+     - The sign-off crossings check proves the structure of the
+       ``synchroniser`` entry (toggles, 14 crossings) and the ``qualified``
+       entry (held bundles, 503 crossings) of ``signoff/im2c.toml`` in both
+       modes. The stability of the held data is left to the testbench:
+       ``reset_sweep`` cuts tap writes, tap reads, capture reads and
+       ``CONFIG_UPDATE`` in each of their first 12 ``pclk`` cycles and
+       checks the outcome. No assertion checks it.
+   * - ``set_max_delay`` and ``set_false_path -hold``, ``clk_core`` to
+       ``pclk``
+     - func_A, func_B
+     - 95
+     - Status bundles and access answers, held and qualified by a
+       synchronized toggle.
+     - As above (the same two entries).
+   * - ``set_max_delay`` and ``set_false_path -hold``, ``pclk`` to ``clk_a``
+       and to ``clk_b``
+     - func_A, func_B
+     - 3 and 3
+     - ``CLK_SEL`` into the request synchronizer of each branch.
+     - ``synchroniser`` entry (``u_apb_regs.clk_sel``), proved by the
+       crossings check. Testbench run ``clock_switch``.
+   * - the same from ``scan_clk``, which is the APB clock in shift
+     - shift
+     - 3 and 3
+     - As above, with the APB registers on ``scan_clk``.
+     - None in this mode: the crossings check does not search shift. The
+       structure is the one proved in the functional modes.
+   * - ``set_max_delay`` and ``set_false_path -hold``, ``clk_a`` and
+       ``clk_b`` to the APB clock
+     - all
+     - 1 and 1
+     - Branch enables into the ``CLK_STATUS`` synchronizers.
+     - ``synchroniser`` entry (``u_clk_mux.enable_a``, ``enable_b``), proved
+       in the functional modes. Testbench run ``clock_switch``.
+   * - ``set_max_delay`` and ``set_false_path -hold``, ``clk_a`` to
+       ``clk_b`` and ``clk_b`` to ``clk_a``
+     - all
+     - 1 and 1
+     - Each branch enable into the interlock synchronizer of the other
+       branch.
+     - ``synchroniser`` entry, proved in the functional modes. Testbench run
+       ``clock_switch`` (interlock with ``clk_b`` stopped) and
+       ``make switch_sim``.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``core_rst_n``
+       and ``presetn``
+     - all
+     - 18 (func_A, func_B), 15 (shift)
+     - Both resets assert asynchronously and reach only the reset
+       synchronizers, the clock switch and the ``rx_out_valid`` clear. The
+       bound makes the assertion reach every synchronizer within one
+       ``clk_a`` period.
+     - ``reset`` entry of ``signoff/im2c.toml``, proved by the crossings
+       check in the functional modes (28 crossings), not searched in shift.
+       Testbench runs ``resets`` and ``reset_sweep`` (each reset alone and
+       both, at the minimum length of 80 ns).
+
+In ``shift`` the APB registers shift on ``scan_clk``, the master of
+``clk_core`` in that mode, so their paths to and from the core are timed as
+one clock with hold, and the ``pclk`` crossing exceptions above are not set.
+
+The layout's own constraints (``constraints/im2c_flow.sdc``) serve placement,
+the clock tree and routing only, and are not handed off. They leave
+``scan_en`` and ``test_mode`` free, so repair sees shift and functional paths
+together. They add three kinds of exception to those above:
+
+* ``pclk`` and ``scan_clk`` are logically exclusive clock groups, because the
+  ``pclk`` test multiplexer passes one of them.
+* Setup between ``scan_clk`` and ``clk_core`` is bounded at 813.8 ps and hold
+  is kept, because in shift ``scan_clk`` is the master of ``clk_core`` and
+  only hold is real.
+* ``scan_clk`` to and from ``clk_a`` and ``clk_b`` is bounded like the
+  crossings above.
+
+No proof stands behind them. The sign-off command reads only the three mode
+files.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously at any time. Each is
+released through a reset synchronizer in every clock domain that it reaches,
+and no port accepts a transfer while the logic behind it is in reset (the
+specification, section "Resets"). Each must be held for at least 8 ``pclk``
+cycles (80 ns), which covers the longest chain that it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What it keeps
+   * - ``core_rst_n`` alone
+     - 80 ns
+     - data path state, taps, ``OVERRUN``, capture state and both ends of
+       every handshake. The shadows return to their reset values until the
+       next ``CONFIG_UPDATE``.
+     - the APB registers, ``CLK_SEL`` and the running clock
+   * - ``presetn`` alone
+     - 80 ns
+     - the APB registers and both ends of every handshake
+     - the shadows, so the core runs on as configured, ``CLK_SEL`` and the
+       running clock
+   * - both
+     - 80 ns, with ``clk_a``, ``clk_b`` and ``pclk`` running
+     - all of the above, ``CLK_SEL`` and the clock switch, so ``clk_core``
+       stops and restarts on ``clk_a`` after the release
+     -
+
+A core access in flight when either reset asserts ends with PSLVERR. While the
+core, or the ``pclk`` end of its handshake, is in reset,
+``STATUS.CORE_RESET`` reads 1 and every core access,
+``CONFIG_UPDATE`` and ``CAPTURE_START`` ends with PSLVERR. ``rx_out_valid`` is
+low for the whole of a core reset, even while ``clk_core`` is stopped.
+
+Power
+-----
+
+The supply pins are vertical M7 straps over the whole core height (y = 2.15
+to 150.13 um), 0.544 um wide: 38 ``VDD`` straps at x = 4.524 + 5.4k um and 39
+``VSS`` straps at x = 3.66 + 5.4k um. The block has no supply pin below M7 and
+no second supply.
+
+The drop analysis assumes the chip's M8 straps, since the chip is not drawn
+yet: horizontal, each supply every 40 um, ``VDD`` at y = 16 + 40k um and
+``VSS`` at y = 36 + 40k um from the block's lower edge. That gives four
+``VDD`` rows and three ``VSS`` rows, and the block is fed only where they cross
+its M7 pins (152 ``VDD`` and 117 ``VSS`` points, which
+``scripts/power_sources.py`` writes into the sign-off configuration from the
+routed DEF). Each copy must be placed so that the chip's straps cross at
+these heights. Another pattern needs the points written again and the drop
+analysis run again.
+
+.. list-table:: Static drop, run ``signoff-03``, ideal supplies at the feed points
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst place
+     - Limit
+   * - ``VDD``
+     - 1.63% (10.3 mV)
+     - SRAM clock leaf at (27.05, 51.57) um
+     - 2%
+   * - ``VSS``
+     - 1.49% (9.41 mV)
+     - clock leaf at (27.32, 51.84) um
+     - 2%
+
+The 2% per rail is the block's share of the chip's drop budget, counted from
+the M8 crossings down. The chip's own grid, from its supply to those
+crossings, must be budgeted on top of it, because the two drops add. The block
+leaves 0.37 points of its share unused on ``VDD`` and 0.51 on ``VSS``.
+
+Sign-off measures power in one mode and corner, ``func_A`` at SS, on the
+testbench's workload (both streams at full rate with the canceller adapting),
+with the activity of the routed netlist and its extracted parasitics. The
+SRAM figures rest on typical-only views and the specification's 2.0 mW per
+256x64 and 1.2 mW per 256x32, so every figure below is an estimate.
+
+.. list-table:: Power on the workload, ``func_A`` at SS, run ``signoff-03`` (mW)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - SRAMs (their Liberty power and the specification's per-macro figures)
+     - 80.6
+   * - registers
+     - 9.3
+   * - logic
+     - 7.3
+   * - clock network
+     - 5.3
+   * - total, of which leakage 2.6
+     - 102.4
+
+Glitch power is left out, because the activity comes from a run without cell
+delays. ``func_B`` was not measured, because the sign-off command measures the
+one mode that the specification's limits name. It runs the same cycle schedule
+at 0.8 of the clock, so scaling the dynamic power by 0.8 and keeping the
+leakage and the per-macro figures gives about 88 mW. This is arithmetic on the
+``func_A`` figures, not a run. Eight copies in ``func_A`` draw about 820 mW,
+or 1.3 A at 0.63 V.
+
+Test
 ----
 
-Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. The APB registers,
-which shift on ``scan_clk`` through the ``pclk`` test multiplexer, get chains
-of their own at the top indices, as many as their share of the scan flops
-calls for: in run ``place-03`` that is chain 15 (566 flops), and chains 0 to
-14 hold the ``clk_core`` flops (591 to 595 each). Every scan flop is an SDFH,
-whose output QN inverts, so the data at ``scan_out[k]`` is the data shifted in
-at ``scan_in[k]``, inverted once for each flop of the chain. The chain lengths
-are in the placement log of the run that made the database. The reset
-synchronizers and the flops of the clock switch are on no chain.
+Every flop except the reset synchronizers and the flops of the clock switch is
+a scan flop, on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The
+chains shift at 100 MHz on ``scan_clk``, which reaches the ``clk_core`` flops
+through the core test multiplexer and the APB registers through the ``pclk``
+test multiplexer. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
+APB registers alone. Every scan flop is an SDFH, whose output QN inverts, so
+a chain's output is its input inverted once for each inversion along it.
+
+.. list-table:: Chains of run ``final-06`` (``make scan_shift``)
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Flops of
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 12, 14
+     - 512 each
+     - ``clk_core``
+     - true
+   * - 1, 3, 5
+     - 513 each
+     - ``clk_core``
+     - inverted
+   * - 6
+     - 514
+     - ``clk_core``
+     - true
+   * - 7
+     - 515
+     - ``clk_core``
+     - inverted
+   * - 8, 10
+     - 512 each
+     - ``clk_core``
+     - true
+   * - 9
+     - 514
+     - ``clk_core``
+     - true
+   * - 11, 13
+     - 513 each
+     - ``clk_core``
+     - inverted
+   * - 15
+     - 566
+     - APB registers
+     - true
+
+The 8,258 scan flops all lie on a chain, and the scan shift simulation shifted
+every chain and passed. The chain lengths follow from placement, so they
+change with each layout.
+
+.. list-table:: Static test inputs by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+   * - func_A, func_B
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+
+Scan capture (``test_mode`` at 1, ``scan_en`` at 0) is not one of the three
+sign-off modes, so its timing is not checked.
 
 Hand-off views
 --------------

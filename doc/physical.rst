@@ -267,6 +267,10 @@ Timed against ``clk_core``, ``scan_in[15]`` was a crossing into the APB
 registers: in ``shift`` its hold was never repaired (-6.9 ps at FF in
 ``final-02``), and in the functional modes sign-off read its setup 7 ps short.
 
+Every timing exception of the three modes is listed with its reason and the
+proof or check behind it in the integration notes, section "Timing
+exceptions".
+
 Scan
 ----
 

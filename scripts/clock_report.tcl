@@ -62,11 +62,12 @@ if {[llength $sram_pins] != 16} {
     error "clock report: [llength $sram_pins] SRAM clock pins found, 16 expected"
 }
 
-# arrival of the rising clk_core edge at a pin, early and late, in ps
-proc arrival {pin} {
+# arrival of a clock's rising edge at a pin, early and late, in ps
+proc arrival {pin {clock clk_core}} {
     sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock report: no clk_core arrival read at [get_full_name $pin]: $text"
+    set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+    if {![regexp $pattern $text -> early late]} {
+        error "clock report: no $clock arrival read at [get_full_name $pin]: $text"
     }
     list $early $late
 }
@@ -139,6 +140,26 @@ figure sram_insertion_min_ps $sram_min
 figure port_registers [llength $port_middle]
 figure port_mean_ps $port_mean
 figure port_spread_ps $port_spread
+
+# pclk, from its pin through the pclk test multiplexer to every APB register,
+# reported for balancing with the APB fabric and held to no limit
+set pclk_pins [all_registers -clock pclk -rise_clock pclk -edge_triggered -clock_pins]
+if {[llength $pclk_pins] < 500} {
+    error "clock report: only [llength $pclk_pins] register clock pins found on pclk"
+}
+set pclk_early {}
+set pclk_late {}
+foreach pin $pclk_pins {
+    lassign [arrival $pin pclk] early late
+    lappend pclk_early $early
+    lappend pclk_late $late
+}
+set pclk_sorted [lsort -real $pclk_late]
+figure pclk_sinks [llength $pclk_pins]
+figure pclk_insertion_max_ps [lindex $pclk_sorted end]
+figure pclk_insertion_min_ps [lindex [lsort -real $pclk_early] 0]
+figure pclk_insertion_mean_ps [expr {[tcl::mathop::+ {*}$pclk_late] / [llength $pclk_late]}]
+figure pclk_skew_ps [expr {[lindex $pclk_sorted end] - [lindex $pclk_sorted 0]}]
 
 set missed {}
 if {$insertion_max > $insertion_limit} {
