@@ -193,3 +193,9 @@ Sign-off runs
      - all, with ``--record``
      - PASS: 28 passed, setup +34.0 ps, hold +10.7 ps, drop 1.63%
      - ``signoff-03.rst``
+   * - ``signoff-04``
+     - rebuilt ``final-06`` (clean checkout of f68a172)
+     - ``make signoff``: all, and the project's own checks
+     - PASS from the sign-off command: 29 passed, setup +34.0 ps, hold
+       +10.7 ps; own checks fail on ``switch_sim`` and its negative
+     - ``signoff-04.rst``
