@@ -34,11 +34,6 @@ check-selftest: place
 
 .PHONY: check-floorplan check-slvt check-selftest
 
-# the README's small picture of the routed layout
-doc/im2c_layout.png: $(FLOW_DIR)/final/im2c.def flow/picture.tcl
-	STAGE_DIR=$(FLOW_DIR)/final PICTURE_FILE=$@ PICTURE_WIDTH=480 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/final/readme_picture.log 2>&1
-
 # the README's floorplan picture and the integration notes' pin order, both
 # from the routed DEF; RUN_NAME names the run that made it
 .PHONY: unit_picture pin_table

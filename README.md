@@ -9,7 +9,14 @@ block is one flat hardened level on ASAP7: about 55,000 instances and 16 SRAMs
 on a 211.6 x 152.3 um die, closed in func_A (clk_core at 1228.8 MHz), func_B
 (983.04 MHz) and scan shift on one layout.
 
-![routed layout](doc/im2c_layout.png)
+![floorplan coloured by unit](doc/im2c_units.png)
+
+Floorplan of run `final-06`. Placed cells are coloured by unit (delay line,
+front end, canceller, capture, APB and crossings, clock switch, clock tree).
+The delay-line and capture SRAMs are outlined boxes, and the pin groups are
+ticks along the edges. Cells whose names carry no unit take the unit of most
+of their neighbours on short signal nets; 567 could not be traced and are
+grey. The clock switch is framed because its cells are too small to see.
 
 ## Targets and results
 
@@ -101,6 +108,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make final` | synthesis to routed DEF, GDS, netlist and SPEF in `build/flow/final/` |
 | `make signoff` | `make final`, then the whole sign-off and the project's own checks |
 | `make clock_report` | insertion delay, skew and port-register spread in func_A and func_B at SS and FF |
+| `make clock_gate_report` | setup and hold of every clock gate's enable in func_A and func_B at SS and FF |
+| `make views` | the hand-off views from the routed database: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode |
+| `make unit_picture RUN_NAME=run` | the floorplan picture above, from the routed DEF |
+| `make pin_table RUN_NAME=run` | the pin order table of the integration notes, from the routed DEF |
 
 `build/` may be a link to a cache folder. Each stage restarts only when the
 content of its inputs changes.
