@@ -4,8 +4,8 @@ Physical design
 ``im2c`` is laid out as one flat partition on ASAP7, with its sixteen SRAMs
 placed by script around the data flow: the delay-line banks in the west middle
 next to the TX inputs, the capture banks in one row along the north under the
-APB registers, the canceller in the centre and east, and the clock switch in
-the south centre beside the clock pins. One clock tree behind the clock switch
+APB pins, the canceller in the centre and east, and the clock switch at the
+root of the tree, above the clock pins in the south centre. One clock tree behind the clock switch
 reaches every flop and SRAM, and the block is routed on M2 to M7. This
 document derives the outline, the SRAM and pin placement, the power grid, the
 threshold-voltage plan, the clock gating and the clock tree, and gives the
@@ -76,7 +76,7 @@ Floorplan
      - Contents
      - Size
    * - north strip
-     - APB registers and the crossings to the core, under the north pins
+     - APB and scan pin registers and buffers, capture write logic
      - full width, 14.04 um high
    * - north row
      - eight capture SRAMs (``fakeram_256x64``), four face-to-face pairs
@@ -95,6 +95,17 @@ Floorplan
    * - south centre
      - clock pins, clock switch and the root of the tree
      - placed by the timing-driven placer
+
+The plan put the APB registers and the crossings in the north strip and the
+clock switch directly inside the clock pins. Neither is fenced, and the
+timing-driven placer puts both nearer the middle of the die. In ``final-06``
+the APB registers lie around (115, 75) um, below the capture row, with the
+crossings and the core access logic beside them, because the configuration
+bundle that they hold fans out to every unit. The clock switch lies around
+(122, 57) um, so ``clk_a`` and ``clk_b`` run about 55 um from their pins to
+it, and the tree starts there. Both placements keep every target: the APB
+ports meet their 4.5 ns budgets in the sign-off, and the insertion delay
+(281.5 ps at SS) counts the wire from the pins.
 
 The vertical budget is 14.04 um of APB strip, 42 um of capture row and the
 rest of the core below it (91.92 um in ``final-04``), in which the 89.4 um
