@@ -9,6 +9,7 @@
   "rtl/im2c_clock_gate.sv",
   "rtl/im2c_clock_mux2.sv",
   "rtl/im2c_clock_or.sv",
+  "rtl/im2c_clock_trim.sv",
   "rtl/im2c_coarse_delay.sv",
   "rtl/im2c_config_cdc.sv",
   "rtl/im2c_core_access.sv",

@@ -21,6 +21,7 @@ module im2c_clk_mux (
   logic gated_a;
   logic gated_b;
   logic branch_clk;
+  logic core_clk;
 
   // branch a
   im2c_reset_sync u_reset_sync_a (
@@ -103,6 +104,12 @@ module im2c_clk_mux (
     .clk0    (branch_clk),
     .clk1    (scan_clk),
     .select  (test_mode),
+    .clk_out (core_clk)
+  );
+
+  // duty-cycle trim at the root of the clk_core tree
+  im2c_clock_trim u_core_trim (
+    .clk     (core_clk),
     .clk_out (clk_core)
   );
 

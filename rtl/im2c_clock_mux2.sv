@@ -6,19 +6,34 @@ module im2c_clock_mux2 (
 );
 
   logic select_n;
+  logic path0_n;
+  logic path1_n;
 
   INVx1_ASAP7_75t_R u_select_inverter (
     .A (select),
     .Y (select_n)
   );
 
-  // select is static in each mode
-  AO22x2_ASAP7_75t_R u_cell (
-    .A1 (clk0),
-    .A2 (select_n),
-    .B1 (clk1),
-    .B2 (select),
-    .Y  (clk_out)
+  // Two levels of NAND2, so that each edge makes one rising and one falling
+  // transition. The deselected input's NAND2 output is held at 1, and a clock
+  // on that input cannot move the delay of the selected one. select is static
+  // in each mode.
+  NAND2x1_ASAP7_75t_R u_path0 (
+    .A (clk0),
+    .B (select_n),
+    .Y (path0_n)
+  );
+
+  NAND2x1_ASAP7_75t_R u_path1 (
+    .A (clk1),
+    .B (select),
+    .Y (path1_n)
+  );
+
+  NAND2x2_ASAP7_75t_R u_cell (
+    .A (path1_n),
+    .B (path0_n),
+    .Y (clk_out)
   );
 
 endmodule

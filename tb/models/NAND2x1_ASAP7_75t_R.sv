@@ -1,0 +1,9 @@
+module NAND2x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = ~(A & B);
+
+endmodule
