@@ -42,3 +42,14 @@ while {[llength $pending] > 0} {
     }
 }
 puts "clock cells: [dict size $clock_cells] on the clock path, $moved moved to SLVT"
+
+# The switch's cells are sized for equal rise and fall delay, so repair must
+# neither resize nor remove them.
+set switch_cells 0
+dict for {name master_name} $clock_cells {
+    if {[string match "u_clk_mux.*" $name]} {
+        [$block findInst $name] setDoNotTouch 1
+        incr switch_cells
+    }
+}
+puts "clock cells: $switch_cells switch cells kept as sized"

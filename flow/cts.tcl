@@ -43,8 +43,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -si
 # register leaves. Hung straight on a register leaf, its pin and wire slowed
 # that leaf by about 40 ps, and the registers on it with it. The leaves
 # searched are those of the flops that shared the SRAM's net before the tree.
+# The leaf is a copy of that register leaf. A BUFx4f there passed the falling
+# edge 2 ps ahead of the register leaves at SS.
 set db [ord::get_db]
-set sram_buffer [$db findMaster BUFx4f_ASAP7_75t_SL]
 set index 0
 dict for {name neighbours} $sram_clocks {
     set inst [$block findInst $name]
@@ -72,7 +73,7 @@ dict for {name neighbours} $sram_clocks {
         error "clock tree: no register leaf found for $name"
     }
     set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
     set leaf [odb::dbNet_create $block "clknet_sram_$index"]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $parent
