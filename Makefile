@@ -127,6 +127,19 @@ include tools/switchsim.mk
 include tools/equiv.mk
 include ci.mk
 
+# rise and fall delay of every clk_core stage from the switch simulation's
+# SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)
+CLOCK_SIDES := --side u_clk_mux.u_gate_a.u_cell/ENA=1 --side u_clk_mux.u_gate_a.u_cell/SE=0 \
+	--side u_clk_mux.u_branch_or.u_cell/B=1 --side u_clk_mux.u_core_test_mux.u_path0/B=1 \
+	--side u_clk_mux.u_core_test_mux.u_cell/A=1 --side u_clk_mux.u_core_trim.u_stage/B=0
+
+.PHONY: clock_stages
+clock_stages: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/im2c_$(corner).sdf)
+	for corner in $(SWITCH_CORNERS); do \
+		python3 scripts/clock_stages.py $(SWITCH_DIR)/im2c_$$corner.sdf --corner $$corner $(CLOCK_SIDES) \
+		> $(SWITCH_DIR)/clock_stages_$$corner.txt || exit 1; \
+		grep '^FIGURE' $(SWITCH_DIR)/clock_stages_$$corner.txt; done
+
 # the whole sign-off on the final layout, then the project's own checks;
 # SIGNOFF_FLAGS takes --record or --release
 SIGNOFF_FLAGS ?=
@@ -135,5 +148,5 @@ signoff: final
 	$(MAKE) --no-print-directory views
 	status=0; signoff run signoff/im2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory clock_report clock_gate_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
-		scan_shift scan_shift-negative switch_sim switch_sim-negative || status=1; \
+		scan_shift scan_shift-negative switch_sim switch_sim-negative clock_stages || status=1; \
 	exit $$status
