@@ -419,59 +419,56 @@ until 72 ``clk_core`` cycles after it.
 (``SWITCH_CORNERS``), 48 switches in all, in about 3 minutes on 2 threads,
 and about half a minute more for each SDF when it is written. It passes when
 every run ends ``SWITCH PASS``. The figures below are those of that run on
-``final-04``.
+``clock-03``, the layout with the mirrored switch and the trim stage.
 
-.. list-table:: Shortest clk_core phases, run ``final-04``, 24 switches per corner
+.. list-table:: Shortest clk_core phases, run ``clock-03``, 24 switches per corner
    :header-rows: 1
 
    * - Corner
      - Point
      - High (ps)
      - Low (ps)
-     - Low by seed 1, 2, 3, 4 (ps)
    * - SS
      - switch output
-     - 413
-     - 396
-     - 397, 396, 396, 397
+     - 404
+     - 410
    * - SS
      - ``rx_out_valid`` register clock pin
-     - 416
-     - 393
-     - 394, 393, 393, 394
+     - 407
+     - 407
    * - FF
      - switch output
      - 408
-     - 404
-     - 404 in every seed
+     - 406
    * - FF
      - ``rx_out_valid`` register clock pin
-     - 410
-     - 402
-     - 402 in every seed
+     - 409
+     - 405
 
-The high phases are the same in every seed. The shortest phases in every
-switch window were those of steady running (at SS 413 and 397 ps at the
-switch output, 416 and 394 ps at the register), no more than 1 ps from the
-shortest outside the windows. The new branch started 2,715 to 3,731 ps
-(A to B, limit 2,034 ps) and 1,999 to 2,818 ps (B to A, limit 1,628 ps)
-after the old one stopped. The first correct output on the new clock came 5
-to 12 cycles after the write was taken. Between 618 and 790 outputs per run
-matched, none was missing, and the timing-check violations after the reset
-release (2 to 13 per run) were all on the first flops of
-``u_status_cdc.u_ack_sync`` and ``u_clk_mux.u_interlock_sync_a``.
+Every seed gave the same shortest phases, and the shortest phases in every
+switch window were those of steady running. The new branch started 2,715 to
+3,730 ps (A to B, limit 2,034 ps) and 2,001 to 2,822 ps (B to A, limit
+1,628 ps) after the old one stopped. The first correct output on the new
+clock came 5 to 12 cycles after the write was taken. Between 618 and 790
+outputs per run matched, none was missing, and the timing-check violations
+after the reset release (0 to 8 per run) were all on the first flops of
+synchronizers (``u_status_cdc.u_ack_sync``, ``u_config_cdc.u_update_sync``
+and the switch's own).
 
 The phase floor is missed in every run, so ``make switch_sim`` fails and
-stands as a listed miss. The short phases are the low phases of ``clk_a`` in
-steady running, not cut by a switch. The cells of the clock path fall more
-slowly than they rise (at SS the switch's OR gate rises in 17 ps and falls
-in 20 ps, the test multiplexer in 23 ps and 27 ps), so the 407 ps low phase
-of ``clk_a`` arrives 10 to 11 ps shorter at the switch output and 13 to 14 ps
-shorter at the register (3 and 5 ps at FF), while its high phase arrives
-longer. The low phase
-also changes by 4 ps with the level of ``scan_clk`` on the test
-multiplexer's other input. A floor equal to the source's own phase can be
-met at these points only by a clock path with equal rise and fall delays.
+stands as a listed miss. The short phases are phases of ``clk_a`` in steady
+running, not cut by a switch: the clock path passes the falling edge of
+``clk_a`` a little earlier or later than the rising one, which shortens one
+of its two 407 ps phases. ``make clock_stages`` gives this difference for
+every stage and every register and SRAM pin from the same SDF. On
+``clock-03`` it lies within -1.6 to +3.2 ps over the pins at SS and +0.1 to
++3.0 ps at FF, so the shortest phase over all pins is 404 ps at SS and
+403 ps at FF. The simulator rounds every delay to 1 ps, which moves a point
+by up to a few picoseconds from the exact figure (the switch output is
+-0.3 ps off at SS, but 3 ps in the simulation). A floor equal to the
+source's own phase can be met only by a clock path whose two edges take the
+same time to every pin, to the picosecond. Runs ``clock-01`` to
+``clock-03`` record what was tried.
 
 ``make switch_sim-negative`` runs the same bench at SS for seeds 1 to 3
 (``SWITCH_NEGATIVE_SEEDS``) on a copy in which ``scripts/switch_netlist.py

@@ -245,7 +245,7 @@ Threshold voltages
      - RVT base, LVT on critical paths, SLVT last
      - synthesis prices the leakier flavours 35% above RVT, so it takes them
        only where a path needs them; placement repair may swap further
-   * - clock switch gates, OR, test multiplexers, clock gates
+   * - clock switch gates, merge, test multiplexers, trim stage, clock gates
      - SLVT
      - the floorplan stage moves every cell of the clock path to its SLVT
        twin, with the same footprint and pins
@@ -327,13 +327,84 @@ enable that a reset overrides.
    * - enables left ungated as late or untimed
      - 34 bits
 
+Clock switch cells
+------------------
+
+The cells of the clock switch are instantiated by hand in wrappers
+(``rtl/im2c_clock_*.sv``), so that synthesis keeps them as drawn. Each cell
+is chosen so that a rising and a falling edge of ``clk_a`` take the same time
+through it. Any difference shortens one phase of ``clk_core`` against the
+source's own, and the requirement allows no phase under 407 ps, which is
+the source's half period at the simulation's 1 ps resolution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Why
+   * - branch gates
+     - ICGx2 each
+     - rise and fall within 0.2 ps
+   * - merge (``u_branch_or``)
+     - INVx4 on each gated clock, NAND2x2 of the two
+     - each edge crosses one pull-up and one pull-down; an OR2 pulls up
+       through two PMOS in series and passed the falling edge 4.5 ps late
+       at SS
+   * - test multiplexers (``u_core_test_mux``, ``u_pclk_test_mux``)
+     - NAND2x1 on each input with the select or its complement, NAND2x2
+       joining them
+     - as for the merge; the deselected input is held at 1, so ``scan_clk``
+       does not move the delay of the functional clock
+   * - trim (``u_core_trim``)
+     - NOR2x1 on its A input, B tied low, then INVx4
+     - passes the falling edge about 2.8 ps early at SS and FF, which
+       offsets the buffer tree behind it
+
+The trim lies between the switch output (``u_core_test_mux.u_cell/Y``, where
+``clk_core`` is defined and the bench measures it) and the root of the tree.
+``flow/clock_cells.tcl`` marks every cell of ``u_clk_mux`` don't-touch after
+the floorplan and after each repair, because repair would otherwise resize
+them out of balance.
+
+``make clock_stages`` runs ``scripts/clock_stages.py`` on the SDF of the
+netlist simulation. It follows both edges of ``clk_a`` from the pin through
+every cell and wire to each register and SRAM clock pin behind the switch,
+lists the rise and fall delay of every stage to the worst pin, and gives the
+shortest high and low phase at the switch output and over all pins, exactly
+and with the delays rounded to 1 ps as the simulator rounds them. It stops if
+any clock pin sees the inverted source.
+
+.. list-table:: Distortion (falling-edge arrival less rising-edge arrival) of run ``clock-03`` (ps)
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - FF
+   * - switch output
+     - -0.3
+     - 0.0
+   * - register and SRAM pins
+     - -1.6 to +3.2
+     - +0.1 to +3.0
+   * - shortest phase over all of them, delays rounded
+     - 404
+     - 403
+
+The 407 ps floor is still missed. The distortion differs from sink to sink
+by 4.8 ps at SS and 3.0 ps at FF, the buffer tree's share differs between
+the corners while the trim moves both alike, and the rounding of each delay
+in the simulation moves the figures by a few picoseconds. The three runs
+``clock-01`` (the mirrored switch), ``clock-02`` (a tree of inverters, not
+kept) and ``clock-03`` (the trim) record the steps.
+
 Clock tree
 ----------
 
 ``flow/cts.tcl`` builds one tree for each clock root. For ``clk_core`` the
-tree builder follows ``clk_a`` through the clock switch to the output of the
-test multiplexer and builds one tree from there to every flop, with the
-193 clock gates as branch points balanced against the ungated leaves.
+tree builder follows ``clk_a`` through the clock switch and the trim stage
+and builds one tree from there to every flop, with the clock gates as branch
+points balanced against the ungated leaves.
 ``pclk`` and ``scan_clk`` get trees of their own (the APB registers behind the
 pclk test multiplexer), and ``clk_b`` gets a short tree to the switch's own
 flops. The tree uses SLVT buffers only (BUFx4 to BUFx12f, a BUFx16f at the
@@ -344,11 +415,13 @@ platform's 51 ohm/um for clock wires.
 The SRAM clock pins are taken off ``clk_core`` before the tree is built,
 because the tree builder would give them a macro tree of their own, clocked
 well ahead of the flops. After the tree each SRAM gets a leaf buffer of its
-own (BUFx4f, SLVT) beside its clock pin, driven from the net that feeds the
-register leaf nearest to that pin, so the SRAMs sit at the depth of the
-register leaves. Hung straight on a register leaf, an SRAM pin and its wire
-slowed that leaf by about 40 ps, and the port registers on it went 44 ps off
-their mean (run ``cts-02``).
+own beside its clock pin, a copy of the register leaf nearest to that pin
+(a BUFx6f or BUFx12f, SLVT) and driven from the same net, so the SRAMs sit
+at the depth of the register leaves. Up to run ``clock-01`` the SRAM leaf
+was a BUFx4f, which passed the falling edge about 2 ps earlier than the
+register leaves at SS. Hung straight on a register leaf, an SRAM pin and
+its wire slowed that leaf by about 40 ps, and the port registers on it went
+44 ps off their mean (run ``cts-02``).
 
 After the tree the constraints are read again with the tree built, so that
 the port budgets refer to the mean clock arrival at the registers. Setup is
@@ -417,6 +490,13 @@ The SRAM pins are the latest sinks, up to 29 ps after the mean, since each
 BUFx4f leaf drives a 25 fF pin, and they set the skew; the registers alone
 spread by less. Sign-off's own clock figures on ``final-04`` are 14.3 ps of
 tree skew and 6.7 ps of port-register spread.
+
+In run ``clock-03``, with the trim stage at the root and SRAM leaves copied
+from the register leaves, the insertion is 302.4 ps (func_A) and 298.1 ps
+(func_B) at SS and 190.7 ps and 188.2 ps at FF, the skew 35.9 ps at SS and
+24.9 ps at FF in both modes, and the port registers lie within 8.9 ps (SS)
+and 10.1 ps (FF) of their mean. The trim stage adds about 22 ps of insertion
+at SS.
 
 Routing
 -------

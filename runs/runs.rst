@@ -157,13 +157,41 @@ marks a figure that the stage does not produce.
      - 0
      - 16,682
      - ``final-06.rst``
+   * - ``clock-01``
+     - final DEF, GDS, netlist
+     - +28.4
+     - 0
+     - +7.7 (FF)
+     - not noted
+     - not noted
+     - 16,672
+     - ``clock-01.rst``
+   * - ``clock-02``
+     - final DEF, GDS, netlist
+     - +22.5
+     - 0
+     - +1.6 (FF)
+     - not noted
+     - not noted
+     - 16,944
+     - ``clock-02.rst``
+   * - ``clock-03``
+     - final DEF, GDS, netlist
+     - +28.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 16,685
+     - ``clock-03.rst``
 
 ``route-01`` stopped before its timing reports; its figures are the router's
 repair summary against the flow's constraints. ``cts-01`` stopped after its
 first timing report (``func_A`` at SS), on the unread APB inputs that
 ``check_setup`` lists once the port delays refer to a register clock pin; the
 report now lists those apart. The database of ``route-02`` was replaced by
-the next run before its area was noted.
+the next run before its area was noted. The routing figures of ``clock-01``
+and ``clock-02`` were not kept before the next run replaced their databases.
 
 Sign-off runs
 -------------

@@ -42,7 +42,7 @@ check.
 | Cycles per RX sample | <= 8 | 8 | sign-off `bench`, workload run |
 | RX in to RX out | <= 4 cycles | 2 edges | sign-off `bench`, workload run |
 | Error to last tap update | <= 16 cycles | 9 cycles | frame schedule (specification), not measured |
-| clk_core phase after A-to-B-to-A switches | >= 407 ps | **393 ps** low at a flop pin and 396 ps at the switch output (SS); 400 and 403 ps (FF) (open) | `make switch_sim`, final-06 |
+| clk_core phase after A-to-B-to-A switches | >= 407 ps | **404 ps** high at the switch output and 407 ps at the `rx_out_valid` flop (SS); 406 and 405 ps low (FF); 403 ps over all flop and SRAM pins (open) | `make switch_sim` and `make clock_stages`, clock-03 |
 | Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make switch_sim`, final-06 |
 | Starting utilization | 53% | 52.7% at the floorplan, 54.4% routed | floorplan and final reports, final-06 |
 | Outline | about 1.4:1 | core 207.252 x 147.96 um (1.40:1), die 211.572 x 152.28 um | frozen at RTL freeze |
@@ -52,13 +52,17 @@ check.
 ## Open items
 
 - **Clock phase floor after a switch** (`signoff/pending`, `switch_sim_phase_floor`).
-  The netlist simulation with delays shows low phases of 393 ps at a flop
-  clock pin and 396 ps at the switch output at SS (400 and 403 ps at FF),
-  against 407 ps. The clock path falls more slowly than it rises, so
-  `clk_a`'s own 407 ps low phase arrives shorter with no switch at all; no
-  phase in a switch window was shorter than the steady ones, and the switch
-  passes only whole phases. Meeting the floor as written needs a clock path
-  with balanced rise and fall delays; this has not been attempted.
+  The floor equals `clk_a`'s own 407 ps phase, so it holds only where the
+  clock path passes both edges in exactly the same time. Three layout runs
+  went after the difference (`runs/clock-01.rst` to `clock-03.rst`): a
+  switch of mirrored NAND2 stages, a tree of inverters (not kept) and a trim
+  stage at the root of the buffer tree. The kept one, `clock-03`, gives
+  404 ps high at the switch output and 407 ps at the `rx_out_valid` flop at
+  SS, 406 and 405 ps low at FF, and 403 ps at worst over all flop and SRAM
+  pins (from 391 ps in `final-06`). What is left is the spread of the tree
+  from pin to pin (4.8 ps at SS, 3.0 ps at FF), a residue that differs
+  between the corners, and the simulation's rounding of every delay to
+  1 ps. No phase in a switch window was shorter than the steady ones.
 - **Mutant 98 survives** (within the mutation check's bars): `cfg_load` stuck
   at 1 in the timing loop's delay load. The shadows of `TLL_HOLD` and
   `DELAY_INIT` change only at a configuration load or a core reset, so
