@@ -10,7 +10,10 @@ EQUIV_STAGES ?= build/flow/synth/stages
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 1800
 EQUIV_LAYOUT_BUDGET ?= 300
-EQUIV_PLATFORM ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+EQUIV_PLATFORM ?= $(PLATFORM_DIR)
+ifeq ($(strip $(EQUIV_PLATFORM)),)
+$(error EQUIV_PLATFORM is empty: set PLATFORM_DIR or FLOW_HOME)
+endif
 
 # sources in the order of the design description, the package first
 EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -88,3 +91,37 @@ equiv-negative: equiv-inputs
 	$(call equiv_job,rtl_job,synth_mutant.v,rtl_mutant,$(EQUIV_BUDGET))
 	$(call equiv_run,rtl_mutant)
 	test "$$(cat $(EQUIV_DIR)/rtl_mutant.exit)" = 1
+
+# The timing loop's delay load, mutant 98. The loop and the shadow model of
+# tests/cases/timing_loop_env.sv form the reference, and a copy of the loop
+# edited by tests/cases/NAME.json, synthesized with the same model, the
+# candidate. The exit code is left in NAME/edited.exit for the targets below.
+TLL_EQUIV_DIR ?= build/equiv-tll
+TLL_EQUIV_BUDGET ?= 600
+TLL_EQUIV_TOP := im2c_timing_loop_env
+
+equiv-tll-%: EQUIV_DIR = $(TLL_EQUIV_DIR)/$*
+equiv-tll-%:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	python3 scripts/edit_rtl.py tests/cases/$*.json rtl $(EQUIV_DIR)/rtl
+	gatesyn ref --top $(TLL_EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
+		--findings $(EQUIV_DIR)/ref.findings rtl/im2c_timing_loop.sv tests/cases/timing_loop_env.sv \
+		> $(EQUIV_DIR)/ref.log 2>&1
+	gatesyn --top $(TLL_EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) --same-polarity \
+		--stages $(EQUIV_DIR)/in/stages -o $(EQUIV_DIR)/in/edited.v \
+		$(EQUIV_DIR)/rtl/im2c_timing_loop.sv tests/cases/timing_loop_env.sv > $(EQUIV_DIR)/synth.log 2>&1
+	$(call equiv_job,env_job,edited.v,edited,$(TLL_EQUIV_BUDGET))
+	$(call equiv_run,edited)
+
+# cfg_load taken as always high must prove equal (exit 0)
+equiv-tll-load: equiv-tll-tll_load_every_cycle
+	test "$$(cat $(TLL_EQUIV_DIR)/tll_load_every_cycle/edited.exit)" = 0
+
+# TLL_HOLD taken as always set, or cfg_load as never high, must each give a
+# difference (exit 1)
+equiv-tll-load-negative: equiv-tll-tll_load_at_every_commit equiv-tll-tll_load_never
+	test "$$(cat $(TLL_EQUIV_DIR)/tll_load_at_every_commit/edited.exit)" = 1
+	test "$$(cat $(TLL_EQUIV_DIR)/tll_load_never/edited.exit)" = 1
+
+.PHONY: equiv-tll-load equiv-tll-load-negative

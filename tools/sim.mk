@@ -22,3 +22,67 @@ xcheck-negative: $(XCHECK_DIR)/files.f
 	echo "xcheck-negative: the X check failed without a reset, as it must"
 
 .PHONY: xcheck xcheck-negative
+
+# Error-to-update latency of the NLMS taps. The assertions in im2c_nlms hold
+# every run to 16 edges, in the sign-off's bench too. The bench's checker,
+# bound into im2c_nlms here, pairs each write with its error and gives the
+# largest latency. Every run of the bench in design.json must end BENCH PASS
+# with the checker's closing line. The design runs in two states from zeros,
+# because in four states the capture SRAMs read unknown words that the bench
+# refuses (reset_sweep and clock_switch).
+NLMS_LATENCY_DIR ?= build/nlms-latency
+NLMS_LATENCY_THREADS ?= 2
+NLMS_LATENCY_SIM = poppy sim --top im2c_tb --threads $(NLMS_LATENCY_THREADS) --two-state=0 --two-state-module im2c
+NLMS_LATENCY_CHECK := tb/im2c_nlms_latency_check.sv
+NLMS_LATENCY_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# $(call nlms_latency_files,RTL_DIR,LIST): the design from RTL_DIR, the models, the bench and the checker
+nlms_latency_files = python3 -c "import json; d = json.load(open('design.json')); \
+	print('\n'.join([name.replace('rtl/', '$(1)/', 1) for name in d['files']]))" > $(2) && \
+	ls tb/models/* >> $(2) && \
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(2) && \
+	echo $(NLMS_LATENCY_CHECK) >> $(2)
+
+nlms-latency:
+	rm -rf $(NLMS_LATENCY_DIR)
+	mkdir -p $(NLMS_LATENCY_DIR)
+	$(call nlms_latency_files,rtl,$(NLMS_LATENCY_DIR)/files.f)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+		> $(NLMS_LATENCY_DIR)/runs.txt
+	test -s $(NLMS_LATENCY_DIR)/runs.txt
+	status=0; index=0; while read -r plusargs; do index=$$((index + 1)); \
+		log=$(NLMS_LATENCY_DIR)/run$$index.log; \
+		$(NLMS_LATENCY_SIM) -f $(NLMS_LATENCY_DIR)/files.f $$plusargs \
+			+period_ns=$(NLMS_LATENCY_PERIOD) > $$log 2>&1 || status=1; \
+		grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|nlms_update_latency\|update_in_time' $$log || status=1; \
+		echo "$$plusargs: $$(grep -h '^NLMS_LATENCY' $$log || { status=1; echo 'no NLMS_LATENCY line'; }) \
+			$$(grep -h '^BENCH' $$log | tail -n 1)"; \
+	done < $(NLMS_LATENCY_DIR)/runs.txt; exit $$status
+
+# The workload run on a copy of the RTL whose imaginary weight writes land 8
+# edges late (17 after their error) must stop on the assertion and on the
+# checker. On a copy with 7 edges (16 after the error, the limit) both must
+# stay silent, the checker must report 16, and the bench fails on the data.
+# Any other outcome fails this target.
+nlms-latency-negative:
+	rm -rf $(NLMS_LATENCY_DIR)-negative
+	mkdir -p $(NLMS_LATENCY_DIR)-negative
+	for late in 8 7; do \
+		python3 scripts/edit_rtl.py tests/cases/nlms_imag_update_late_$$late.json rtl \
+			$(NLMS_LATENCY_DIR)-negative/rtl_$$late || exit 1; \
+		$(call nlms_latency_files,$(NLMS_LATENCY_DIR)-negative/rtl_$$late,$(NLMS_LATENCY_DIR)-negative/files_$$late.f) \
+			|| exit 1; \
+		if $(NLMS_LATENCY_SIM) -f $(NLMS_LATENCY_DIR)-negative/files_$$late.f +test=workload \
+			+period_ns=$(NLMS_LATENCY_PERIOD) > $(NLMS_LATENCY_DIR)-negative/late_$$late.log 2>&1; then \
+			echo "nlms-latency-negative: the bench passed with updates $$late edges late"; exit 1; fi; \
+		grep -h -m 1 "update_in_time" $(NLMS_LATENCY_DIR)-negative/late_$$late.log; \
+		grep -h -m 1 "nlms_update_latency" $(NLMS_LATENCY_DIR)-negative/late_$$late.log; \
+		grep -h "^NLMS_LATENCY" $(NLMS_LATENCY_DIR)-negative/late_$$late.log || exit 1; \
+	done
+	grep -q "imag_update_in_time" $(NLMS_LATENCY_DIR)-negative/late_8.log
+	grep -q "nlms_update_latency: tap [0-9]* imaginary update" $(NLMS_LATENCY_DIR)-negative/late_8.log
+	! grep -q "update_in_time\|nlms_update_latency" $(NLMS_LATENCY_DIR)-negative/late_7.log
+	grep -q "^NLMS_LATENCY max 16 cycles" $(NLMS_LATENCY_DIR)-negative/late_7.log
+	echo "nlms-latency-negative: the assertion and the checker fired at 17 edges and stayed silent at 16, as they must"
+
+.PHONY: nlms-latency nlms-latency-negative

@@ -52,11 +52,15 @@ switch_run = poppy sim -f $(SWITCH_DIR)/cells/cells.f tb/models/fakeram7_256x32.
 
 # A run counts only with every cell and wire of the SDF annotated, and with
 # timing-check violations on synchronizer first stages alone, where the
-# crossings make them. Violations before the resets are released are not
-# judged: the enables of the clock switch start unknown, so until the
-# asynchronous reset has reached them a first source edge can pass as an
-# unknown clk_core pulse, while the whole core is held in reset. The shell
-# gets verdict (PASS, FAIL or none) and sound (1 when the run can be judged).
+# crossings make them. With excuse_cut=1 (the broken interlock) a violation
+# inside a switch window in which the bench found a phase cut short is also
+# let off, because the short phase makes it: any register, an input register
+# too, then sees its next edge early. Violations before the resets are
+# released are not judged: the enables of the clock switch start unknown, so
+# until the asynchronous reset has reached them a first source edge can pass
+# as an unknown clk_core pulse, while the whole core is held in reset. The
+# shell gets verdict (PASS, FAIL or none) and sound (1 when the run can be
+# judged).
 switch_judge = sound=1; \
 	grep -q '^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).*parse errors 0' $$log \
 		|| { echo "$$log: the SDF did not annotate every cell and wire"; sound=0; }; \
@@ -65,6 +69,17 @@ switch_judge = sound=1; \
 	test -f $${log%.log}.tchk || { echo "$$log: no timing-check report"; sound=0; }; \
 	awk -F'\t' -v release=$$release 'NR > 1 && $$1 > release' $${log%.log}.tchk > $${log%.log}.judged 2>/dev/null; \
 	awk -F'\t' '$$2 !~ /\.u_[a-z_]*sync[a-z_]*\.stage\$$/' $${log%.log}.judged > $${log%.log}.stray; \
+	excused=0; \
+	if test "$$excuse_cut" = 1; then \
+		awk '/^SWITCH ERROR switch [0-9]+ .* during the switch,/ {cut[$$4] = 1} \
+			/^SWITCH WINDOW [0-9]+ from / {start[$$3] = $$5; end[$$3] = $$8} \
+			END {for (number in cut) if (number in start) print start[number], end[number]}' $$log > $${log%.log}.cut; \
+		awk -F'\t' 'BEGIN {count = 0} FILENAME == ARGV[1] {split($$0, window, " "); first[count] = window[1]; last[count] = window[2]; count++; next} \
+			{for (item = 0; item < count; item++) if ($$1 >= first[item] && $$1 <= last[item]) next; print}' \
+			$${log%.log}.cut $${log%.log}.stray > $${log%.log}.unexcused; \
+		excused=$$(( $$(wc -l < $${log%.log}.stray) - $$(wc -l < $${log%.log}.unexcused) )); \
+		mv $${log%.log}.unexcused $${log%.log}.stray; \
+	fi; \
 	stray=$$(wc -l < $${log%.log}.stray); \
 	judged=$$(wc -l < $${log%.log}.judged); \
 	early=$$(awk -F'\t' -v release=$$release 'NR > 1 && $$1 <= release' $${log%.log}.tchk 2>/dev/null | wc -l); \
@@ -76,7 +91,8 @@ switch_judge = sound=1; \
 	if test $$verdict = none; then echo "$$log: no verdict, exit $$code"; tail -n 5 $$log; sound=0; fi; \
 	grep '^SWITCH FIGURE seed [0-9]*:' $$log | sed "s/^/$$corner /"; \
 	echo "$$corner seed $$seed: $$verdict, exit $$code; timing-check violations: $$judged after the reset release, \
-	$$stray of them off the synchronizer first stages, $$early before the release; $$(grep -c 'under the 407 ps floor' $$log) floor lines, \
+	$$stray of them off the synchronizer first stages, $$excused more in switch windows with a phase cut short, \
+	$$early before the release; $$(grep -c 'under the 407 ps floor' $$log) floor lines, \
 	$$(grep -c 'during the switch' $$log) switch phase lines, \
 	$$(grep -c 'under two periods of the new clock' $$log) switch sequence lines"
 
@@ -102,7 +118,7 @@ switch_sim: $(SWITCH_DIR)/cells/cells.f $(SWITCH_DIR)/im2c_sim.v $(foreach corne
 # FAIL, and the runs together must show a phase cut short during a switch.
 switch_sim-negative: $(SWITCH_DIR)/cells/cells.f $(SWITCH_DIR)/im2c_broken.v $(SWITCH_DIR)/im2c_SS.sdf
 	rm -f $(SWITCH_DIR)/negative_*
-	@failed=0; runs=0; cut=0; corner=SS; \
+	@failed=0; runs=0; cut=0; corner=SS; excuse_cut=1; \
 	for seed in $(SWITCH_NEGATIVE_SEEDS); do \
 		log=$(SWITCH_DIR)/negative_$${corner}_$$seed.log; \
 		$(call switch_run,$(SWITCH_DIR)/im2c_broken.v); \
