@@ -374,4 +374,38 @@ module im2c_nlms #(
     end
   endfunction
 
+  // error to weight write within 16 edges
+  // A frame's error and its update enables are registered together at E1, so
+  // each write must reach the tap within 15 edges of E2, unless a reset came
+  // between. Sampled values stand in for a delay range, which the bench's
+  // simulator lacks.
+  for (genvar tap = 0; tap < NLMS_TAPS; tap++) begin : update_latency
+    real_update_in_time: assert property (@(posedge clk) disable iff (rst)
+      $past(stage[1] & frame_update[tap], 15) |->
+           taps[tap].u_tap.update_real | $past(taps[tap].u_tap.update_real, 1) | $past(taps[tap].u_tap.update_real, 2)
+         | $past(taps[tap].u_tap.update_real, 3) | $past(taps[tap].u_tap.update_real, 4) | $past(taps[tap].u_tap.update_real, 5)
+         | $past(taps[tap].u_tap.update_real, 6) | $past(taps[tap].u_tap.update_real, 7) | $past(taps[tap].u_tap.update_real, 8)
+         | $past(taps[tap].u_tap.update_real, 9) | $past(taps[tap].u_tap.update_real, 10) | $past(taps[tap].u_tap.update_real, 11)
+         | $past(taps[tap].u_tap.update_real, 12) | $past(taps[tap].u_tap.update_real, 13) | $past(taps[tap].u_tap.update_real, 14)
+         | $past(taps[tap].u_tap.update_real, 15)
+         | $past(rst, 1) | $past(rst, 2) | $past(rst, 3)
+         | $past(rst, 4) | $past(rst, 5) | $past(rst, 6)
+         | $past(rst, 7) | $past(rst, 8) | $past(rst, 9)
+         | $past(rst, 10) | $past(rst, 11) | $past(rst, 12)
+         | $past(rst, 13) | $past(rst, 14) | $past(rst, 15));
+    imag_update_in_time: assert property (@(posedge clk) disable iff (rst)
+      $past(stage[1] & frame_update[tap], 15) |->
+           taps[tap].u_tap.update_imag | $past(taps[tap].u_tap.update_imag, 1) | $past(taps[tap].u_tap.update_imag, 2)
+         | $past(taps[tap].u_tap.update_imag, 3) | $past(taps[tap].u_tap.update_imag, 4) | $past(taps[tap].u_tap.update_imag, 5)
+         | $past(taps[tap].u_tap.update_imag, 6) | $past(taps[tap].u_tap.update_imag, 7) | $past(taps[tap].u_tap.update_imag, 8)
+         | $past(taps[tap].u_tap.update_imag, 9) | $past(taps[tap].u_tap.update_imag, 10) | $past(taps[tap].u_tap.update_imag, 11)
+         | $past(taps[tap].u_tap.update_imag, 12) | $past(taps[tap].u_tap.update_imag, 13) | $past(taps[tap].u_tap.update_imag, 14)
+         | $past(taps[tap].u_tap.update_imag, 15)
+         | $past(rst, 1) | $past(rst, 2) | $past(rst, 3)
+         | $past(rst, 4) | $past(rst, 5) | $past(rst, 6)
+         | $past(rst, 7) | $past(rst, 8) | $past(rst, 9)
+         | $past(rst, 10) | $past(rst, 11) | $past(rst, 12)
+         | $past(rst, 13) | $past(rst, 14) | $past(rst, 15));
+  end
+
 endmodule
