@@ -121,6 +121,59 @@ clock_gate_report: final
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Mutant proofs of the timing loop. tests/cases/NAME.json edits a copy of the
+# RTL, and the miter drives that copy and the timing loop of rtl/ from one
+# shadow model and one detector strobe. A task that fails or ends without an
+# answer fails the target that reads it.
+TLL_PROOF_DIR ?= build/tll-proof
+
+# $(call tll_proof_inputs,NAME): both loops, the miter and its tasks in TLL_PROOF_DIR/NAME
+tll_proof_inputs = rm -rf $(TLL_PROOF_DIR)/$(1) && mkdir -p $(TLL_PROOF_DIR)/$(1) && \
+	python3 scripts/edit_rtl.py tests/cases/$(1).json rtl $(TLL_PROOF_DIR)/$(1)/rtl && \
+	sed 's/^module im2c_timing_loop (/module im2c_timing_loop_edited (/' $(TLL_PROOF_DIR)/$(1)/rtl/im2c_timing_loop.sv \
+		> $(TLL_PROOF_DIR)/$(1)/timing_loop_edited.sv && \
+	grep -q '^module im2c_timing_loop_edited (' $(TLL_PROOF_DIR)/$(1)/timing_loop_edited.sv && \
+	cp rtl/im2c_timing_loop.sv $(TLL_PROOF_DIR)/$(1)/timing_loop.sv && \
+	cp tests/cases/timing_loop_miter.sv tests/cases/timing_loop_miter.sby tests/cases/timing_loop_stages.ys \
+		$(TLL_PROOF_DIR)/$(1)/
+
+# $(call tll_proof_task,NAME,TASK): one task of the miter, its last line in TASK.result
+tll_proof_task = (cd $(TLL_PROOF_DIR)/$(1) && timeout 3600 sby -f timing_loop_miter.sby $(2) > $(2).log 2>&1); \
+	grep -h 'DONE (' $(TLL_PROOF_DIR)/$(1)/$(2).log | tail -n 1 > $(TLL_PROOF_DIR)/$(1)/$(2).result; \
+	echo "$(1) $(2): $$(cat $(TLL_PROOF_DIR)/$(1)/$(2).result)"
+
+# cfg_load taken as always high in the delay load (mutant 98) must prove
+# equal. The induction assumes stage lemmas: the structural equivalence of
+# the two loops must leave only the load, the sequence, the integrator and
+# tll_delay unproved, and the lemmas task must prove the rest.
+tll-load-proof:
+	$(call tll_proof_inputs,tll_load_every_cycle)
+	cd $(TLL_PROOF_DIR)/tll_load_every_cycle && yosys -q -l stages.log timing_loop_stages.ys > /dev/null 2>&1
+	sed -n 's/^ *Unproven \$$equiv .*: \\\([a-z_]*\)_gold.*/\1/p' $(TLL_PROOF_DIR)/tll_load_every_cycle/stages.log \
+		| sort -u > $(TLL_PROOF_DIR)/tll_load_every_cycle/stages.unproved
+	grep -q 'unproven \$$equiv cells' $(TLL_PROOF_DIR)/tll_load_every_cycle/stages.log
+	printf 'integrator\nload_delay\nsequence_stage\ntll_delay\n' | diff - $(TLL_PROOF_DIR)/tll_load_every_cycle/stages.unproved
+	$(call tll_proof_task,tll_load_every_cycle,lemmas)
+	$(call tll_proof_task,tll_load_every_cycle,proof)
+	grep -q 'DONE (PASS' $(TLL_PROOF_DIR)/tll_load_every_cycle/lemmas.result
+	grep -q 'DONE (PASS' $(TLL_PROOF_DIR)/tll_load_every_cycle/proof.result
+
+# TLL_HOLD taken as always set, or cfg_load as never high, must each give a
+# trace in which the delays differ, under the same stage lemmas, and the
+# induction must not pass on them
+tll-load-proof-negative:
+	for name in tll_load_at_every_commit tll_load_never; do \
+		$(call tll_proof_inputs,$$name) || exit 1; \
+		$(call tll_proof_task,$$name,trace); \
+		$(call tll_proof_task,$$name,proof); \
+		grep -q 'DONE (FAIL' $(TLL_PROOF_DIR)/$$name/trace.result || exit 1; \
+		grep -h -m 1 'Assert failed in im2c_timing_loop_miter' $(TLL_PROOF_DIR)/$$name/trace.log || exit 1; \
+		grep -q 'DONE (' $(TLL_PROOF_DIR)/$$name/proof.result || exit 1; \
+		! grep -q 'DONE (PASS' $(TLL_PROOF_DIR)/$$name/proof.result || exit 1; \
+	done
+
+.PHONY: tll-load-proof tll-load-proof-negative
+
 include tools/sim.mk
 include tools/netsim.mk
 include tools/switchsim.mk
@@ -148,5 +201,6 @@ signoff: final
 	$(MAKE) --no-print-directory views
 	status=0; signoff run signoff/im2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory clock_report clock_gate_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
-		scan_shift scan_shift-negative switch_sim switch_sim-negative clock_stages || status=1; \
+		scan_shift scan_shift-negative switch_sim switch_sim-negative clock_stages \
+		nlms-latency nlms-latency-negative tll-load-proof tll-load-proof-negative || status=1; \
 	exit $$status

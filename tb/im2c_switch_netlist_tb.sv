@@ -289,7 +289,10 @@ module im2c_switch_netlist_tb;
   always @(switch_output) phase_edge(at_output, switch_output);
   always @(register_clock) phase_edge(at_register, register_clock);
 
+  longint window_start = -1;
+
   function automatic void window_open();
+    window_start = $time;
     at_output.window_high = NONE;
     at_output.window_low = NONE;
     at_register.window_high = NONE;
@@ -299,6 +302,7 @@ module im2c_switch_netlist_tb;
 
   function automatic void window_close(input int index);
     in_window = 1'b0;
+    $display("SWITCH WINDOW %0d from %0d ps to %0d ps", index, window_start, $time);
     switch_minima[index][0] = at_output.window_high;
     switch_minima[index][1] = at_output.window_low;
     switch_minima[index][2] = at_register.window_high;
