@@ -413,7 +413,9 @@ until 72 ``clk_core`` cycles after it.
        ``OVERRUN`` reads 0 at the end
    * - run
      - the SDF annotates every cell and wire, and after the reset release
-       every timing-check violation is on the first flop of a synchronizer
+       every timing-check violation is on the first flop of a synchronizer.
+       In the negative run below, a violation inside a switch window in
+       which the bench found a phase cut short is also accepted.
 
 ``make switch_sim`` runs seeds 1 to 4 (``SWITCH_SEEDS``) at SS and FF
 (``SWITCH_CORNERS``), 48 switches in all, in about 3 minutes on 2 threads,
@@ -485,6 +487,23 @@ run was 153, 250 and 368 ps at the switch output (150, 247 and 365 ps at the
 register). With the intact netlist in place of the copy the target failed,
 with no phase cut short (seed 1).
 
+On the routed database of ``final-06`` the target first failed, because the
+seed 2 run could not be judged. Its register clock pin saw a low phase of
+250 ps in the B to A switch at 3,846 ns, and the next rising edge came early
+enough for a setup violation on ``u_rx_path.input_q[11]``, whose data the
+bench had launched 560 ps after the previous edge. The rule that only
+synchronizer first stages may show violations is right for the intact
+netlist, but in this copy the cut phase itself makes such violations, at any
+register. The negative run therefore accepts a violation that falls inside a
+switch window in which the bench reports a phase cut short
+(``SWITCH WINDOW`` lines give each window's start and end), and still counts a
+run with any other violation off the synchronizers as one that cannot be
+judged. The intact run keeps the strict rule. With that change all three runs
+failed as they must, with 8 phases cut short, and the shortest low phases
+were 156, 253 and 371 ps at the switch output (153, 250 and 368 ps at the
+register). Two violations of seed 2 were accepted in this way, and seeds 1
+and 3 showed violations on synchronizer first stages alone.
+
 Limits of this check:
 
 - Each run takes one corner's maximum delays. The minimum delays, other
@@ -507,3 +526,187 @@ Limits of this check:
 - The bench names instances of this netlist (the switch output, the
   register's clock pin and the two clock gates). A netlist with other names
   does not compile, and the run then fails.
+
+NLMS update latency
+-------------------
+
+The specification allows at most 16 ``clk_core`` edges from an error to every
+tap update that uses it. A frame's error and its update enables are
+registered at E1, the real weights are written at E8 and the imaginary ones at
+E10, so the frame schedule gives 9 edges. Two assertions in ``im2c_nlms``
+hold every simulation of the RTL to the limit, the sign-off's bench in
+Verilator included. For each tap, ``update_latency[k].real_update_in_time``
+and ``imag_update_in_time`` require that an error which enables the tap's
+update sees the tap's own ``update_real`` and ``update_imag`` inputs high
+within the 16 edges after E1, unless a reset comes between. They read the
+tap's inputs, so a write held back anywhere on its way to the tap is seen.
+Sixteen sampled values stand in for a delay range, which Verilator does not
+accept in a property.
+
+``make nlms-latency`` runs every entry of the bench in ``design.json`` in the
+simulator, two-state from zeros, with ``tb/im2c_nlms_latency_check.sv`` bound
+into ``im2c_nlms``. The checker queues the edge of each error for every tap
+that it enables, pairs each real and each imaginary write with the oldest
+waiting error, and prints ``NLMS_LATENCY max N cycles over M updates``. It
+fails on a latency over 16, on a write with no error waiting and on a full
+queue. The checker runs only here: with it listed among the bench files of
+``design.json``, in a run by hand of ``signoff run --only
+lock,design,bench``, the design check failed its item ``bench/inside`` on the
+``bind``, while the assertions in the RTL passed the design and bench checks
+(14 of 14 and 17 of 17 items). Each run must end ``BENCH PASS`` with no
+message from the assertions or the checker.
+
+.. list-table:: ``make nlms-latency`` on the RTL of this tree
+   :header-rows: 1
+
+   * - Run
+     - Weight writes
+     - Largest latency (edges)
+   * - ``workload``
+     - 11,168
+     - 9
+   * - ``resets``
+     - 14,128
+     - 9
+   * - ``capture_taps``
+     - 41,536
+     - 9
+   * - ``overrun_gap``
+     - 8,256
+     - 9
+   * - ``bypass``
+     - 1,504
+     - 9
+   * - ``timing_step``
+     - 4,172
+     - 9
+   * - ``max_step``
+     - 19,168
+     - 9
+   * - ``reset_sweep`` (both), ``clock_switch``, ``apb_errors``
+     - none, adaptation is off
+     - none
+
+All 11 runs passed. Over 99,932 writes the real ones came 7 edges after
+their error and the imaginary ones 9, as the frame schedule gives.
+
+``make nlms-latency-negative`` edits copies of the RTL with
+``scripts/edit_rtl.py`` (``tests/cases/nlms_imag_update_late_8.json`` and
+``_7.json``) so that a register chain holds each imaginary write back by 8 or
+7 edges, landing 17 or 16 edges after its error, and runs the ``workload``
+entry on each. The target fails unless the 17-edge copy stops on
+``imag_update_in_time`` and on the checker, and the 16-edge copy leaves both
+silent with the checker reporting 16. Both copies fail the bench on their
+data. In the run on this tree the assertion fired once for each of the 8 taps, the checker
+reported 17, and the 16-edge copy gave no message from either. The same
+17-edge copy, built with the sign-off's Verilator command line and run by
+hand with a raised error limit, also stopped on ``imag_update_in_time``, after
+``copy_consistent`` of ``im2c_nlms_tap``, which fires first in that run.
+
+Limits of this check:
+
+- The assertions ask for a write to reach the tap within 16 edges of each
+  error, not for the write of that error. A write late by a whole frame or
+  more can take the place of the next frame's own write, so only the first
+  late write of a run fails, which stops the run. The checker pairs writes
+  with errors in order and measures each one.
+- The runs of ``make nlms-latency`` are two-state from zeros. The sign-off's
+  bench runs the same entries in Verilator from a random start.
+- The runs that keep adaptation off give no figure.
+
+Timing loop delay load
+----------------------
+
+The sign-off's mutation check drew ``cfg_load`` stuck at 1 in the timing
+loop's delay load, ``load_delay = cfg_load & cfg_tll_hold`` (mutant 98), and
+no bench run catches it. The mutant reloads ``DELAY_INIT`` into the
+integrator and ``tll_delay`` in every cycle while ``TLL_HOLD`` stands, and
+clears the detector sequence in each of them, where the design loads once, at
+the configuration load that sets the hold. The shadows of ``TLL_HOLD`` and
+``DELAY_INIT`` change only on the edge that raises ``cfg_load``, or at a core
+reset that also resets the loop, and a frame that starts while the hold
+stands carries the hold to its end and never updates the loop. The two are
+therefore expected to agree at every port, which is why no test through the
+ports tells them apart.
+
+Both proofs below take the timing loop with a model of its surroundings. The
+shadows are reset with the loop and change only on the edge that raises
+``cfg_load``, which may come in any cycle, and detector strobes are at least
+8 cycles apart, as the RX overrun rule and the frame give them. Every other
+input is free in every cycle. The edits are made on a copy by
+``scripts/edit_rtl.py`` from ``tests/cases/tll_load_*.json``, and the timing
+loop is taken from ``rtl/`` at each run.
+
+``make tll-load-proof`` proves the mutant against the original with
+SymbiYosys, Yices and Yosys. ``tests/cases/timing_loop_miter.sv`` drives both
+copies from one shadow model and asserts that their ``tll_delay`` outputs
+agree from the first cycle after a reset. The proof is by induction of depth
+1 (task ``proof`` of ``tests/cases/timing_loop_miter.sby``), on an invariant
+written out in the miter: frames that only the original carries started
+while the hold stood and keep their hold flag through the pipeline, every
+frame that both copies carry is younger than these by 8 stages or more, and
+what a shared frame owns (operands, partial sums, accumulator, filter
+settings, terms) agrees in both. While ``TLL_HOLD`` stands without a load,
+the edited copy carries no frame and both integrators hold the loaded delay.
+
+The induction assumes three stage lemmas, each saying that a stage which the
+edit does not touch gives equal outputs from equal inputs: the partial sums
+from the operands, the accumulator from the partial sums, and the filter
+terms from the accumulator and settings. With them the induction passes in
+seconds. Without them, a run by hand had no answer from Yices after 10
+minutes. The task ``lemmas`` proves the accumulator and term lemmas. The
+partial sums' lemma takes the solver too long through the booth rows, so
+``tests/cases/timing_loop_stages.ys`` shows it instead: Yosys pairs the two
+copies by name (``equiv_make``, ``equiv_struct``, ``equiv_simple``), and the
+target requires exactly ``load_delay``, ``sequence_stage``, ``integrator`` and
+``tll_delay`` to stay unproved, which leaves every other register equal as a
+function of equal paired inputs.
+
+``make tll-load-proof-negative`` runs the miter on the mutants that take
+``TLL_HOLD`` as always set and ``cfg_load`` as never high. For each, a
+bounded search of 16 cycles that checks only the outputs (task ``trace``),
+under the same stage lemmas, must give a trace in which the delays differ,
+and the induction must not pass. This also shows that the lemmas leave the
+designs' behaviour in place.
+
+``make equiv-tll-load`` runs the equivalence check on the same question, with
+the loop and the shadow model of ``tests/cases/timing_loop_env.sv`` as the
+reference and the mutant synthesized with that model as the candidate.
+``make equiv-tll-load-negative`` does so for the two mutants that must
+differ.
+
+.. list-table:: Mutant 98 and its negatives
+   :header-rows: 1
+
+   * - Target
+     - Edit
+     - Result
+   * - ``make tll-load-proof``
+     - ``cfg_load`` stuck at 1 (mutant 98)
+     - pass: the stage equivalence left only the four expected signals,
+       the lemmas and the induction passed, 8 s in all
+   * - ``make tll-load-proof-negative``
+     - ``cfg_tll_hold`` stuck at 1; ``cfg_load`` stuck at 0
+     - a trace with different delays 3 cycles after the reset for each;
+       the induction ended without a proof (``UNKNOWN``) for each
+   * - ``make equiv-tll-load``
+     - ``cfg_load`` stuck at 1 (mutant 98)
+     - no answer (exit 2) after 539 s of its 600 s budget on 2 threads: no
+       relation between the registers was found, so this target fails and
+       stays as a listed miss
+   * - ``make equiv-tll-load-negative``
+     - ``cfg_tll_hold`` stuck at 1; ``cfg_load`` stuck at 0
+     - a difference for each (exit 1), in 3 and 4 s
+
+Limits of this check:
+
+- The proofs cover the timing loop and its model of the shadows and the
+  strobe spacing, not the whole design. That the configuration crossing
+  changes the shadows only with ``cfg_load``, resets them with the loop, and
+  that detector strobes come 8 cycles apart or more, is read from
+  ``im2c_config_cdc``, the RX path and the frame, and is not proved here.
+- The equivalence check could not decide the mutant at the level of the
+  timing loop, so the whole design was not tried with it, and the proof of
+  record is that of SymbiYosys.
+- The partial sums' lemma rests on Yosys's pairing of the two copies by
+  name, not on the miter's solver.

@@ -41,7 +41,11 @@ so.
      - medium
      - Detector through the main tap, loop bandwidth well below the NLMS, a
        hold bit, and the acquire and track sequence of S1.
-     - ``timing_step``
+     - ``timing_step``; the hold bit's delay load, where mutant 98
+       (``cfg_load`` stuck at 1) survives the bench, is proved equal to the
+       design by ``make tll-load-proof``, with its negative
+       ``make tll-load-proof-negative`` (checks document, timing loop delay
+       load)
    * - R4
      - Half of 813.8 ps is 406.9 ps, so ``clk_a`` itself has a phase under
        407 ps.
@@ -109,7 +113,10 @@ so.
        The bound with two samples of delay is 2 sin(pi/10), about 0.62.
      - medium
      - ``MU`` is limited to 0.5 in the register and the specification.
-     - the model's self-test at MU = 0.5; ``max_step``
+     - the model's self-test at MU = 0.5; ``max_step``; the assertions
+       ``real_update_in_time`` and ``imag_update_in_time`` in ``im2c_nlms``
+       hold every bench run to 16 edges from error to weight write, and
+       ``make nlms-latency`` measured at most 9 over all runs
    * - R13
      - The frame ran to E9, so the overrun rule dropped every second RX
        sample.

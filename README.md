@@ -41,7 +41,7 @@ check.
 | Cycles per reference sample | <= 4 | 4 | sign-off `bench`, workload run |
 | Cycles per RX sample | <= 8 | 8 | sign-off `bench`, workload run |
 | RX in to RX out | <= 4 cycles | 2 edges | sign-off `bench`, workload run |
-| Error to last tap update | <= 16 cycles | 9 cycles | frame schedule (specification), not measured |
+| Error to last tap update | <= 16 cycles | 9 edges, largest over 99,932 weight writes in the 11 bench runs; assertions hold every run to 16 | `make nlms-latency` (see `doc/checks.rst`) |
 | clk_core phase after A-to-B-to-A switches | >= 407 ps | **404 ps** high at the switch output and 407 ps at the `rx_out_valid` flop (SS); 406 and 405 ps low (FF); 403 ps over all flop and SRAM pins (open) | `make switch_sim` and `make clock_stages`, clock-03 |
 | Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make switch_sim`, final-06 |
 | Starting utilization | 53% | 52.7% at the floorplan, 54.4% routed | floorplan and final reports, final-06 |
@@ -63,12 +63,13 @@ check.
   from pin to pin (4.8 ps at SS, 3.0 ps at FF), a residue that differs
   between the corners, and the simulation's rounding of every delay to
   1 ps. No phase in a switch window was shorter than the steady ones.
-- **Mutant 98 survives** (within the mutation check's bars): `cfg_load` stuck
-  at 1 in the timing loop's delay load. The shadows of `TLL_HOLD` and
-  `DELAY_INIT` change only at a configuration load or a core reset, so
-  reloading every cycle while `TLL_HOLD` is set gives the same state as
-  loading once; no test through the ports has been found that tells them
-  apart.
+- **Mutant 98 is equivalent** (it still counts as a survivor of the mutation
+  check, within its bars): `cfg_load` stuck at 1 in the timing loop's delay
+  load. `make tll-load-proof` proves the mutated timing loop equal to the
+  original at `tll_delay`, by induction with a model of the shadows and the
+  strobe spacing, and `make tll-load-proof-negative` shows two mutants of the
+  same load that differ. The equivalence check gave no answer on it, and the
+  whole design was not proved. See `doc/checks.rst`.
 - **Estimates.** The SRAM views are typical only, so timing paths through the
   SRAMs, power and IR drop rest on those views and on the specification's
   2.0 and 1.2 mW per macro. The SRAMs have no GDS in the kit and are black
