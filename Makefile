@@ -202,5 +202,6 @@ signoff: final
 	status=0; signoff run signoff/im2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory clock_report clock_gate_report xcheck xcheck-negative check-floorplan check-slvt equiv equiv-negative \
 		scan_shift scan_shift-negative switch_sim switch_sim-negative clock_stages \
-		nlms-latency nlms-latency-negative tll-load-proof tll-load-proof-negative || status=1; \
+		nlms-latency nlms-latency-negative tll-load-proof tll-load-proof-negative \
+		compare-views compare-views-negative check-lef-pins check-lef-pins-negative || status=1; \
 	exit $$status

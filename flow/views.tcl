@@ -37,20 +37,23 @@ if {$::env(CORNER) eq ""} {
         write_text $views_dir/im2c_$mode.sdc [flat_sdc im2c_$mode.sdc ""]
     }
 
-    # write_timing_model counts the driving cell of the clock ports into every
-    # arc, so the model's constraints leave out every set_driving_cell line
-    set model_mode $::env(MODE)
-    set full [flat_sdc im2c_$model_mode.sdc ""]
-    set model [flat_sdc im2c_$model_mode.sdc {^\s*set_driving_cell\s}]
-    set dropped [expr {[llength [split $full "\n"]] - [llength [split $model "\n"]]}]
-    if {$dropped == 0 || [string first set_driving_cell $model] >= 0} {
-        error "views: $dropped set_driving_cell lines taken out of $model_mode, and [regexp -all set_driving_cell $model] left"
+    # The model writer counts the driving cell of the clock ports into every
+    # arc, so the constraints of the timing models leave out every
+    # set_driving_cell line.
+    foreach mode {func_A func_B shift} {
+        set full [flat_sdc im2c_$mode.sdc ""]
+        set model [flat_sdc im2c_$mode.sdc {^\s*set_driving_cell\s}]
+        set dropped [expr {[llength [split $full "\n"]] - [llength [split $model "\n"]]}]
+        if {$dropped == 0 || [string first set_driving_cell $model] >= 0} {
+            error "views: $dropped set_driving_cell lines taken out of $mode, and [regexp -all set_driving_cell $model] left"
+        }
+        write_text $stage_dir/im2c_$mode.model.sdc $model
+        puts "views: $dropped set_driving_cell lines left out of the $mode constraints of the timing model"
     }
-    write_text $stage_dir/im2c_$model_mode.model.sdc $model
-    puts "views: $dropped set_driving_cell lines left out of the $model_mode constraints of the timing model"
 } else {
-    # One corner a session. With a second corner loaded, every model gets
-    # the slow corner's clock-to-output.
+    # One mode and one corner a session. With a second corner loaded, every
+    # model gets the slow corner's clock-to-output.
+    set mode $::env(MODE)
     set corners $::env(CORNER)
     read_db $final_dir/im2c.odb
     source flow/setup.tcl
@@ -60,11 +63,11 @@ if {$::env(CORNER) eq ""} {
     # the loads that the constraints set.
     set ::clock_tree_built 1
     read_spef $final_dir/im2c.spef
-    read_sdc $stage_dir/im2c_$::env(MODE).model.sdc
+    read_sdc $stage_dir/im2c_$mode.model.sdc
     set_propagated_clock [all_clocks]
     read_spef $final_dir/im2c.spef
 
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_timing_model -library_name im2c_$corners -cell_name im2c $views_dir/im2c_$corners.lib
+    write_timing_model -library_name im2c_${mode}_$corners -cell_name im2c $views_dir/im2c_${mode}_$corners.lib
 }
