@@ -710,3 +710,45 @@ Limits of this check:
   record is that of SymbiYosys.
 - The partial sums' lemma rests on Yosys's pairing of the two copies by
   name, not on the miter's solver.
+
+Hand-off views
+--------------
+
+``make compare-views`` compares each timing model of ``make views`` with
+flat timing of the routed database, in every mode at SS and FF.
+``scripts/compare_views.tcl`` runs three OpenROAD sessions a mode and corner
+on the final DEF and SPEF: the flat block under the mode's constraints, the
+flat block with every port budget rewritten as a plain delay on the source
+clock (the reference register's late arrival added for ``-max`` and its
+early arrival for ``-min``), and the model alone in a top netlist under the
+same plain delays. For setup and hold of each port group (TX reference, RX
+in, RX out, APB in and out, scan in and out, resets) it takes the worst
+slack, and a group passes when the model's slack is within
+``COMPARE_TOLERANCE`` (5 ps) of the flat one. The resets are listed and not
+judged, because their bound ignores the clock latency and a setup arc of the
+model cannot hold it. The second session also turns on the timer's arcs of
+asynchronous clears and reports every path from a reset pin to an output,
+which no model arc holds. A group with a path in one view only fails, and so
+does a run in which nothing could be judged. Each run prints its table and
+``COMPARE PASS MODE CORNER`` or ``COMPARE FAIL MODE CORNER``.
+
+``make compare-views-negative`` must see two wrong models fail: the ``func_A``
+SS model with every setup and hold requirement of the ``tx_*`` pins raised
+by three times the tolerance (``scripts/offset_model.awk``), which must fail
+on the TX group alone, and the FF model in place of the SS one.
+
+``make check-lef-pins`` compares the abstract with the routed DEF, as text in
+``tclsh``: the outline against the die, then every pin by name, direction,
+use, layer and each shape in database units, supply pins included. A line of
+either file that it cannot read fails the check. ``make
+check-lef-pins-negative`` must see five copies fail: one pin moved by 36 nm,
+one pin on another layer, one pin removed, one line that it cannot read, and
+a missing file.
+
+Limits of these checks:
+
+- Each group is judged by its worst path, so a model that is wrong on
+  another path of the group is not seen.
+- The flat timing uses the final stage's SPEF, not the sign-off command's own
+  extraction.
+- The abstract's obstructions and antenna figures are not compared.

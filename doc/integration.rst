@@ -565,23 +565,19 @@ database, and the other views are copies.
      - Each of M1 to M7 is one obstruction over the whole outline, so the
        chip routes over the block on M8 and above and meets the signal pins at
        the edges. No antenna figures are given.
-   * - timing model, SS and FF
-     - ``im2c_SS.lib``, ``im2c_FF.lib``
+   * - timing models, each mode at SS and FF
+     - ``im2c_func_A_SS.lib``, ``im2c_func_A_FF.lib``,
+       ``im2c_func_B_SS.lib``, ``im2c_func_B_FF.lib``,
+       ``im2c_shift_SS.lib``, ``im2c_shift_FF.lib`` (cell ``im2c`` in each)
      - ``write_timing_model`` on the final database with its SPEF, clocks
-       propagated, under the ``func_A`` constraints less their
-       ``set_driving_cell`` lines, one corner in each session. The model
-       writer counts the clock ports' driving cell into every arc, and with
-       a second corner loaded it gives every model the slow corner's
-       clock-to-output, so the constraints carry no driving cell and each
-       session loads one corner.
-     - The model is an abstract of the routed timing in ``func_A`` only.
-       ``func_B`` has no model of its own, because it is the same netlist,
-       tree and port budgets at the slower ``clk_b``, reached through the
-       other branch of the clock switch. Shift has none, since ``scan_en``
-       and ``test_mode`` are held at 0. Exceptions that name ``-to`` or
-       ``-through`` (the crossing bounds and the hold false paths between
-       clocks) are left out, so the model can be tighter than the block.
-       Paths inside the block are not in it. The chip's own drivers set the
+       propagated, under the mode's constraints less their
+       ``set_driving_cell`` lines, one mode and one corner in each session.
+       The model writer counts the clock ports' driving cell into every
+       arc, and with a second corner loaded it gives every model the slow
+       corner's clock-to-output, so the constraints carry no driving cell
+       and each session loads one corner.
+     - Paths inside the block, the crossing exceptions and the reset bound
+       (see Timing with the models below). The chip's own drivers set the
        input slews.
    * - routed netlist
      - ``im2c.v``
@@ -605,3 +601,103 @@ database, and the other views are copies.
        ``at_mean_arrival``, which needs the routed parasitics to find the
        register nearest the mean clock arrival. The driving cells and loads
        are the environment assumed in the port timing table above.
+
+``make compare-views`` compares every model with flat timing of the routed
+database under the same port budgets, and ``make check-lef-pins`` compares
+the abstract's pins with the routed DEF. Both ran on the views of
+``final-06`` in run ``views-01``.
+
+Timing with the models
+----------------------
+
+Each model holds the block's port timing in one mode: the setup and hold
+requirement of every input against the clock pin of its registers, the
+clock-to-output delay of every output, and the insertion delay from each
+clock pin. The chip times each mode with that mode's model, at the corner
+that it times. The ``func_A`` models have their port arcs on ``clk_a``, the
+``func_B`` models on ``clk_b`` and the shift models on ``scan_clk``, so a model
+of another mode leaves the data ports unconstrained. In run ``views-01`` every
+judged port group of every model came within 3 ps of flat timing of the
+routed database.
+
+The models leave out the following, and the chip's timing treats each as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Left out
+     - In the block
+     - At the chip
+   * - paths between registers inside the block, the SRAMs included
+     - signed off with the block in the three modes at SS and FF
+     - not timed again
+   * - the crossing exceptions (``set_max_delay -ignore_clock_latency`` and
+       ``set_false_path -hold`` between ``pclk`` and ``clk_core``, between
+       ``pclk`` and ``clk_a`` or ``clk_b``, and between ``clk_a`` and
+       ``clk_b``)
+     - Every crossing lies between two registers of the block, so the model
+       has no arc for it. The model writer leaves out every exception that
+       names ``-to`` or ``-through``, and no port arc depends on one.
+     - No exception of the block is repeated at the chip. ``clk_a``,
+       ``clk_b`` and ``pclk`` are unrelated at the block's pins, and no path
+       of the chip may be timed from one of them to another through the
+       block.
+   * - the clock switch's internal paths (the ``CLK_SEL`` synchronizer of
+       each branch, the interlock between the branches, the branch enables
+       into ``CLK_STATUS``, the branch clock gates)
+     - timed in the block's sign-off and held by the netlist simulation of
+       switches (``make switch_sim``)
+     - Each mode is timed as static, with the insertion of that mode's
+       model. A switch stops ``clk_core`` for a few cycles, which no model
+       shows, so the DFE neighbours must follow the sequence under Clock
+       switch.
+   * - the reset bound (``set_max_delay -ignore_clock_latency`` of 813.8 ps
+       from ``core_rst_n`` and ``presetn``, no hold)
+     - The assertion reaches every reset synchronizer within 296 ps of the
+       pin at SS (run ``views-01``, ``func_A``).
+     - The model writes these paths as plain setup arcs against ``clk_a``,
+       ``clk_b``, ``pclk`` or ``scan_clk``, with the clock insertion counted
+       in, and has no hold arc. They read 120 to 220 ps more slack than
+       the bound, so they prove nothing about it. The chip times its reset
+       nets to the pins with a bound of its own and no hold check
+       (``set_max_delay -ignore_clock_latency`` and ``set_false_path
+       -hold`` from its reset sources, which also cover the model's arcs).
+   * - the clear of ``rx_out_valid`` by ``core_rst_n``
+     - The assertion of ``core_rst_n`` clears ``rx_out_valid`` through the
+       asynchronous clears of the core reset synchronizer and of the strobe's
+       register, 542 ps after the pin at SS and 271 ps at FF (run
+       ``views-01``). The timer leaves out the arcs of asynchronous clears
+       unless asked, and the comparison asks for them to show this path.
+     - The model has no arc from ``core_rst_n`` to ``rx_out_valid``. The
+       fall of ``rx_out_valid`` in a core reset is asynchronous to
+       ``clk_core``, so the channel filter must be held in reset with the
+       block or must not act on ``rx_out_valid`` while ``core_rst_n`` is
+       asserted.
+   * - the clock path shared with the reference register
+     - The port budgets count from a register near the mean clock arrival,
+       and the block's timer credits the clock path that this register
+       shares with the input registers of ``clk_core`` (the pin, the
+       switch and the tree root), 9 to 15 ps in the functional modes and 6
+       to 10 ps in shift.
+     - The neighbours do not share the block's tree, so the chip gets no
+       such credit. Its port slacks with the model are that much below the
+       block's sign-off, and the comparison is made without the credit.
+   * - the derate of delays
+     - The setup and hold requirements carry the block's 5% derates. The
+       clock-to-output delays do not.
+     - The chip derates the block's instance like any cell (0.95 early,
+       1.05 late). Without that, the outputs read up to 22 ps too much
+       slack at SS in run ``views-01``.
+   * - scan capture (``test_mode`` at 1, ``scan_en`` at 0)
+     - not a sign-off mode, not timed
+     - not timed with the models
+   * - slews beyond the tables
+     - The models' tables end at 250 ps of input slew, the block's
+       transition limit.
+     - The chip drives the block's inputs within 250 ps.
+
+The functional models also carry arcs from ``scan_in`` and to ``scan_out``,
+because the timer keeps the scan flops' SI checks with ``scan_en`` at 0.
+They hold the same 400 ps budget as in shift and need no exception.

@@ -227,3 +227,22 @@ Sign-off runs
      - PASS from the sign-off command: 29 passed, setup +34.0 ps, hold
        +10.7 ps; own checks fail on ``switch_sim`` and its negative
      - ``signoff-04.rst``
+
+View checks
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Checks
+     - Result
+     - Record
+   * - ``views-01``
+     - ``final-06``
+     - timing models of the three modes at SS and FF against flat timing,
+       abstract pins against the routed DEF
+     - pass: every judged port group within 2.9 ps (tolerance 5 ps) and 233
+       pins equal. The wrong models and the edited abstracts failed.
+     - ``views-01.rst``

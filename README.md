@@ -75,8 +75,10 @@ check.
   2.0 and 1.2 mW per macro. The SRAMs have no GDS in the kit and are black
   boxes in DRC and LVS.
 - **Not checked here.** Flat timing across a hierarchy does not apply, since
-  the block is one level. The Liberty models of `make views` leave out the
-  crossing exceptions and were not compared with the routed timing. The
+  the block is one level. The Liberty models of `make views` hold only the
+  port arcs (see the integration notes for what the chip must add); they
+  agree with flat routed timing within 2.9 ps at every judged port group
+  (`runs/views-01.rst`). The
   equivalence check holds `scan_en` at 0, so scan shift is left to the scan
   shift simulation.
 
