@@ -45,7 +45,8 @@ Ports
      - 16 each
      - clk_core
      - east
-     - residual to the channel filter, two's complement, 1.15, registered
+     - residual to the channel filter, two's complement, 1.15, registered;
+       held between strobes and not cleared by a reset
    * - ``rx_out_valid``
      - out
      - 1

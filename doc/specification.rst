@@ -269,6 +269,15 @@ asynchronous core reset, so that it is low for the whole reset even while
 ``clk_core`` is stopped. In ``test_mode`` every synchronizer output is held
 inactive.
 
+Data registers whose contents a valid qualifies have no reset, and their value
+is undefined until their first load. Data banks that need their reset value
+(filter and Farrow histories, regressors, tap weights and their copies, the
+estimate, the step unit, the NCO phase, the shadows, the timing loop's
+integrator and delay, the delay line's write pointer and the overrun counts)
+are cleared by a copy of the core reset taken from the first of the two plain
+flops by a third one, which has no asynchronous set. It equals the core reset
+except at the first edge after the clock switch starts.
+
 The clock switch and ``CLK_SEL`` are reset only while both resets are
 asserted, which is the power-on case. Both ``clk_a`` and ``clk_b`` must run
 while both resets are asserted.
@@ -311,7 +320,9 @@ held for at least four ``clk_core`` edges after the switch starts. The two
 plain flops of the clk_core domain are set asynchronously while both resets
 are asserted, because ``clk_core`` is stopped then and could not carry the
 reset into them. Their release still takes the synchronizer's two edges and
-their own two.
+their own two. The data banks' copy of the reset is not set asynchronously, so
+it holds them for one edge fewer, from the second edge after the switch
+starts.
 
 Crossings
 ---------

@@ -52,9 +52,12 @@ module im2c (
   logic core_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
   logic core_rst;
+  logic core_data_rst;
   logic apb_rst_core_sync_n;
   logic apb_rst_core;
+  logic apb_data_rst_core;
   logic core_handshake_rst;
+  logic core_handshake_data_rst;
   logic apb_rst_sync_n;
   logic apb_rst;
   logic core_rst_pclk_sync_n;
@@ -184,7 +187,8 @@ module im2c (
     .clk        (clk_core),
     .hold_n     (core_stop_hold_n),
     .rst_sync_n (core_rst_sync_n),
-    .rst        (core_rst)
+    .rst        (core_rst),
+    .data_rst   (core_data_rst)
   );
 
   // apb reset carried into clk_core
@@ -199,10 +203,12 @@ module im2c (
     .clk        (clk_core),
     .hold_n     (core_stop_hold_n),
     .rst_sync_n (apb_rst_core_sync_n),
-    .rst        (apb_rst_core)
+    .rst        (apb_rst_core),
+    .data_rst   (apb_data_rst_core)
   );
 
   assign core_handshake_rst = core_rst | apb_rst_core;
+  assign core_handshake_data_rst = core_data_rst | apb_data_rst_core;
 
   // apb reset in pclk
   im2c_reset_sync u_apb_reset_sync (
@@ -290,28 +296,30 @@ module im2c (
   im2c_config_cdc #(
     .NLMS_TAPS (NLMS_TAPS)
   ) u_config_cdc (
-    .pclk               (pclk_root),
-    .pclk_handshake_rst (pclk_handshake_rst),
-    .config_bundle      (config_bundle),
-    .update_start       (update_start),
-    .update_pending     (update_pending),
-    .capture_request    (capture_request),
-    .capture_pending    (capture_pending),
-    .capture_refused    (capture_refused),
-    .capture_accepted   (capture_accepted),
-    .clk                (clk_core),
-    .rst                (core_rst),
-    .core_handshake_rst (core_handshake_rst),
-    .frame_idle_or_e7   (frame_idle_or_e7),
-    .capture_busy       (capture_busy),
-    .shadow             (shadow),
-    .cfg_load           (cfg_load),
-    .capture_start      (capture_start)
+    .pclk                    (pclk_root),
+    .pclk_handshake_rst      (pclk_handshake_rst),
+    .config_bundle           (config_bundle),
+    .update_start            (update_start),
+    .update_pending          (update_pending),
+    .capture_request         (capture_request),
+    .capture_pending         (capture_pending),
+    .capture_refused         (capture_refused),
+    .capture_accepted        (capture_accepted),
+    .clk                     (clk_core),
+    .rst                     (core_rst),
+    .data_rst                (core_data_rst),
+    .core_handshake_rst      (core_handshake_rst),
+    .core_handshake_data_rst (core_handshake_data_rst),
+    .frame_idle_or_e7        (frame_idle_or_e7),
+    .capture_busy            (capture_busy),
+    .shadow                  (shadow),
+    .cfg_load                (cfg_load),
+    .capture_start           (capture_start)
   );
 
   im2c_status_cdc u_status_cdc (
     .clk                (clk_core),
-    .rst                (core_rst),
+    .data_rst           (core_data_rst),
     .core_handshake_rst (core_handshake_rst),
     .tx_overrun         (tx_overrun),
     .rx_overrun         (rx_overrun),
@@ -365,6 +373,7 @@ module im2c (
   im2c_coarse_delay u_coarse_delay (
     .clk              (clk_core),
     .rst              (core_rst),
+    .data_rst         (core_data_rst),
     .tx_i             (tx_i),
     .tx_q             (tx_q),
     .tx_valid         (tx_valid),
@@ -389,6 +398,7 @@ module im2c (
   im2c_nco_mixer u_nco_mixer (
     .clk          (clk_core),
     .rst          (core_rst),
+    .data_rst     (core_data_rst),
     .env          (env),
     .env_valid    (env_valid),
     .cfg_nco_freq (shadow.nco_freq),
@@ -400,6 +410,7 @@ module im2c (
   im2c_polyphase_decim u_polyphase_decim (
     .clk       (clk_core),
     .rst       (core_rst),
+    .data_rst  (core_data_rst),
     .mix_i     (mix_i),
     .mix_q     (mix_q),
     .mix_valid (mix_valid),
@@ -412,6 +423,7 @@ module im2c (
   im2c_farrow u_farrow (
     .clk       (clk_core),
     .rst       (core_rst),
+    .data_rst  (core_data_rst),
     .dec_i     (dec_i),
     .dec_q     (dec_q),
     .dec_valid (dec_valid),
@@ -464,6 +476,7 @@ module im2c (
   ) u_nlms (
     .clk               (clk_core),
     .rst               (core_rst),
+    .data_rst          (core_data_rst),
     .x_i               (x_i),
     .x_q               (x_q),
     .x_valid           (x_valid),
@@ -503,6 +516,7 @@ module im2c (
   im2c_timing_loop u_timing_loop (
     .clk            (clk_core),
     .rst            (core_rst),
+    .data_rst       (core_data_rst),
     .detector_valid    (detector_valid),
     .detector_error_i  (detector_error_i),
     .detector_error_q  (detector_error_q),

@@ -41,19 +41,21 @@ module im2c_capture (
     if (rst) begin
       capture_busy <= 1'b0;
       capture_done <= 1'b0;
-      pointer <= 11'd0;
     end else if (capture_start & ~capture_busy) begin
       capture_busy <= 1'b1;
       capture_done <= 1'b0;
+    end else if (write_pending & write_last) begin
+      capture_busy <= 1'b0;
+      capture_done <= 1'b1;
+    end
+  end
+
+  // write pointer, set at each start and read only while busy
+  always_ff @(posedge clk) begin
+    if (capture_start & ~capture_busy) begin
       pointer <= 11'd0;
-    end else begin
-      if (pair_valid & capture_busy) begin
-        pointer <= pointer + 11'd1;
-      end
-      if (write_pending & write_last) begin
-        capture_busy <= 1'b0;
-        capture_done <= 1'b1;
-      end
+    end else if (pair_valid & capture_busy) begin
+      pointer <= pointer + 11'd1;
     end
   end
 
@@ -133,12 +135,14 @@ module im2c_capture (
   always_ff @(posedge clk) begin
     if (rst) begin
       cap_ack <= 1'b0;
-      cap_rdata <= 32'd0;
     end else begin
       cap_ack <= data_pending;
-      if (data_pending) begin
-        cap_rdata <= data_word ? selected_rdata[31:0] : selected_rdata[63:32];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_pending) begin
+      cap_rdata <= data_word ? selected_rdata[31:0] : selected_rdata[63:32];
     end
   end
 

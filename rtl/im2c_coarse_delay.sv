@@ -1,6 +1,7 @@
 module im2c_coarse_delay (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic signed [15:0] tx_i,
   input  logic signed [15:0] tx_q,
   input  logic               tx_valid,
@@ -71,7 +72,7 @@ module im2c_coarse_delay (
 
   // write pointer and fill count
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       write_index <= 11'd0;
       fill_count <= 11'd0;
     end else if (accept) begin
@@ -153,15 +154,16 @@ module im2c_coarse_delay (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_i <= 16'sd0;
-      ref_q <= 16'sd0;
       ref_valid <= 1'b0;
     end else begin
       ref_valid <= data_pending;
-      if (data_pending) begin
-        ref_i <= data_source_ok ? selected_rdata[31:16] : 16'sd0;
-        ref_q <= data_source_ok ? selected_rdata[15:0] : 16'sd0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_pending) begin
+      ref_i <= data_source_ok ? selected_rdata[31:16] : 16'sd0;
+      ref_q <= data_source_ok ? selected_rdata[15:0] : 16'sd0;
     end
   end
 

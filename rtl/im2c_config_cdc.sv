@@ -12,7 +12,9 @@ module im2c_config_cdc #(
   output logic              capture_accepted,
   input  logic              clk,
   input  logic              rst,
+  input  logic              data_rst,
   input  logic              core_handshake_rst,
+  input  logic              core_handshake_data_rst,
   input  logic              frame_idle_or_e7,
   input  logic              capture_busy,
   output im2c_pkg::config_t shadow,
@@ -25,6 +27,7 @@ module im2c_config_cdc #(
   logic update_in_core;
   logic update_ack;
   logic load;
+  logic shadow_load;
   logic capture_toggle;
   logic capture_ack_in_pclk;
   logic capture_ack_seen;
@@ -81,6 +84,7 @@ module im2c_config_cdc #(
   );
 
   assign load = (update_in_core != update_ack) & frame_idle_or_e7 & ~core_handshake_rst;
+  assign shadow_load = (update_in_core != update_ack) & frame_idle_or_e7 & ~core_handshake_data_rst;
   assign capture_taken = (capture_in_core != capture_ack) & ~core_handshake_rst;
 
   always_ff @(posedge clk) begin
@@ -104,13 +108,20 @@ module im2c_config_cdc #(
   // shadows keep their values through a presetn alone
   always_ff @(posedge clk) begin
     if (rst) begin
-      shadow <= im2c_pkg::config_reset(NLMS_TAPS);
       cfg_load <= 1'b0;
     end else begin
       cfg_load <= load;
-      if (load) begin
-        shadow <= config_bundle;
-      end
+    end
+  end
+
+  // the shadows take the data resets, which have no asynchronous set, so that
+  // synthesis can gate them; shadow_load equals load from the second edge
+  // after the clock switch starts
+  always_ff @(posedge clk) begin
+    if (data_rst) begin
+      shadow <= im2c_pkg::config_reset(NLMS_TAPS);
+    end else if (shadow_load) begin
+      shadow <= config_bundle;
     end
   end
 

@@ -140,7 +140,6 @@ module im2c_core_access #(
       // a reset can make the toggles equal, which the pclk end takes for an
       // answer, so that answer must be an error
       response_error <= 1'b1;
-      response_data <= 32'd0;
     end else begin
       tap_req <= 1'b0;
       cap_req <= 1'b0;
@@ -153,8 +152,14 @@ module im2c_core_access #(
         serving <= 1'b0;
         ack_toggle <= ~ack_toggle;
         response_error <= tap_ack & tap_error;
-        response_data <= tap_ack ? {{12{tap_rdata[19]}}, tap_rdata} : cap_rdata;
       end
+    end
+  end
+
+  // taken into PRDATA only after an answer without an error
+  always_ff @(posedge clk) begin
+    if (serving && (tap_ack || cap_ack)) begin
+      response_data <= tap_ack ? {{12{tap_rdata[19]}}, tap_rdata} : cap_rdata;
     end
   end
 

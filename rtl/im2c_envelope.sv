@@ -68,9 +68,7 @@ module im2c_envelope (
   assign rounded = {1'b0, scaled} + {18'd0, round_bit};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      env <= 18'd0;
-    end else if (stage_valid[2]) begin
+    if (stage_valid[2]) begin
       env <= (overflow | rounded[18]) ? 18'h3ffff : rounded[17:0];
     end
   end

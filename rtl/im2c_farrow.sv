@@ -1,6 +1,7 @@
 module im2c_farrow (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic signed [17:0] dec_i,
   input  logic signed [17:0] dec_q,
   input  logic               dec_valid,
@@ -54,7 +55,7 @@ module im2c_farrow (
 
   // history, newest first
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       for (int position = 0; position < 6; position++) begin
         history_i[position] <= 18'sd0;
         history_q[position] <= 18'sd0;
@@ -217,15 +218,16 @@ module im2c_farrow (
     if (rst) begin
       output_pending <= 1'b0;
       x_valid <= 1'b0;
-      x_i <= 16'sd0;
-      x_q <= 16'sd0;
     end else begin
       output_pending <= partial_valid & partial_component & partial_final;
       x_valid <= output_pending;
-      if (output_pending) begin
-        x_i <= saturate(horner_i);
-        x_q <= saturate(horner_q);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_pending) begin
+      x_i <= saturate(horner_i);
+      x_q <= saturate(horner_q);
     end
   end
 

@@ -1,6 +1,7 @@
 module im2c_nco_mixer (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic        [17:0] env,
   input  logic               env_valid,
   input  logic        [23:0] cfg_nco_freq,
@@ -37,7 +38,7 @@ module im2c_nco_mixer (
 
   // phase accumulator
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       phase <= 24'd0;
     end else if (env_valid) begin
       phase <= phase + cfg_nco_freq;
@@ -86,16 +87,11 @@ module im2c_nco_mixer (
   assign product = product_sum[33:16];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mix_i <= 18'sd0;
-      mix_q <= 18'sd0;
-    end else begin
-      if (step[3]) begin
-        mix_q <= product;
-      end
-      if (step[4]) begin
-        mix_i <= product;
-      end
+    if (step[3]) begin
+      mix_q <= product;
+    end
+    if (step[4]) begin
+      mix_i <= product;
     end
   end
 

@@ -3,6 +3,7 @@ module im2c_nlms #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic signed [15:0] x_i,
   input  logic signed [15:0] x_q,
   input  logic               x_valid,
@@ -123,13 +124,11 @@ module im2c_nlms #(
 
   // regressor, K+1 positions, zero shifts in when no reference arrived
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       for (int position = 0; position <= NLMS_TAPS; position++) begin
         regressor_i[position] <= 16'sd0;
         regressor_q[position] <= 16'sd0;
       end
-      first_new <= 1'b0;
-      second_new <= 1'b0;
     end else if (stage[6]) begin
       regressor_i[0] <= hold_new ? hold_i : 16'sd0;
       regressor_q[0] <= hold_new ? hold_q : 16'sd0;
@@ -137,6 +136,14 @@ module im2c_nlms #(
         regressor_i[position] <= regressor_i[position - 1];
         regressor_q[position] <= regressor_q[position - 1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_new <= 1'b0;
+      second_new <= 1'b0;
+    end else if (stage[6]) begin
       first_new <= hold_new;
       second_new <= first_new;
     end
@@ -154,7 +161,7 @@ module im2c_nlms #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       frame_update <= '0;
       imag_update <= '0;
     end else begin
@@ -172,7 +179,7 @@ module im2c_nlms #(
   // step unit
   im2c_nlms_step u_step (
     .clk         (clk),
-    .rst         (rst),
+    .data_rst    (data_rst),
     .frame_stage (stage),
     .first_i     (regressor_i[0]),
     .first_q     (regressor_q[0]),
@@ -191,6 +198,7 @@ module im2c_nlms #(
     im2c_nlms_tap u_tap (
       .clk             (clk),
       .rst             (rst),
+      .data_rst        (data_rst),
       .load_slot       (load_slot),
       .estimate_i      (regressor_i[tap]),
       .estimate_q      (regressor_q[tap]),
@@ -249,7 +257,7 @@ module im2c_nlms #(
 
   // estimate register at E8
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       y_i <= 16'sd0;
       y_q <= 16'sd0;
     end else if (stage[7]) begin
@@ -350,13 +358,17 @@ module im2c_nlms #(
     if (rst) begin
       tap_ack <= 1'b0;
       tap_error <= 1'b0;
-      tap_rdata <= 20'd0;
     end else begin
       tap_ack <= execute;
       if (execute) begin
         tap_error <= request_error;
-        tap_rdata <= selected_weight;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      tap_rdata <= selected_weight;
     end
   end
 

@@ -1,6 +1,6 @@
 module im2c_nlms_step (
   input  logic               clk,
-  input  logic               rst,
+  input  logic               data_rst,
   input  logic        [10:0] frame_stage,
   input  logic signed [15:0] first_i,
   input  logic signed [15:0] first_q,
@@ -48,39 +48,53 @@ module im2c_nlms_step (
   logic signed [35:0] scaled_wide;
   logic signed [19:0] scaled_value;
 
-  // squares of regressor positions 0 and K, two stages, four-bit slices
+  // squares of regressor positions 0 and K, two stages, four-bit slices,
+  // loaded at E8 and E9 because the regressors move only at E7
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 3; slice++) begin
-      square_partial[slice] <= 20'(first_i * $signed({1'b0, first_i[4 * slice +: 4]}));
-      square_partial[4 + slice] <= 20'(first_q * $signed({1'b0, first_q[4 * slice +: 4]}));
-      square_partial[8 + slice] <= 20'(last_i * $signed({1'b0, last_i[4 * slice +: 4]}));
-      square_partial[12 + slice] <= 20'(last_q * $signed({1'b0, last_q[4 * slice +: 4]}));
+    if (data_rst) begin
+      for (int slice = 0; slice < 16; slice++) begin
+        square_partial[slice] <= 20'd0;
+      end
+    end else if (frame_stage[7]) begin
+      for (int slice = 0; slice < 3; slice++) begin
+        square_partial[slice] <= 20'(first_i * $signed({1'b0, first_i[4 * slice +: 4]}));
+        square_partial[4 + slice] <= 20'(first_q * $signed({1'b0, first_q[4 * slice +: 4]}));
+        square_partial[8 + slice] <= 20'(last_i * $signed({1'b0, last_i[4 * slice +: 4]}));
+        square_partial[12 + slice] <= 20'(last_q * $signed({1'b0, last_q[4 * slice +: 4]}));
+      end
+      square_partial[3] <= 20'(first_i * $signed(first_i[15:12]));
+      square_partial[7] <= 20'(first_q * $signed(first_q[15:12]));
+      square_partial[11] <= 20'(last_i * $signed(last_i[15:12]));
+      square_partial[15] <= 20'(last_q * $signed(last_q[15:12]));
     end
-    square_partial[3] <= 20'(first_i * $signed(first_i[15:12]));
-    square_partial[7] <= 20'(first_q * $signed(first_q[15:12]));
-    square_partial[11] <= 20'(last_i * $signed(last_i[15:12]));
-    square_partial[15] <= 20'(last_q * $signed(last_q[15:12]));
   end
 
   always_ff @(posedge clk) begin
-    square_first <= square_sum(square_partial[0:7]);
-    square_last <= square_sum(square_partial[8:15]);
+    if (data_rst) begin
+      square_first <= 32'd0;
+      square_last <= 32'd0;
+    end else if (frame_stage[8]) begin
+      square_first <= square_sum(square_partial[0:7]);
+      square_last <= square_sum(square_partial[8:15]);
+    end
   end
 
   // running power of positions 1 to K, moved on at the E7 shift
   assign power_next = power + 36'(square_first) - 36'(square_last);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       power <= 36'd0;
     end else if (frame_stage[6]) begin
       power <= power_next;
     end
   end
 
-  // denominator for the next frame
+  // denominator for the next frame, E2 to E8 carry one value to the step
   always_ff @(posedge clk) begin
-    denominator <= power_next + 36'(cfg_eps);
+    if (frame_stage[1]) begin
+      denominator <= power_next + 36'(cfg_eps);
+    end
   end
 
   // leading one
@@ -94,17 +108,21 @@ module im2c_nlms_step (
   end
 
   always_ff @(posedge clk) begin
-    normalize_value <= denominator;
-    normalize_lead <= lead;
-    normalize_shift <= 6'd35 - lead;
+    if (frame_stage[2]) begin
+      normalize_value <= denominator;
+      normalize_lead <= lead;
+      normalize_shift <= 6'd35 - lead;
+    end
   end
 
   // eight bits below the leading one
   assign aligned = normalize_value << normalize_shift;
 
   always_ff @(posedge clk) begin
-    index <= aligned[34:27];
-    index_lead <= normalize_lead;
+    if (frame_stage[3]) begin
+      index <= aligned[34:27];
+      index_lead <= normalize_lead;
+    end
   end
 
   // reciprocal table
@@ -114,22 +132,28 @@ module im2c_nlms_step (
   );
 
   always_ff @(posedge clk) begin
-    table_value <= reciprocal;
-    table_lead <= index_lead;
+    if (frame_stage[4]) begin
+      table_value <= reciprocal;
+      table_lead <= index_lead;
+    end
   end
 
   // MU times reciprocal, two stages
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      mu_partial[slice] <= cfg_mu * table_value[4 * slice +: 4];
+    if (frame_stage[5]) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        mu_partial[slice] <= cfg_mu * table_value[4 * slice +: 4];
+      end
+      product_lead <= table_lead;
     end
-    product_lead <= table_lead;
   end
 
   always_ff @(posedge clk) begin
-    mu_product <= 32'(mu_partial[0]) + (32'(mu_partial[1]) << 4) + (32'(mu_partial[2]) << 8)
-                + (32'(mu_partial[3]) << 12);
-    mu_lead <= product_lead;
+    if (frame_stage[6]) begin
+      mu_product <= 32'(mu_partial[0]) + (32'(mu_partial[1]) << 4) + (32'(mu_partial[2]) << 8)
+                  + (32'(mu_partial[3]) << 12);
+      mu_lead <= product_lead;
+    end
   end
 
   // scale by 2^(13 - lead), saturate to 32 bits
@@ -137,16 +161,18 @@ module im2c_nlms_step (
   assign shifted = widened >> mu_lead;
 
   always_ff @(posedge clk) begin
-    if (|shifted[44:32]) begin
-      step_candidate <= 32'hFFFF_FFFF;
-    end else begin
-      step_candidate <= shifted[31:0];
+    if (frame_stage[7]) begin
+      if (|shifted[44:32]) begin
+        step_candidate <= 32'hFFFF_FFFF;
+      end else begin
+        step_candidate <= shifted[31:0];
+      end
     end
   end
 
   // step for the next frame's update, latched at E9
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       step <= 32'd0;
     end else if (frame_stage[8]) begin
       step <= step_candidate;
@@ -161,8 +187,10 @@ module im2c_nlms_step (
   assign error_operand = select_imag ? error_q : error_i;
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      error_partial[slice] <= error_operand * $signed({1'b0, step[8 * slice +: 8]});
+    if (frame_stage[1] | frame_stage[2]) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        error_partial[slice] <= error_operand * $signed({1'b0, step[8 * slice +: 8]});
+      end
     end
   end
 
@@ -175,16 +203,11 @@ module im2c_nlms_step (
   assign scaled_value = saturate(scaled_wide);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      scaled_i <= 20'sd0;
-      scaled_q <= 20'sd0;
-    end else begin
-      if (frame_stage[2]) begin
-        scaled_i <= scaled_value;
-      end
-      if (frame_stage[3]) begin
-        scaled_q <= scaled_value;
-      end
+    if (frame_stage[2]) begin
+      scaled_i <= scaled_value;
+    end
+    if (frame_stage[3]) begin
+      scaled_q <= scaled_value;
     end
   end
 

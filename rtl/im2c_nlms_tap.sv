@@ -1,6 +1,7 @@
 module im2c_nlms_tap (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic         [2:0] load_slot,
   input  logic signed [15:0] estimate_i,
   input  logic signed [15:0] estimate_q,
@@ -174,7 +175,7 @@ module im2c_nlms_tap (
   assign sum_imag = 23'(weight_q) + 23'(delta);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       weight_i <= 20'sd0;
     end else if (port_write_real) begin
       weight_i <= port_wdata;
@@ -184,7 +185,7 @@ module im2c_nlms_tap (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       weight_q <= 20'sd0;
     end else if (port_write_imag) begin
       weight_q <= port_wdata;
@@ -195,7 +196,7 @@ module im2c_nlms_tap (
 
   // weight copy for the estimate
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       copy_i <= 20'sd0;
       copy_q <= 20'sd0;
     end else if (copy_enable) begin

@@ -1,6 +1,7 @@
 module im2c_polyphase_decim (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic signed [17:0] mix_i,
   input  logic signed [17:0] mix_q,
   input  logic               mix_valid,
@@ -71,7 +72,7 @@ module im2c_polyphase_decim (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       for (int tap = 0; tap < 16; tap++) begin
         odd_i[tap] <= 18'sd0;
         odd_q[tap] <= 18'sd0;
@@ -209,10 +210,7 @@ module im2c_polyphase_decim (
   assign output_source_q = accumulate_q >>> 15;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      dec_i <= 18'sd0;
-      dec_q <= 18'sd0;
-    end else if (output_pending) begin
+    if (output_pending) begin
       dec_i <= saturate(output_source_i);
       dec_q <= saturate(output_source_q);
     end

@@ -2,7 +2,8 @@ module im2c_reset_retime_hold (
   input  logic clk,
   input  logic rst_sync_n,
   input  logic hold_n,
-  output logic rst
+  output logic rst,
+  output logic data_rst
 );
 
   logic stage;
@@ -17,6 +18,13 @@ module im2c_reset_retime_hold (
       stage <= ~rst_sync_n;
       rst <= stage;
     end
+  end
+
+  // copy of rst without the asynchronous set, for the data banks: synthesis
+  // gates no enable that an asynchronously set reset reaches, and this copy
+  // differs from rst only at the first edge after the switch starts
+  always_ff @(posedge clk) begin
+    data_rst <= stage;
   end
 
 endmodule

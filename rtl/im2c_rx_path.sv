@@ -59,10 +59,7 @@ module im2c_rx_path (
   assign difference_q = input_q - y_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      e_i <= 16'sd0;
-      e_q <= 16'sd0;
-    end else if (rx_start) begin
+    if (rx_start) begin
       if (cfg_cancel_en) begin
         e_i <= saturate(difference_i);
         e_q <= saturate(difference_q);
@@ -83,10 +80,7 @@ module im2c_rx_path (
 
   // east-edge output register at E2
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rx_out_i <= 16'sd0;
-      rx_out_q <= 16'sd0;
-    end else if (error_valid) begin
+    if (error_valid) begin
       rx_out_i <= e_i;
       rx_out_q <= e_q;
     end

@@ -1,6 +1,6 @@
 module im2c_status_cdc (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        data_rst,
   input  logic        core_handshake_rst,
   input  logic        tx_overrun,
   input  logic        rx_overrun,
@@ -38,7 +38,7 @@ module im2c_status_cdc (
 
   // overrun counters, saturating
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       tx_count <= 16'd0;
       rx_count <= 16'd0;
     end else begin

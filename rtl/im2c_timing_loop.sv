@@ -1,6 +1,7 @@
 module im2c_timing_loop (
   input  logic               clk,
   input  logic               rst,
+  input  logic               data_rst,
   input  logic               detector_valid,
   input  logic signed [15:0] detector_error_i,
   input  logic signed [15:0] detector_error_q,
@@ -244,7 +245,7 @@ module im2c_timing_loop (
   assign delay_whole = delay_next[38:16];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       integrator <= {DELAY_RESET, 16'd0};
     end else if (load_delay) begin
       if (cfg_delay_init > DELAY_MAX) begin
@@ -264,7 +265,7 @@ module im2c_timing_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (data_rst) begin
       tll_delay <= DELAY_RESET;
     end else if (load_delay) begin
       tll_delay <= (cfg_delay_init > DELAY_MAX) ? DELAY_MAX : cfg_delay_init;
