@@ -12,6 +12,14 @@ source flow/scan_stitch.tcl
 # a buffer at every port that switches, as the block's pins need
 buffer_ports -inputs -outputs
 
+# The port nets keep that buffer as their only load. Repair after the tree
+# rebuilds logic cones and otherwise hangs gates straight on an input pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk_a clk_b pclk scan_clk}} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
