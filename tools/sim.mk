@@ -86,3 +86,36 @@ nlms-latency-negative:
 	echo "nlms-latency-negative: the assertion and the checker fired at 17 edges and stayed silent at 16, as they must"
 
 .PHONY: nlms-latency nlms-latency-negative
+
+# How often each register bank of the synthesized netlist loads in the
+# workload run, from a full dump of the simulation. The dump is large and stays
+# in the build folder.
+ACTIVITY_DIR ?= build/activity
+ACTIVITY_RECORD ?= $(FLOW_DIR)/synth/registers.tsv
+
+$(ACTIVITY_DIR)/files.f: design.json $(wildcard rtl/*.sv) $(wildcard tb/models/*) tb/im2c_tb.sv
+	mkdir -p $(ACTIVITY_DIR)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+	ls tb/models/* >> $@
+	echo tb/im2c_tb.sv >> $@
+
+activity_measure = python3 scripts/register_activity.py --vcd $(ACTIVITY_DIR)/workload.vcd --record $(1) \
+	--log $(ACTIVITY_DIR)/workload.log --top im2c_tb.dut --clock clk_core=clk_core --clock pclk=pclk
+
+register_activity: $(ACTIVITY_DIR)/files.f synth
+	poppy sim -f $< --top im2c_tb --threads 2 -vcd $(ACTIVITY_DIR)/workload.vcd +vcd_arrays +test=workload \
+		> $(ACTIVITY_DIR)/workload.log 2>&1 || (tail -20 $(ACTIVITY_DIR)/workload.log; false)
+	grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log
+	$(call activity_measure,$(ACTIVITY_RECORD)) > $(ACTIVITY_DIR)/activity.txt
+	cat $(ACTIVITY_DIR)/activity.txt
+
+# a record that names a register the run does not have must fail
+register_activity-negative: register_activity
+	sed '$$a u_missing.bank[0]\tkept\tu_missing.bank[0]$$_DFF_P_\tQN\tinverted\t-' $(ACTIVITY_RECORD) \
+		> $(ACTIVITY_DIR)/negative.tsv
+	if $(call activity_measure,$(ACTIVITY_DIR)/negative.tsv) > $(ACTIVITY_DIR)/negative.txt 2>&1; then \
+		echo "register_activity-negative: a missing register passed"; false; fi
+	grep -q "u_missing.bank\[0\] is not in the VCD" $(ACTIVITY_DIR)/negative.txt
+	echo "register_activity-negative: the missing register failed the measurement, as it must"
+
+.PHONY: register_activity register_activity-negative
