@@ -268,7 +268,10 @@ fabric and the test controller drive every input through a BUFx4 (RVT), and
 the chip's clock tree drives every clock pin through a BUFx4 (SLVT), both
 within the drive strength of 8 that sign-off allows. Every output sees 3 fF, a
 buffer input and a short abutted wire. Placement puts a buffer on every port
-that switches (``buffer_ports``), so that no port meets logic directly.
+that switches (``buffer_ports``), so that no port meets logic directly, and
+marks the port nets don't-touch. Without the mark, setup repair after the
+tree rebuilt logic cones onto three APB address pins in ``gating-01``, which
+sign-off's port check failed.
 
 The scan ports have a budget of 400 ps of the clock that shifts their chain.
 Chains 0 to 14 shift on ``clk_core`` and chain 15, which holds the APB
@@ -307,25 +310,71 @@ Clock gating
 
 Synthesis turns register enables into clock gates (``ICGx2``, RVT in the
 netlist, SLVT after the floorplan) wherever four bits or more share one enable.
-Most gated registers are in the data path that runs at the reference rate or
-the RX rate: the decimator (647 bits), the Farrow (476), the NLMS engine
-(276), the timing loop (158), the envelope (148) and the NCO (105), then the
-status crossings, the capture buffer and the coarse delay. Only registers
-with a plain enable are gated: registers whose synchronous reset overrides
-their enable keep their enable multiplexers, because synthesis gates no
-enable that a reset overrides.
+A synchronous reset does not prevent this, because synthesis folds the reset
+into the gate's enable, so that the gate opens on the enable or the reset. It
+gates an enable only where every term of it is timed to the register's clock.
+The core reset from ``im2c_reset_retime_hold`` is set asynchronously while
+both resets are asserted, and synthesis takes no enable that it reaches.
+The data banks of the clk_core domain are therefore written in one of two
+forms:
 
-.. list-table:: Clock gating in run ``final-04``
+- A register whose contents are qualified by a valid has no reset (the stage
+  outputs ``dec_i``, ``x_i``, ``mix_i``, ``env``, ``ref_i``, ``e_i`` and
+  ``rx_out_i``, the scaled errors and the read data of the tap, capture and
+  core-access paths), and so has the capture write pointer, which every
+  capture start sets. Such a register is undefined until its first load.
+- A bank that needs its reset value takes the data reset, a copy of the core
+  reset from a plain flop beside the retiming flop (``data_rst``). The
+  decimator and Farrow histories, the regressors, the tap weights and their
+  copies, the estimate, the NCO phase, the step unit, the shadows, the timing
+  loop's integrator and delay, the delay line's write pointer and the overrun
+  counts take it.
+
+The NLMS step unit loads each stage of its pipeline at its own frame stage, E2
+to E9, instead of every cycle, and its squares at E8 and E9 after the
+regressor shift. ``make register_activity`` measures how often each register
+bank loads in the workload run, in the simulator, and prints one line per
+bank (``scripts/register_activity.py``): its bits, how many of them are
+behind a gate, its clock and the share of that clock's edges in which it
+changes.
+
+.. list-table:: Clock gating in run ``gating-01``
    :header-rows: 1
 
    * - Figure
      - Value
    * - clock gates (switch gates excluded)
-     - 193
+     - 539
    * - registers behind a gate
-     - 2,121 of 8,292 (25.6%)
+     - 6,109 of 8,289 (73.7%)
    * - enables left ungated as late or untimed
      - 34 bits
+   * - worst enable setup slack, func_A at SS
+     - +117.3 ps
+   * - worst enable hold slack, FF
+     - +57.4 ps
+   * - workload power, func_A (sign-off)
+     - 98.57 mW
+
+Of the 2,180 ungated bits, 1,480 are in banks that change in more than half
+of the cycles: the multiplier operands, partial sums and products of the taps
+and the timing loop, the adder tree, the input registers and the frame
+counters. 164 are in banks of one to three bits, below the four that a gate
+takes, among them the synchronizers, the reset flops and the valid flags. The
+rest load rarely but stay ungated:
+
+- the APB registers and the pclk side of the core access (480 bits), for which
+  synthesis gives no gate and no reason,
+- the overrun counts (32 bits), which match in number the 32 bits that
+  synthesis reports as sets too small for a gate,
+- the Farrow's ``factor`` (16 bits), which has no enable because the Farrow's
+  multiplier runs without a break while samples arrive, so a gate would stay
+  open,
+- the real-part update enables of the taps (8 bits), for which synthesis
+  gives no gate and no reason.
+
+The 34 bits that synthesis reports with a late or untimed enable match the
+pclk request fields of the core access in number.
 
 Clock switch cells
 ------------------

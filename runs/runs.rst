@@ -184,6 +184,15 @@ marks a figure that the stage does not produce.
      - 0
      - 16,685
      - ``clock-03.rst``
+   * - ``gating-01``
+     - final DEF, GDS, netlist
+     - +31.2
+     - 0
+     - +6.7 (FF)
+     - 6
+     - 0
+     - 16,720
+     - ``gating-01.rst``
 
 ``route-01`` stopped before its timing reports; its figures are the router's
 repair summary against the flow's constraints. ``cts-01`` stopped after its
