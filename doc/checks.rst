@@ -631,7 +631,9 @@ ports tells them apart.
 
 Both proofs below take the timing loop with a model of its surroundings. The
 shadows are reset with the loop and change only on the edge that raises
-``cfg_load``, which may come in any cycle, and detector strobes are at least
+``cfg_load``, which may come in any cycle, the loop's data reset is taken
+equal to its core reset (in the design it differs only at the first edge
+after the clock starts), and detector strobes are at least
 8 cycles apart, as the RX overrun rule and the frame give them. Every other
 input is free in every cycle. The edits are made on a copy by
 ``scripts/edit_rtl.py`` from ``tests/cases/tll_load_*.json``, and the timing

@@ -67,6 +67,7 @@ module im2c_timing_loop_miter (
   im2c_timing_loop u_original (
     .clk               (clk),
     .rst               (rst),
+    .data_rst          (rst),
     .detector_valid    (detector_valid),
     .detector_error_i  (detector_error_i),
     .detector_error_q  (detector_error_q),
@@ -85,6 +86,7 @@ module im2c_timing_loop_miter (
   im2c_timing_loop_edited u_edited (
     .clk               (clk),
     .rst               (rst),
+    .data_rst          (rst),
     .detector_valid    (detector_valid),
     .detector_error_i  (detector_error_i),
     .detector_error_q  (detector_error_q),
