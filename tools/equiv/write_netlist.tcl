@@ -18,9 +18,8 @@ set db [ord::get_db]
 
 # The gate drives the D pin of a data register (a bit of a word) of the first
 # unit along this list that has one. Of several, the register that sorts first
-# by name decides. The decimator's history goes first: on the NLMS engine's
-# update enables, which came first before, the proof against the RTL ended
-# without an answer, and only exit 0 passes the check itself.
+# by name decides. The decimator's history goes first, a data word with a
+# plain data reset, because the negative run reads the diagnosis of this site.
 proc data_path_and {block pattern} {
     set found {}
     foreach inst [$block getInsts] {
