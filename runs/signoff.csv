@@ -4,16 +4,16 @@ im2c,bench_cycles_per_rx_sample,8
 im2c,bench_rx_latency_cycles,2
 im2c,bench_workload_end_ns,6990
 im2c,bench_workload_start_ns,190
-im2c,cell_area_um2,8076.12
+im2c,cell_area_um2,8238.46
 im2c,core_area_um2,30665
 im2c,die_area_um2,32218.2
 im2c,excepted_endpoints,2230
 im2c,exceptions,24
-im2c,hold_slack_ns,0.010731
+im2c,hold_slack_ns,0.004402
 im2c,max_delays_ns,0.8138
 im2c,period_ns,0.8138
-im2c,power_mw,102.447
-im2c,setup_slack_ns,0.034007
-im2c,synth_cells,48160
-im2c,timed_endpoints,53245
-im2c,wire_length_um,335333
+im2c,power_mw,98.6502
+im2c,setup_slack_ns,0.028208
+im2c,synth_cells,47855
+im2c,timed_endpoints,54292
+im2c,wire_length_um,334416
