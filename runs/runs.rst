@@ -193,6 +193,15 @@ marks a figure that the stage does not produce.
      - 0
      - 16,720
      - ``gating-01.rst``
+   * - ``final-07``
+     - final DEF, GDS, netlist
+     - +21.8
+     - 0
+     - +4.5 (FF)
+     - 1
+     - 0
+     - 16,844
+     - ``final-07.rst``
 
 ``route-01`` stopped before its timing reports; its figures are the router's
 repair summary against the flow's constraints. ``cts-01`` stopped after its
@@ -236,6 +245,13 @@ Sign-off runs
      - PASS from the sign-off command: 29 passed, setup +34.0 ps, hold
        +10.7 ps; own checks fail on ``switch_sim`` and its negative
      - ``signoff-04.rst``
+   * - ``signoff-05``
+     - ``final-07`` (clean checkout of e725318)
+     - ``make signoff`` with ``--record``: all, and the project's own checks
+     - PASS from the sign-off command: 28 passed, setup +28.2 ps, hold
+       +4.4 ps, drop 1.79%; own checks fail on ``switch_sim`` (pending),
+       ``equiv-negative``, ``compare-views`` and its negative
+     - ``signoff-05.rst``
 
 View checks
 -----------
