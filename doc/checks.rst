@@ -280,38 +280,43 @@ before it, so that the chain skips one flop. The expected lengths still come
 from the intact netlist. The target fails unless the bench ends with
 ``SCAN FAIL`` and chain 7 is the only chain that fails.
 
-.. list-table:: Scan chains of run ``final-04``, routed netlist
+.. list-table:: Scan chains of run ``final-07``, routed netlist (``make scan_shift`` in ``signoff-05``)
    :header-rows: 1
 
    * - Chains
      - Clock in shift
      - Length (flops)
      - Output
-   * - 0, 1, 3, 4, 5, 8, 9, 10, 11, 13, 14
+   * - 0, 2, 4, 5, 9, 12, 14
+     - ``scan_clk`` through the ``clk_core`` test multiplexer
+     - 513
+     - inverted
+   * - 1, 3, 8, 11, 13
      - ``scan_clk`` through the ``clk_core`` test multiplexer
      - 512
      - as shifted in
-   * - 2, 7, 12
-     - ``scan_clk`` through the ``clk_core`` test multiplexer
-     - 511
-     - inverted
    * - 6
      - ``scan_clk`` through the ``clk_core`` test multiplexer
-     - 516
+     - 515
+     - inverted
+   * - 7, 10
+     - ``scan_clk`` through the ``clk_core`` test multiplexer
+     - 514
      - as shifted in
    * - 15
      - ``scan_clk`` through the ``pclk`` test multiplexer
      - 566
      - as shifted in
 
-In run ``final-04`` all 16 chains passed, with 8,247 scan flops, equal to the
-stitching report's lengths. Every chain also passes an even count of
-inverters (2 to 14) between its flops, so its polarity is that of its
-length. The run shifts 2,457 cycles and takes about 6 s, the models and the
-trace included. In the negative run chain 7 showed its walking one after 510
-cycles instead of 511, with the other polarity, and failed alone. The same
-bench and models, compiled by hand in Icarus Verilog, gave the same 16 passes
-in about 3.5 minutes.
+In run ``final-07`` all 16 chains passed, with 8,260 scan flops. Every chain
+also passes an even count of inverters (2 to 16) between its flops, so its
+polarity is that of its length. In the negative run chain 7 was cut at flop
+257 of 514, showed its walking one after 513 cycles instead of 514, with the
+other polarity, and failed alone. On ``final-04`` (8,247 scan flops, equal to
+the stitching report's lengths) the run shifted 2,457 cycles and took about
+6 s, the models and the trace included, and the same bench and models,
+compiled by hand in Icarus Verilog, gave the same 16 passes in about 3.5
+minutes.
 
 Limits of this check:
 
@@ -421,29 +426,40 @@ until 72 ``clk_core`` cycles after it.
 (``SWITCH_CORNERS``), 48 switches in all, in about 3 minutes on 2 threads,
 and about half a minute more for each SDF when it is written. It passes when
 every run ends ``SWITCH PASS``. The figures below are those of that run on
-``clock-03``, the layout with the mirrored switch and the trim stage.
+``clock-03``, the layout with the mirrored switch and the trim stage, and on
+``final-07``, which adds the gated RTL (in ``signoff-05``).
 
-.. list-table:: Shortest clk_core phases, run ``clock-03``, 24 switches per corner
+.. list-table:: Shortest clk_core phases, 24 switches per corner in each run (ps)
    :header-rows: 1
 
    * - Corner
      - Point
-     - High (ps)
-     - Low (ps)
+     - ``clock-03`` high
+     - ``clock-03`` low
+     - ``final-07`` high
+     - ``final-07`` low
    * - SS
      - switch output
      - 404
      - 410
+     - 407
+     - 407
    * - SS
      - ``rx_out_valid`` register clock pin
      - 407
      - 407
+     - 405
+     - 409
    * - FF
      - switch output
      - 408
      - 406
+     - 409
+     - 405
    * - FF
      - ``rx_out_valid`` register clock pin
+     - 409
+     - 405
      - 409
      - 405
 
@@ -457,6 +473,13 @@ after the reset release (0 to 8 per run) were all on the first flops of
 synchronizers (``u_status_cdc.u_ack_sync``, ``u_config_cdc.u_update_sync``
 and the switch's own).
 
+On ``final-07`` every seed again gave the same shortest phases, and 0 of the
+8 runs passed. The new branch started 2,715 to 3,733 ps (A to B) and 1,982
+to 2,820 ps (B to A) after the old one stopped, the first correct output came
+5 to 12 cycles after the write, 618 to 790 outputs per run matched, and the
+0 to 12 timing-check violations per run after the reset release were all on
+synchronizer first stages.
+
 The phase floor is missed in every run, so ``make switch_sim`` fails and
 stands as a listed miss. The short phases are phases of ``clk_a`` in steady
 running, not cut by a switch: the clock path passes the falling edge of
@@ -465,9 +488,13 @@ of its two 407 ps phases. ``make clock_stages`` gives this difference for
 every stage and every register and SRAM pin from the same SDF. On
 ``clock-03`` it lies within -1.6 to +3.2 ps over the pins at SS and +0.1 to
 +3.0 ps at FF, so the shortest phase over all pins is 404 ps at SS and
-403 ps at FF. The simulator rounds every delay to 1 ps, which moves a point
-by up to a few picoseconds from the exact figure (the switch output is
--0.3 ps off at SS, but 3 ps in the simulation). A floor equal to the
+403 ps at FF. On ``final-07`` it lies within -4.9 to +1.2 ps over the 7,719
+pins at SS and -1.0 to +2.3 ps at FF, and the shortest phase over all pins is
+401 ps in whole picoseconds at both corners (402.14 ps high at SS and
+404.74 ps low at FF, exactly). The simulator rounds every delay to 1 ps,
+which moves a point by up to a few picoseconds from the exact figure (on
+``clock-03`` the switch output is -0.3 ps off at SS, but 3 ps in the
+simulation). A floor equal to the
 source's own phase can be met only by a clock path whose two edges take the
 same time to every pin, to the picosecond. Runs ``clock-01`` to
 ``clock-03`` record what was tried.
@@ -502,7 +529,10 @@ judged. The intact run keeps the strict rule. With that change all three runs
 failed as they must, with 8 phases cut short, and the shortest low phases
 were 156, 253 and 371 ps at the switch output (153, 250 and 368 ps at the
 register). Two violations of seed 2 were accepted in this way, and seeds 1
-and 3 showed violations on synchronizer first stages alone.
+and 3 showed violations on synchronizer first stages alone. On ``final-07``
+(in ``signoff-05``) all three runs failed again with 8 phases cut short, the
+shortest low phases being 164, 261 and 379 ps at the switch output (166, 263
+and 381 ps at the register).
 
 Limits of this check:
 

@@ -8,7 +8,8 @@ the test controller to the north, and its clock pins in the middle of the
 south edge. This document gives what the chip needs to place,
 connect, clock, reset, power and test the copies. The outline and the budgets
 behind it are derived in the physical design document. The figures come from
-the layout of run ``final-06`` and the sign-off run ``signoff-03`` on it,
+the layout of run ``final-07`` and the sign-off run ``signoff-05``, which
+built it again from a clean checkout of commit e725318 and signed it off,
 unless a table names another run.
 
 Outline
@@ -79,7 +80,7 @@ neighbours are synchronous with ``clk_core``, so the chip balances their clock
 against the insertion delay below. The port budgets count from the mean clock
 arrival at the block's registers (see Timing at the ports).
 
-.. list-table:: Insertion delay from the clock pin, run ``final-06`` routed and extracted (``make clock_report``, ps)
+.. list-table:: Insertion delay from the clock pin, run ``final-07`` routed and extracted (``make clock_report`` in ``signoff-05``, ps)
    :header-rows: 1
 
    * - Clock
@@ -93,60 +94,61 @@ arrival at the block's registers (see Timing at the ports).
    * - ``clk_core``
      - func_A
      - SS
-     - 281.5
-     - 203.6
-     - 251.1
-     - 38.9
-     - 230.7
+     - 317.8
+     - 224.0
+     - 293.2
+     - 35.0
+     - 263.6
    * - ``clk_core``
      - func_A
      - FF
-     - 177.0
-     - 127.6
-     - 158.9
-     - 27.1
-     - 147.3
+     - 197.4
+     - 140.0
+     - 182.7
+     - 22.5
+     - 165.3
    * - ``clk_core``
      - func_B
      - SS
-     - 281.3
-     - 203.3
-     - 250.8
-     - 38.9
-     - 230.4
+     - 316.7
+     - 222.4
+     - 292.1
+     - 35.0
+     - 262.2
    * - ``clk_core``
      - func_B
      - FF
-     - 176.5
-     - 127.3
-     - 158.4
-     - 27.1
-     - 146.9
+     - 196.7
+     - 138.7
+     - 181.9
+     - 22.5
+     - 164.3
    * - ``pclk``
      - func_A, func_B
      - SS
-     - 156.2
-     - 128.8
-     - 154.9
-     - 3.8
+     - 161.2
+     - 125.4
+     - 159.8
+     - 6.1
      -
    * - ``pclk``
      - func_A, func_B
      - FF
+     - 102.9
+     - 78.8
      - 100.5
-     - 81.8
-     - 98.6
-     - 4.9
+     - 6.6
      -
 
 ``clk_core`` is measured from the ``clk_a`` or ``clk_b`` pin through the
-switch to 7,733 sinks (every rising-edge register and the 16 SRAM clock pins),
+switch to 7,735 sinks (every rising-edge register and the 16 SRAM clock pins),
 and ``pclk`` from its pin through its test multiplexer to 572 registers. The
 latest and the mean arrival are late arrivals with the 5% derate, the earliest
 is an early one, and the skew is the spread of the late arrivals. The port
 registers are the 104 first registers behind ``tx_*`` and ``rx_in_*`` and last
 registers ahead of ``rx_out_*``, each taken at the midpoint of its early and
-late arrival. Each clock pin is driven through a BUFx4 (SLVT) in these
+late arrival. The port registers lie within 8.2 ps of their mean at SS and
+3.8 ps at FF. Each clock pin is driven through a BUFx4 (SLVT) in these
 figures. The specification limits ``clk_core`` insertion to 380 ps and its
 skew to 80 ps, and sets no limit on ``pclk``.
 
@@ -168,13 +170,18 @@ section "Clock switch", and the interface document, section "Register map"):
 #. Write ``CONFIG_UPDATE`` to commit ``NCO_FREQ``.
 
 Output is valid again within 64 ``clk_core`` cycles of the switch. In the
-netlist simulation of run ``final-06`` (``make switch_sim``, 48 switches at
-SS and FF) the new branch gave its first edge 4.8 to 6.5 ns after the
-``CLK_SEL`` write was taken, and the first correct output followed 5 to 12
-``clk_core`` cycles after the write. The same runs show low phases of
-``clk_core`` of 393 ps at a flop clock pin at SS (400 ps at FF), against the
-specification's floor of 407 ps, because the clock path falls more slowly than
-it rises. This is an open item of the block.
+netlist simulation of run ``final-07`` (``make switch_sim`` in ``signoff-05``,
+48 switches at SS and FF) the new branch gave its first edge 4.8 to 6.5 ns
+after the ``CLK_SEL`` write was taken, ``CLK_STATUS`` showed the new branch
+alone 51 ns after the write, and the first correct output followed 5 to 12
+``clk_core`` cycles after the write. The same runs show phases of
+``clk_core`` of 405 ps, under the specification's floor of 407 ps, high at a
+register clock pin at SS and low at the switch output and at a register clock
+pin at FF. Depending on the sink, the falling edge arrives 4.9 ps earlier to
+1.2 ps later than the rising edge at SS, and 1.0 ps earlier to 2.3 ps later
+at FF (``make clock_stages``), so with the delays rounded to whole
+picoseconds the shortest phase at a sink is 401 ps at both corners. This is
+an open item of the block.
 
 Writes of ``CLK_SEL`` must be further apart than one switch. A branch whose
 clock stops while it is active cannot turn off, and only both resets recover
@@ -240,7 +247,7 @@ groups. Every crossing bound is 813.8 ps (one ``clk_a`` period) of data path
 delay with the clock latency left out, so every bit of a held bundle settles
 within one cycle of the receiving clock, and its hold check is removed because
 hold has no meaning between unrelated clocks. The endpoint counts are those
-that sign-off found under each exception in run ``signoff-03``.
+that sign-off found under each exception in run ``signoff-05``.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +273,7 @@ that sign-off found under each exception in run ``signoff-03``.
        inactive, and every scan flop takes SI.
      - None: a condition on the test controller. The scan shift simulation
        (``make scan_shift``) shifts every chain with both at 1, and passed on
-       all 16 chains of ``final-06``.
+       all 16 chains of ``final-07``.
    * - ``create_generated_clock clk_core`` at the switch output, from the
        source that the mode selects
      - all
@@ -332,7 +339,7 @@ that sign-off found under each exception in run ``signoff-03``.
    * - ``set_max_delay`` and ``set_false_path -hold`` from ``core_rst_n``
        and ``presetn``
      - all
-     - 18 (func_A, func_B), 15 (shift)
+     - 18 (func_A, func_B), 14 (shift)
      - Both resets assert asynchronously and reach only the reset
        synchronizers, the clock switch and the ``rx_out_valid`` clear. The
        bound makes the assertion reach every synchronizer within one
@@ -419,7 +426,7 @@ routed DEF). Each copy must be placed so that the chip's straps cross at
 these heights. Another pattern needs the points written again and the drop
 analysis run again.
 
-.. list-table:: Static drop, run ``signoff-03``, ideal supplies at the feed points
+.. list-table:: Static drop, run ``signoff-05``, ideal supplies at the feed points
    :header-rows: 1
 
    * - Rail
@@ -427,18 +434,18 @@ analysis run again.
      - Worst place
      - Limit
    * - ``VDD``
-     - 1.63% (10.3 mV)
-     - SRAM clock leaf at (27.05, 51.57) um
+     - 1.26% (7.97 mV)
+     - clock leaf buffer of ten clock gates at (52.70, 51.03) um
      - 2%
    * - ``VSS``
-     - 1.49% (9.41 mV)
-     - clock leaf at (27.32, 51.84) um
+     - 1.79% (11.3 mV)
+     - the same buffer, at (52.70, 51.30) um
      - 2%
 
 The 2% per rail is the block's share of the chip's drop budget, counted from
 the M8 crossings down. The chip's own grid, from its supply to those
 crossings, must be budgeted on top of it, because the two drops add. The block
-leaves 0.37 points of its share unused on ``VDD`` and 0.51 on ``VSS``.
+leaves 0.74 points of its share unused on ``VDD`` and 0.21 on ``VSS``.
 
 Sign-off measures power in one mode and corner, ``func_A`` at SS, on the
 testbench's workload (both streams at full rate with the canceller adapting),
@@ -446,7 +453,7 @@ with the activity of the routed netlist and its extracted parasitics. The
 SRAM figures rest on typical-only views and the specification's 2.0 mW per
 256x64 and 1.2 mW per 256x32, so every figure below is an estimate.
 
-.. list-table:: Power on the workload, ``func_A`` at SS, run ``signoff-03`` (mW)
+.. list-table:: Power on the workload, ``func_A`` at SS, run ``signoff-05`` (mW)
    :header-rows: 1
 
    * - Part
@@ -454,21 +461,22 @@ SRAM figures rest on typical-only views and the specification's 2.0 mW per
    * - SRAMs (their Liberty power and the specification's per-macro figures)
      - 80.6
    * - registers
-     - 9.3
+     - 5.2
    * - logic
-     - 7.3
+     - 7.2
    * - clock network
-     - 5.3
-   * - total, of which leakage 2.6
-     - 102.4
+     - 5.6
+   * - total, of which leakage 2.8
+     - 98.7
 
 Glitch power is left out, because the activity comes from a run without cell
 delays. ``func_B`` was not measured, because the sign-off command measures the
 one mode that the specification's limits name. It runs the same cycle schedule
 at 0.8 of the clock, so scaling the dynamic power by 0.8 and keeping the
-leakage and the per-macro figures gives about 88 mW. This is arithmetic on the
-``func_A`` figures, not a run. Eight copies in ``func_A`` draw about 820 mW,
-or 1.3 A at 0.63 V.
+leakage and the per-macro figures (25.6 mW for the 16 SRAMs) gives about
+85 mW. This is an estimate by arithmetic on the ``func_A`` figures of
+``signoff-05``, not a run. Eight copies in ``func_A`` draw about 790 mW, or
+1.25 A at 0.63 V.
 
 Test
 ----
@@ -481,47 +489,35 @@ test multiplexer. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
 APB registers alone. Every scan flop is an SDFH, whose output QN inverts, so
 a chain's output is its input inverted once for each inversion along it.
 
-.. list-table:: Chains of run ``final-06`` (``make scan_shift``)
+.. list-table:: Chains of run ``final-07`` (``make scan_shift`` in ``signoff-05``)
    :header-rows: 1
 
    * - Chains
      - Flops
      - Flops of
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 12, 14
-     - 512 each
-     - ``clk_core``
-     - true
-   * - 1, 3, 5
+   * - 0, 2, 4, 5, 9, 12, 14
      - 513 each
      - ``clk_core``
      - inverted
-   * - 6
-     - 514
+   * - 1, 3, 8, 11, 13
+     - 512 each
      - ``clk_core``
      - true
-   * - 7
+   * - 6
      - 515
      - ``clk_core``
      - inverted
-   * - 8, 10
-     - 512 each
+   * - 7, 10
+     - 514 each
      - ``clk_core``
      - true
-   * - 9
-     - 514
-     - ``clk_core``
-     - true
-   * - 11, 13
-     - 513 each
-     - ``clk_core``
-     - inverted
    * - 15
      - 566
      - APB registers
      - true
 
-The 8,258 scan flops all lie on a chain, and the scan shift simulation shifted
+The 8,260 scan flops all lie on a chain, and the scan shift simulation shifted
 every chain and passed. The chain lengths follow from placement, so they
 change with each layout.
 
@@ -605,7 +601,9 @@ database, and the other views are copies.
 ``make compare-views`` compares every model with flat timing of the routed
 database under the same port budgets, and ``make check-lef-pins`` compares
 the abstract's pins with the routed DEF. Both ran on the views of
-``final-06`` in run ``views-01``.
+``final-07`` in run ``views-02``, within ``signoff-05``. The abstract's pins
+equal the routed DEF's, and the models missed the 5 ps tolerance in four of
+the six comparisons (see Timing with the models).
 
 Timing with the models
 ----------------------
@@ -616,9 +614,17 @@ clock-to-output delay of every output, and the insertion delay from each
 clock pin. The chip times each mode with that mode's model, at the corner
 that it times. The ``func_A`` models have their port arcs on ``clk_a``, the
 ``func_B`` models on ``clk_b`` and the shift models on ``scan_clk``, so a model
-of another mode leaves the data ports unconstrained. In run ``views-01`` every
-judged port group of every model came within 3 ps of flat timing of the
-routed database.
+of another mode leaves the data ports unconstrained.
+
+In run ``views-02`` the ``func_A`` and ``func_B`` models came within 1.8 ps of
+flat timing of the routed database at FF on every judged port group. At SS
+they read the hold of RX in 9.3 ps better than flat timing. The shift models
+missed on seven groups at SS and two at FF, by up to 36.8 ps pessimistic
+(clock-to-output of RX out and scan out) and up to 13.5 ps optimistic (hold
+of RX in). The cause was not found, so these differences are open. Until it
+is, the chip should count up to 9.3 ps less hold slack on RX in at SS than the
+functional models show, and with the shift models up to 13.5 ps less hold
+slack on the inputs and 6.3 ps less setup slack on the APB outputs.
 
 The models leave out the following, and the chip's timing treats each as
 stated.
@@ -656,19 +662,20 @@ stated.
    * - the reset bound (``set_max_delay -ignore_clock_latency`` of 813.8 ps
        from ``core_rst_n`` and ``presetn``, no hold)
      - The assertion reaches every reset synchronizer within 296 ps of the
-       pin at SS (run ``views-01``, ``func_A``).
+       pin at SS (run ``views-02``, ``func_A``).
      - The model writes these paths as plain setup arcs against ``clk_a``,
        ``clk_b``, ``pclk`` or ``scan_clk``, with the clock insertion counted
-       in, and has no hold arc. They read 120 to 220 ps more slack than
-       the bound, so they prove nothing about it. The chip times its reset
-       nets to the pins with a bound of its own and no hold check
-       (``set_max_delay -ignore_clock_latency`` and ``set_false_path
-       -hold`` from its reset sources, which also cover the model's arcs).
+       in, and has no hold arc. They read 116 to 244 ps more slack than
+       the bound (run ``views-02``), so they prove nothing about it. The
+       chip times its reset nets to the pins with a bound of its own and no
+       hold check (``set_max_delay -ignore_clock_latency`` and
+       ``set_false_path -hold`` from its reset sources, which also cover the
+       model's arcs).
    * - the clear of ``rx_out_valid`` by ``core_rst_n``
      - The assertion of ``core_rst_n`` clears ``rx_out_valid`` through the
        asynchronous clears of the core reset synchronizer and of the strobe's
-       register, 542 ps after the pin at SS and 271 ps at FF (run
-       ``views-01``). The timer leaves out the arcs of asynchronous clears
+       register, 570 ps after the pin at SS and 284 ps at FF (run
+       ``views-02``). The timer leaves out the arcs of asynchronous clears
        unless asked, and the comparison asks for them to show this path.
      - The model has no arc from ``core_rst_n`` to ``rx_out_valid``. The
        fall of ``rx_out_valid`` in a core reset is asynchronous to
@@ -679,8 +686,8 @@ stated.
      - The port budgets count from a register near the mean clock arrival,
        and the block's timer credits the clock path that this register
        shares with the input registers of ``clk_core`` (the pin, the
-       switch and the tree root), 9 to 15 ps in the functional modes and 6
-       to 10 ps in shift.
+       switch, the trim stage and the top of the tree), 12 to 21 ps in the
+       functional modes and 4 to 16 ps in shift (run ``views-02``).
      - The neighbours do not share the block's tree, so the chip gets no
        such credit. Its port slacks with the model are that much below the
        block's sign-off, and the comparison is made without the credit.
@@ -688,8 +695,8 @@ stated.
      - The setup and hold requirements carry the block's 5% derates. The
        clock-to-output delays do not.
      - The chip derates the block's instance like any cell (0.95 early,
-       1.05 late). Without that, the outputs read up to 22 ps too much
-       slack at SS in run ``views-01``.
+       1.05 late). Without that, the outputs read up to 26 ps too much
+       slack at SS in run ``views-02``.
    * - scan capture (``test_mode`` at 1, ``scan_en`` at 0)
      - not a sign-off mode, not timed
      - not timed with the models

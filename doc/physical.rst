@@ -98,14 +98,15 @@ Floorplan
 
 The plan put the APB registers and the crossings in the north strip and the
 clock switch directly inside the clock pins. Neither is fenced, and the
-timing-driven placer puts both nearer the middle of the die. In ``final-06``
-the APB registers lie around (115, 75) um, below the capture row, with the
-crossings and the core access logic beside them, because the configuration
-bundle that they hold fans out to every unit. The clock switch lies around
-(122, 57) um, so ``clk_a`` and ``clk_b`` run about 55 um from their pins to
-it, and the tree starts there. Both placements keep every target: the APB
-ports meet their 4.5 ns budgets in the sign-off, and the insertion delay
-(281.5 ps at SS) counts the wire from the pins.
+timing-driven placer puts both nearer the middle of the die. In ``final-07``
+the APB registers lie around (112, 80) um (their median), below the capture
+row, with the crossings and the core access logic beside them, because the
+configuration bundle that they hold fans out to every unit. The clock switch
+lies around (114, 62) um, so ``clk_a`` and ``clk_b`` run about 60 um from
+their pins to it, and the tree starts there. Both placements keep every
+target. The APB ports meet their 4.5 ns budgets in the sign-off
+(``signoff-05``), and the insertion delay (317.8 ps at SS) counts the wire
+from the pins.
 
 The vertical budget is 14.04 um of APB strip, 42 um of capture row and the
 rest of the core below it (91.92 um in ``final-04``), in which the 89.4 um
@@ -376,6 +377,12 @@ rest load rarely but stay ungated:
 The 34 bits that synthesis reports with a late or untimed enable match the
 pclk request fields of the core access in number.
 
+The layout ``final-07`` has 541 clock gates, the two of the switch included,
+with 1,082 enable and test-enable pins, every one timed
+(``make clock_gate_report``). Its worst enable setup slack is +165.9 ps in
+func_A at SS and its worst enable hold slack +51.8 ps at FF, and sign-off
+measured 98.65 mW on the workload (``signoff-05``).
+
 Clock switch cells
 ------------------
 
@@ -446,6 +453,13 @@ the corners while the trim moves both alike, and the rounding of each delay
 in the simulation moves the figures by a few picoseconds. The three runs
 ``clock-01`` (the mirrored switch), ``clock-02`` (a tree of inverters, not
 kept) and ``clock-03`` (the trim) record the steps.
+
+On the routed layout of ``final-07`` (``make clock_stages`` in
+``signoff-05``) the switch output has its shortest phases at 407.08 ps high
+and 406.92 ps low at SS, and 407.29 ps and 406.71 ps at FF. Over the 7,719
+register and SRAM pins the distortion is -4.9 to +1.2 ps at SS and -1.0 to
++2.3 ps at FF, and the shortest phase with the delays rounded is 401 ps at
+both corners, so the floor is still missed.
 
 Clock tree
 ----------
@@ -546,6 +560,15 @@ from the register leaves, the insertion is 302.4 ps (func_A) and 298.1 ps
 24.9 ps at FF in both modes, and the port registers lie within 8.9 ps (SS)
 and 10.1 ps (FF) of their mean. The trim stage adds about 22 ps of insertion
 at SS.
+
+In run ``final-07``, the layout that is handed off, the tree also reaches the
+541 clock gates of the gated RTL. The insertion is 317.8 ps (func_A) and
+316.7 ps (func_B) at SS and 197.4 ps and 196.7 ps at FF, the skew 35.0 ps at
+SS and 22.5 ps at FF in both modes, and the port registers lie within 8.2 ps
+(SS) and 3.8 ps (FF) of their mean. The SRAM pins arrive 305.4 to 317.8 ps
+at SS (func_A), so an SRAM pin is still the latest sink. ``pclk`` reaches
+its 572 registers in 161.2 ps at SS and 102.9 ps at FF, with 6.1 ps and
+6.6 ps of skew.
 
 Routing
 -------
@@ -710,11 +733,17 @@ pins, next to the subtractor. Their 360 ps budget is met, but the strip holds
 only the TX input registers, and a region for the RX registers is an open
 item.
 
-The layout that is handed off is ``final-06``: the RTL of commit 96a2d8e,
-the RX out pins level with RX in, and M7 straps every 5.4 um. The whole
-sign-off ran on it (run ``signoff-03``) and passed every check, with setup
-+34.0 ps (func_A at SS), hold +10.7 ps (shift at FF), a drop of 1.63% on VDD
-and 1.49% on VSS under the assumed M8 feeds, and DRC and LVS clean of every
-rule that a stock block does not also break. Its clock figures from
-``make clock_report``: insertion 281.5 ps (SS) and 177.0 ps (FF), skew
-38.9 ps and 27.1 ps, port registers within 7.3 ps and 5.7 ps of their mean.
+The layout that is handed off is ``final-07``: the gated RTL of commit
+9c69801 with the mirrored clock switch and its trim stage (commit a9d8165),
+laid out by the flow of commit e725318, with the RX out pins level with RX in
+and M7 straps every 5.4 um. A clean checkout of e725318 built it again with
+the same reports and ran the whole sign-off on it (run ``signoff-05``), which
+passed every check, with setup +28.2 ps (func_A at SS), hold +4.4 ps (shift
+at FF), a drop of 1.26% on VDD and 1.79% on VSS under the assumed M8 feeds,
+and DRC and LVS clean of every rule that a stock block does not also break.
+The DRC deck ran on 71 of the die's 352 windows. The clock figures of
+``final-07`` from ``make clock_report`` are an insertion of 317.8 ps (SS) and
+197.4 ps (FF), a skew of 35.0 ps and 22.5 ps, and port registers within
+8.2 ps and 3.8 ps of their mean. The same run's own checks still miss the
+407 ps phase floor in the switch simulation (405 ps), and the timing models
+miss their 5 ps tolerance in four of the six comparisons (run ``views-02``).
