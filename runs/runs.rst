@@ -252,6 +252,17 @@ Sign-off runs
        +4.4 ps, drop 1.79%; own checks fail on ``switch_sim`` (pending),
        ``equiv-negative``, ``compare-views`` and its negative
      - ``signoff-05.rst``
+   * - ``signoff-06``
+     - ``final-07`` (clean checkout of 2e5ef36)
+     - ``make signoff`` with ``--record``: all, and the project's own checks
+     - PASS from the sign-off command: 28 passed, figures as ``signoff-05``;
+       own checks fail on ``switch_sim`` (pending) and ``compare-views``
+     - ``signoff-06.rst``
+   * - ``release-01``
+     - ``final-07`` (same checkout)
+     - all, with ``--release``
+     - PASS: 29 passed, record within its bars
+     - ``signoff-06.rst``
 
 View checks
 -----------
