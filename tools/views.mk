@@ -59,14 +59,19 @@ $(addprefix $(VIEWS_DIR)/im2c.,v spef gds): $(VIEWS_DIR)/im2c.%: $(views_final)/
 # at both corners. The flat block is timed under the sign-off constraints and
 # again with each port budget as a plain delay on the source clock, and each
 # model is timed in a top of its own under the same plain delays.
+# The layout tool times all three, since it writes the models. OpenSTA differs
+# from it on this block: it passes no rising edge through a clock gate held
+# enabled (the registers behind the clock gates in shift), and it gives the
+# gates of the clock switch the slew of their select and test inputs, held
+# ones too. Its flat figures are kept beside the others and not judged.
 COMPARE_DIR ?= $(VIEWS_DIR)/compare
 COMPARE_TOLERANCE ?= 5.0
 compare_runs := $(foreach run,$(views_runs),$(COMPARE_DIR)/plain_$(run).txt)
 
-# $(call compare_step,STEP,RUN,DIR[,SETTINGS]): one OpenROAD session of scripts/compare_views.tcl
+# $(call compare_step,STEP,RUN,DIR[,SETTINGS][,TIMER]): one session of scripts/compare_views.tcl
 compare_step = COMPARE_STEP=$(1) MODE=$(call views_mode,$(2)) CORNER=$(call views_corner,$(2)) COMPARE_DIR=$(3) \
 	COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DIR=$(views_final) VIEWS_DIR=$(VIEWS_DIR) $(4) \
-	openroad -threads $(THREADS) -exit -no_splash scripts/compare_views.tcl > $(3)/$(1)_$(2).log 2>&1
+	$(or $(5),laypnr) -threads $(THREADS) -exit -no_splash scripts/compare_views.tcl > $(3)/$(1)_$(2).log 2>&1
 
 # $(call compare_log,STEP,RUN,DIR): the end of a failed session's log, without the kit's Liberty warnings
 compare_log = { grep -v 'STA-1212' $(3)/$(1)_$(2).log | tail -n 5; exit 1; }
@@ -78,7 +83,8 @@ $(compare_runs): $(COMPARE_DIR)/plain_%.txt: $(views_final)/im2c.def $(views_fin
 	rm -f $@
 	$(call compare_step,mode,$*,$(COMPARE_DIR)) || $(call compare_log,mode,$*,$(COMPARE_DIR))
 	$(call compare_step,plain,$*,$(COMPARE_DIR)) || $(call compare_log,plain,$*,$(COMPARE_DIR))
-	test -s $@
+	$(call compare_step,opensta,$*,$(COMPARE_DIR),,openroad) || $(call compare_log,opensta,$*,$(COMPARE_DIR))
+	test -s $@ && test -s $(COMPARE_DIR)/opensta_$*.txt
 
 .PHONY: compare-views compare-views-negative
 compare-views: $(views_models) $(compare_runs) $(VIEWS_DIR)/im2c.lef $(VIEWS_DIR)/im2c.v
@@ -86,7 +92,7 @@ compare-views: $(views_models) $(compare_runs) $(VIEWS_DIR)/im2c.lef $(VIEWS_DIR
 		mode=$${run%_*}; corner=$${run##*_}; \
 		COMPARE_STEP=model MODE=$$mode CORNER=$$corner COMPARE_DIR=$(COMPARE_DIR) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
 			PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DIR=$(views_final) VIEWS_DIR=$(VIEWS_DIR) \
-			openroad -threads $(THREADS) -exit -no_splash scripts/compare_views.tcl > $(COMPARE_DIR)/model_$$run.log 2>&1 || status=1; \
+			laypnr -threads $(THREADS) -exit -no_splash scripts/compare_views.tcl > $(COMPARE_DIR)/model_$$run.log 2>&1 || status=1; \
 		sed -n '/^group /,$$p' $(COMPARE_DIR)/model_$$run.log; \
 		grep -q "^COMPARE PASS $$mode $$corner: " $(COMPARE_DIR)/model_$$run.log || { status=1; \
 			grep -v 'STA-1212' $(COMPARE_DIR)/model_$$run.log | tail -n 3; }; \
@@ -94,15 +100,23 @@ compare-views: $(views_models) $(compare_runs) $(VIEWS_DIR)/im2c.lef $(VIEWS_DIR
 
 # Two models that are wrong on purpose must fail: the SS model of func_A with
 # the setup and hold requirements of the TX reference inputs raised by three
-# times the tolerance, which must fail on that group alone, and the FF model
-# in place of the SS one.
+# times the tolerance, which must fail on that group and on no group that the
+# true model passes, and the FF model in place of the SS one.
 COMPARE_NEGATIVE_RUN := func_A_SS
 COMPARE_NEGATIVE_DIR := $(COMPARE_DIR)/negative
 compare_negative_offset = $(shell awk 'BEGIN { print 3 * $(COMPARE_TOLERANCE) }')
 
+# The true model's misses, to which the offset adds the two TX checks. Make
+# expands a recipe after its prerequisites are made, so the count is read from
+# this file's own run.
+compare_negative_true := $(COMPARE_NEGATIVE_DIR)/true/model_$(COMPARE_NEGATIVE_RUN).log
+compare_negative_fails = $(shell awk '/^[a-z_]+ +(setup|hold) .* MISS/ { count++ } END { print count + 2 }' \
+	$(compare_negative_true))
+
 # $(call compare_negative,NAME,MODEL,EXPECTED): the model step on MODEL must fail and print each line of EXPECTED
 compare_negative = rm -rf $(COMPARE_NEGATIVE_DIR)/$(1); mkdir -p $(COMPARE_NEGATIVE_DIR)/$(1); \
-	cp $(addprefix $(COMPARE_DIR)/,mode_$(COMPARE_NEGATIVE_RUN).txt plain_$(COMPARE_NEGATIVE_RUN).txt top_$(COMPARE_NEGATIVE_RUN).sdc) \
+	cp $(addprefix $(COMPARE_DIR)/,mode_$(COMPARE_NEGATIVE_RUN).txt plain_$(COMPARE_NEGATIVE_RUN).txt \
+		opensta_$(COMPARE_NEGATIVE_RUN).txt top_$(COMPARE_NEGATIVE_RUN).sdc) \
 		$(COMPARE_NEGATIVE_DIR)/$(1)/; \
 	if $(call compare_step,model,$(COMPARE_NEGATIVE_RUN),$(COMPARE_NEGATIVE_DIR)/$(1),MODEL_LIB=$(2)); then \
 		echo "compare-views-negative: $(1) passed"; exit 1; fi; \
@@ -111,15 +125,28 @@ compare_negative = rm -rf $(COMPARE_NEGATIVE_DIR)/$(1); mkdir -p $(COMPARE_NEGAT
 		grep -E -q "$$expected" $(COMPARE_NEGATIVE_DIR)/$(1)/model_$(COMPARE_NEGATIVE_RUN).log \
 			|| { echo "compare-views-negative: $(1) failed without a line matching $$expected"; exit 1; }; done
 
+$(compare_negative_true): $(VIEWS_DIR)/im2c_$(COMPARE_NEGATIVE_RUN).lib $(COMPARE_DIR)/plain_$(COMPARE_NEGATIVE_RUN).txt \
+		$(VIEWS_DIR)/im2c.lef $(VIEWS_DIR)/im2c.v scripts/compare_views.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(addprefix $(COMPARE_DIR)/,mode_$(COMPARE_NEGATIVE_RUN).txt plain_$(COMPARE_NEGATIVE_RUN).txt \
+		opensta_$(COMPARE_NEGATIVE_RUN).txt top_$(COMPARE_NEGATIVE_RUN).sdc) $(@D)/
+	$(call compare_step,model,$(COMPARE_NEGATIVE_RUN),$(@D)) || true
+	grep -E -q '^COMPARE (PASS|FAIL) ' $@ || { echo "compare-views-negative: the true model reached no verdict"; exit 1; }
+	if grep -E -q '^tx +(setup|hold) .* MISS' $@; then \
+		echo "compare-views-negative: the true model already misses on the TX group"; exit 1; fi
+
 compare-views-negative: $(VIEWS_DIR)/im2c_$(COMPARE_NEGATIVE_RUN).lib $(VIEWS_DIR)/im2c_func_A_FF.lib \
-		$(COMPARE_DIR)/plain_$(COMPARE_NEGATIVE_RUN).txt $(VIEWS_DIR)/im2c.lef $(VIEWS_DIR)/im2c.v
+		$(COMPARE_DIR)/plain_$(COMPARE_NEGATIVE_RUN).txt $(VIEWS_DIR)/im2c.lef $(VIEWS_DIR)/im2c.v \
+		$(compare_negative_true)
 	mkdir -p $(COMPARE_NEGATIVE_DIR)
+	echo "compare-views-negative: the true model misses on $$(( $(compare_negative_fails) - 2 )) group checks"
 	awk -v offset=$(compare_negative_offset) -v ports='^tx_' -f scripts/offset_model.awk $< \
 		> $(COMPARE_NEGATIVE_DIR)/offset.lib 2> $(COMPARE_NEGATIVE_DIR)/offset.count
 	cat $(COMPARE_NEGATIVE_DIR)/offset.count
 	grep -q '^offset model: [1-9][0-9]* tables' $(COMPARE_NEGATIVE_DIR)/offset.count
 	@$(call compare_negative,offset,$(COMPARE_NEGATIVE_DIR)/offset.lib,'^tx +setup .* MISS' '^tx +hold .* MISS' \
-		'^COMPARE FAIL func_A SS: 2 of ')
+		'^COMPARE FAIL func_A SS: $(compare_negative_fails) of ')
 	@$(call compare_negative,corner,$(VIEWS_DIR)/im2c_func_A_FF.lib,'^COMPARE FAIL func_A SS: ')
 	echo "compare-views-negative: both wrong models failed, as they must"
 
