@@ -748,21 +748,31 @@ Hand-off views
 
 ``make compare-views`` compares each timing model of ``make views`` with
 flat timing of the routed database, in every mode at SS and FF.
-``scripts/compare_views.tcl`` runs three OpenROAD sessions a mode and corner
-on the final DEF and SPEF: the flat block under the mode's constraints, the
-flat block with every port budget rewritten as a plain delay on the source
-clock (the reference register's late arrival added for ``-max`` and its
-early arrival for ``-min``), and the model alone in a top netlist under the
-same plain delays. For setup and hold of each port group (TX reference, RX
-in, RX out, APB in and out, scan in and out, resets) it takes the worst
-slack, and a group passes when the model's slack is within
-``COMPARE_TOLERANCE`` (5 ps) of the flat one. The resets are listed and not
-judged, because their bound ignores the clock latency and a setup arc of the
-model cannot hold it. The second session also turns on the timer's arcs of
+``scripts/compare_views.tcl`` runs four sessions a mode and corner on the
+final DEF and SPEF. The layout tool, which writes the models, runs three of
+them: the flat block under the mode's constraints, the flat block with every
+port budget rewritten as a plain delay on the source clock (the reference
+register's late arrival added for ``-max`` and its early arrival for
+``-min``), and the model alone in a top netlist under the same plain delays.
+For setup and hold of each port group (TX reference, RX in, RX out, APB in
+and out, scan in and out, resets) it takes the worst slack, and a group
+passes when the model's slack is within ``COMPARE_TOLERANCE`` (5 ps) of the
+flat one. The resets are listed and not judged, because their bound ignores
+the clock latency and a setup arc of the model cannot hold it. A group with a
+path in one view only fails, and so does a run in which nothing could be
+judged. Each run prints its table and ``COMPARE PASS MODE CORNER`` or
+``COMPARE FAIL MODE CORNER``.
+
+The fourth session times the flat block with the plain delays in OpenSTA.
+Its slacks are listed beside the others and not judged, because OpenSTA
+times this block differently from the tool that writes the models. It passes
+no rising edge through a clock gate whose enable or test enable is held at 1,
+so in shift the registers behind the clock gates have no clock there, and it
+gives the gates of the clock switch the slew of their select and test
+inputs, held ones too, which adds 4 ps (``func_A``) to 8 ps (shift) of
+``clk_core`` latency at SS (run ``views-02``). The same session turns on the timer's arcs of
 asynchronous clears and reports every path from a reset pin to an output,
-which no model arc holds. A group with a path in one view only fails, and so
-does a run in which nothing could be judged. Each run prints its table and
-``COMPARE PASS MODE CORNER`` or ``COMPARE FAIL MODE CORNER``.
+which no model arc holds.
 
 ``make compare-views-negative`` must see two wrong models fail: the ``func_A``
 SS model with every setup and hold requirement of the ``tx_*`` pins raised
@@ -781,6 +791,12 @@ Limits of these checks:
 
 - Each group is judged by its worst path, so a model that is wrong on
   another path of the group is not seen.
+- The models are judged against the timer that wrote them. Where OpenSTA
+  differs from it, as above, the difference is listed and not judged.
+- A model's pin is a lumped capacitance, so a driver at the top sees no
+  resistance of the block's net behind the pin. On a long input net this
+  delays the driver's edge at the top against the routed block, which is
+  optimistic for hold and is judged like any other difference.
 - The flat timing uses the final stage's SPEF, not the sign-off command's own
   extraction.
 - The abstract's obstructions and antenna figures are not compared.

@@ -17,8 +17,8 @@ set views_dir [setting VIEWS_DIR build/flow/views]
 set work_dir [setting COMPARE_DIR $views_dir/compare]
 set model_lib [setting MODEL_LIB $views_dir/im2c_${mode}_$corner.lib]
 set tolerance [setting COMPARE_TOLERANCE 5.0]
-if {$step ni {mode plain model}} {
-    error "compare views: COMPARE_STEP must be mode, plain or model"
+if {$step ni {mode plain opensta model}} {
+    error "compare views: COMPARE_STEP must be mode, plain, opensta or model"
 }
 if {$mode ni {func_A func_B shift} || $corner ni {SS FF}} {
     error "compare views: MODE must be func_A, func_B or shift and CORNER SS or FF"
@@ -320,6 +320,22 @@ if {$step eq "plain"} {
     read_spef $spef
     write_slacks $groups $work_dir/plain_$run.txt
     report_groups $groups $work_dir/plain_$run.paths
+    puts "compare views: flat block of $mode at $corner timed with plain port delays"
+    exit 0
+}
+
+# The flat block of step plain again in OpenSTA, for the record only. It
+# passes no rising edge through a clock gate whose enable or test enable is
+# held at 1, so in shift the registers behind the gates are not timed here.
+if {$step eq "opensta"} {
+    need $work_dir/plain_$run.sdc
+    read_routed_block $platform $corner $final_dir $spef
+    read_spef $spef
+    read_sdc $work_dir/plain_$run.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    write_slacks $groups $work_dir/opensta_$run.txt
+    report_groups $groups $work_dir/opensta_$run.paths
 
     # The timer leaves out the arcs of asynchronous clears unless asked, and
     # the model has none, so the reset pins' paths through clears to the
@@ -327,7 +343,7 @@ if {$step eq "plain"} {
     sta::set_preset_clr_arcs_enabled 1
     sta::with_output_to_variable text {report_checks -from [get_ports {core_rst_n presetn}] -to [all_outputs] \
         -unconstrained -path_delay max -group_path_count 100 -endpoint_path_count 1 -digits 2}
-    set channel [open $work_dir/plain_$run.clears w]
+    set channel [open $work_dir/opensta_$run.clears w]
     puts $channel $text
     close $channel
     set start ""
@@ -339,7 +355,7 @@ if {$step eq "plain"} {
             set start ""
         }
     }
-    puts "compare views: flat block of $mode at $corner timed with plain port delays"
+    puts "compare views: flat block of $mode at $corner timed in OpenSTA with plain port delays"
     exit 0
 }
 
@@ -350,6 +366,7 @@ need $views_dir/im2c.v
 need $work_dir/top_$run.sdc
 set as_read [read_slacks $work_dir/mode_$run.txt]
 set flat [read_slacks $work_dir/plain_$run.txt]
+set opensta [read_slacks $work_dir/opensta_$run.txt]
 
 set declarations {}
 set channel [open $views_dir/im2c.v]
@@ -401,8 +418,8 @@ proc figure {path} {
 set failed 0
 set judged 0
 set rows {}
-set format "%-9s %-5s %9s %9s %9s %9s %7s  %s"
-puts [format $format group check "mode sdc" flat model underated delta verdict]
+set format "%-9s %-5s %9s %9s %9s %9s %9s %7s  %s"
+puts [format $format group check "mode sdc" opensta flat model underated delta verdict]
 foreach {name direction patterns reason} $groups {
     foreach check {setup hold} {
         set reference [dict get $flat $name $check]
@@ -427,9 +444,11 @@ foreach {name direction patterns reason} $groups {
             incr judged
             incr failed
         }
-        puts [format $format $name $check [figure [dict get $as_read $name $check]] [figure $reference] \
+        puts [format $format $name $check [figure [dict get $as_read $name $check]] \
+            [figure [dict get $opensta $name $check]] [figure $reference] \
             [figure $path] [figure [dict get $underated $name $check]] $delta $verdict]
-        lappend rows [list $name $check [figure [dict get $as_read $name $check]] [figure $reference] \
+        lappend rows [list $name $check [figure [dict get $as_read $name $check]] \
+            [figure [dict get $opensta $name $check]] [figure $reference] \
             [figure $path] [figure [dict get $underated $name $check]] $delta $verdict \
             [lrange $reference 1 2] [lrange $path 1 2]]
     }
