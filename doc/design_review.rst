@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and got only the requirements and the plan. Each finding below shows a failing
 case, and the plan was changed as stated. A second review of the plan added
-the cases S1 to S5. The last column names the testbench run (``+test=NAME``)
+the cases S1 to S5. The cases C1 and C2 come from the RTL changes of the
+closure (the data reset of the gated banks and the mirrored clock switch),
+worked through in the same way but not by a separate review. The last column names the testbench run (``+test=NAME``)
 or the layout run that covers the case. A run that is not yet in place says
 so.
 
@@ -23,8 +25,9 @@ so.
      - high
      - The whole clock path (switch gates, OR, test multiplexers, tree
        buffers, leaf gates) is SLVT, 350 ps with the derate.
-     - ``make clock_report`` on the routed database: 282.2 ps in func_A and
-       282.3 ps in func_B at SS (run ``final-04``)
+     - ``make clock_report`` on the routed database: 317.8 ps in func_A and
+       316.7 ps in func_B at SS (run ``final-07``), with 541 clock gates in
+       the tree
    * - R2
      - A multiplier load of undefined depth moved the weight writes and let
        the estimate read the real and imaginary weights from two updates.
@@ -52,9 +55,10 @@ so.
      - medium
      - The floor is read at the netlist simulation's 1 ps resolution, at the
        switch output and at a flop clock pin.
-     - ``clock_switch`` at RTL; ``make switch_sim`` on the routed netlist,
-       which still misses the floor by the clock path's own duty-cycle
-       distortion (listed as open)
+     - ``clock_switch`` at RTL; ``make switch_sim`` on the routed netlist
+       of ``final-07``, which still misses the floor by the clock path's own
+       duty-cycle distortion, 405 ps at worst (listed as open after the
+       three attempts ``clock-01`` to ``clock-03``)
    * - R5
      - ``core_rst_n`` alone in func_B reset the switch to ``clk_a`` and could
        give a 10 ps phase. ``presetn`` alone cleared ``CLK_SEL``.
@@ -76,8 +80,8 @@ so.
      - high
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        the sign-off modes hold them by case analysis.
-     - sign-off slack in shift at FF (hold +7.9 ps, run ``signoff-01``);
-       ``make scan_shift`` through all 16 chains
+     - sign-off slack in shift at FF (hold +4.4 ps, run ``signoff-06``);
+       ``make scan_shift`` through all 16 chains (``signoff-06``)
    * - R8
      - With TX stopped, the held sample shifted in every frame, and an early
        ``tx_valid`` had no stated outcome.
@@ -99,15 +103,16 @@ so.
      - medium
      - Port registers within 30 ps of their own mean, on leaves of equal
        depth.
-     - ``make clock_report`` (5.2 ps at SS) and sign-off's clocks check
-       (run ``signoff-01``)
+     - ``make clock_report`` (8.2 ps at SS, run ``final-07``) and
+       sign-off's clocks check (run ``signoff-06``)
    * - R11
      - A grid fed along every M7 strap passes easily while the chip's feed is
        not modelled.
      - medium
      - Feed points only where an assumed chip M8 pattern crosses the M7
        pins.
-     - sign-off ``ir`` with those sources
+     - sign-off ``ir`` with those sources: 1.26% VDD and 1.79% VSS (run
+       ``signoff-06``)
    * - R12
      - With the delayed update, a step that is legal for plain NLMS diverges.
        The bound with two samples of delay is 2 sin(pi/10), about 0.62.
@@ -167,3 +172,25 @@ so.
        cleared by the asynchronous core reset, and the core's synchronous
        reset is held for at least four edges after the switch starts.
      - ``resets``
+   * - C1
+     - The data reset is a plain flop's copy of the core reset, so at the
+       first edge after the switch starts it is not yet asserted, and a
+       gated bank that loads at that edge takes an unknown value while the
+       valids are already cleared.
+     - medium
+     - Only banks that a valid qualifies or that the data reset clears take
+       it. The core reset is held for at least four edges after the switch
+       starts (S5), so every such bank is reset before the release, and its
+       value at the first edge is never read.
+     - ``make xcheck`` (no control output unknown after reset), the
+       sign-off's gate-level runs from random starts and from all ones,
+       ``resets`` and ``reset_sweep`` (run ``signoff-06``)
+   * - C2
+     - The mirrored switch and the trim stage are plain cells on the clock
+       path, and repair after the tree may resize them, which undoes the
+       matching of rising and falling edges (the OR2 was grown to OR2x6).
+     - medium
+     - The switch's cells are marked do-not-touch in the flow, and their
+       drive is chosen in the RTL wrappers.
+     - ``make clock_stages`` (every stage's rise and fall from the SDF) and
+       ``make switch_sim`` on ``final-07``; ``clock_switch`` at RTL

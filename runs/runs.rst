@@ -282,3 +282,9 @@ View checks
      - pass: every judged port group within 2.9 ps (tolerance 5 ps) and 233
        pins equal. The wrong models and the edited abstracts failed.
      - ``views-01.rst``
+   * - ``views-02``
+     - ``final-07``
+     - as ``views-01``, judged in the layout tool's timer
+     - fail: RX in hold at SS 5.3 to 5.5 ps over the 5 ps tolerance (listed
+       miss); every other group within 1.9 ps, 233 pins equal
+     - ``views-02.rst``

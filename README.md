@@ -5,49 +5,58 @@ leaks into one receive chain of an 8T8R FDD transceiver. The TX reference is
 delayed, squared to its envelope, shifted to the receive offset, decimated,
 aligned to a fraction of a sample, and fed to a complex NLMS filter whose
 estimate is subtracted from the RX stream. The chip carries eight copies. The
-block is one flat hardened level on ASAP7: about 55,000 instances and 16 SRAMs
+block is one flat hardened level on ASAP7: about 54,700 instances and 16 SRAMs
 on a 211.6 x 152.3 um die, closed in func_A (clk_core at 1228.8 MHz), func_B
 (983.04 MHz) and scan shift on one layout.
 
 ![floorplan coloured by unit](doc/im2c_units.png)
 
-Floorplan of run `final-06`. Placed cells are coloured by unit (delay line,
+Floorplan of run `final-07`. Placed cells are coloured by unit (delay line,
 front end, canceller, capture, APB and crossings, clock switch, clock tree).
 The delay-line and capture SRAMs are outlined boxes, and the pin groups are
 ticks along the edges. Cells whose names carry no unit take the unit of most
-of their neighbours on short signal nets; 567 could not be traced and are
+of their neighbours on short signal nets; 703 could not be traced and are
 grey. The clock switch is framed because its cells are too small to see.
 
 ## Targets and results
 
-Figures come from run `final-06` (the flow at commit 9291fbd, `NLMS_TAPS` =
-8, RTL of commit 96a2d8e) and from the sign-off run `signoff-03` on that
-layout, started at commit 8760428. The picture is of `final-06`.
-The sign-off command gave **SIGNOFF PASS** on this layout: 28 checks
-passed and five had nothing to judge. The project's own netlist simulation of
-clock switches still misses the 407 ps phase floor (see the open items), so
-the block is **not signed off**: that needs the command's pass and every own
-check.
+Figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 2e5ef36 with an empty build folder (sign-off run
+`signoff-06`), which rebuilt the layout of run `final-07` exactly. The
+sign-off command gave **SIGNOFF PASS**: 28 checks passed and five had
+nothing to judge. The release run in the same checkout (`release-01`) also gave SIGNOFF PASS
+(29 passed). Every own check passed except two, so the block is **not
+signed off**: the netlist simulation of clock switches misses the 407 ps
+phase floor (405 ps), and the timing models read RX in hold at SS 5.3 ps
+better than flat timing, against a 5 ps tolerance (see the open items).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, every mode, SS and FF, extracted, 5% OCV | slack >= 0 | +34.0 ps worst (func_A, SS); func_B +237.5 ps, shift +405.5 ps | sign-off `slack`, signoff-03 |
-| Hold, every mode, SS and FF | slack >= 0 (8 ps uncertainty in) | +10.7 ps worst (shift, FF); func_A and func_B +13.9 ps at FF | sign-off `slack`, signoff-03 |
-| clk_core insertion, pin through the switch to every flop and SRAM | <= 380 ps | 281.5 ps func_A, 281.3 ps func_B (SS); 177.0 and 176.5 ps (FF) | `make clock_report`, final-06 |
-| Clock skew | <= 80 ps | 38.9 ps (SS), 27.1 ps (FF), both modes | `make clock_report`, final-06 |
-| Port registers about their own mean | <= 30 ps | 7.3 ps (SS), 5.7 ps (FF) | `make clock_report`, final-06 |
-| SLVT share of instances | <= 32% | 8.1% (all 199 clock-path cells SLVT) | final report and `make check-slvt`, final-06 |
-| Static IR drop per rail, fed under the assumed M8 straps | <= 2% | 1.63% VDD (10.3 mV), 1.49% VSS | sign-off `ir`, signoff-03 |
+| Setup, every mode, SS and FF, extracted, 5% OCV | slack >= 0 | +28.2 ps worst (func_A, SS); func_B +231.7 ps, shift +366.2 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | slack >= 0 (8 ps uncertainty in) | +4.4 ps worst (shift, FF); func_A and func_B +13.8 ps at FF | sign-off `slack` |
+| clk_core insertion, pin through the switch to every flop and SRAM | <= 380 ps | 317.8 ps func_A, 316.7 ps func_B (SS); 197.4 and 196.7 ps (FF) | `make clock_report` |
+| Clock skew | <= 80 ps | 35.0 ps (SS), 22.5 ps (FF), both modes | `make clock_report` |
+| Port registers about their own mean | <= 30 ps | 8.2 ps (SS), 3.8 ps (FF) | `make clock_report` |
+| SLVT share of instances | <= 32% | 8.4% routed; 7.14% placed (all 552 clock-path cells SLVT) | final report, `make check-slvt` |
+| Static IR drop per rail, fed under the assumed M8 straps | <= 2% | 1.26% VDD (8.0 mV), 1.79% VSS (11.3 mV) | sign-off `ir` |
+| Clock gating throughout | every bank that loads in at most half the cycles | 6,109 of 8,289 register bits behind 539 gates (73.7%); 541 gates with the switch, every enable timed | synthesis report, `make clock_gate_report`, run `gating-01` |
 | Cycles per reference sample | <= 4 | 4 | sign-off `bench`, workload run |
 | Cycles per RX sample | <= 8 | 8 | sign-off `bench`, workload run |
 | RX in to RX out | <= 4 cycles | 2 edges | sign-off `bench`, workload run |
-| Error to last tap update | <= 16 cycles | 9 edges, largest over 99,932 weight writes in the 11 bench runs; assertions hold every run to 16 | `make nlms-latency` (see `doc/checks.rst`) |
-| clk_core phase after A-to-B-to-A switches | >= 407 ps | **404 ps** high at the switch output and 407 ps at the `rx_out_valid` flop (SS); 406 and 405 ps low (FF); 403 ps over all flop and SRAM pins (open) | `make switch_sim` and `make clock_stages`, clock-03 |
-| Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make switch_sim`, final-06 |
-| Starting utilization | 53% | 52.7% at the floorplan, 54.4% routed | floorplan and final reports, final-06 |
+| Error to last tap update | <= 16 cycles | 9 edges, largest over 99,932 weight writes in the 11 bench runs; assertions hold every run to 16 | `make nlms-latency` |
+| clk_core phase after A-to-B-to-A switches | >= 407 ps | **405 ps**: high at a register clock pin (SS), low at the switch output and a register pin (FF); 401 ps in whole ps over all 7,719 pins (open) | `make switch_sim`, `make clock_stages` |
+| Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make switch_sim` |
+| Workload power, func_A | none | 98.65 mW (80.60 mW of it the SRAM estimate) | sign-off `power` |
+| Starting utilization | 53% | 53.0% at the floorplan, 54.9% routed | floorplan and final reports |
 | Outline | about 1.4:1 | core 207.252 x 147.96 um (1.40:1), die 211.572 x 152.28 um | frozen at RTL freeze |
-| Instances | about 50,000 plus 16 SRAMs | 53,455 with the SRAMs, routed | final report, final-06 |
-| DRC and LVS | no class beyond a stock block's | pass (27,783 markers in the 15 rules that stock blocks also break, not judged) | sign-off `drc`, `lvs`, signoff-03 |
+| Instances | about 50,000 plus 16 SRAMs | 54,731 with the SRAMs, routed | final report |
+| DRC and LVS | no class beyond a stock block's | pass (27,962 markers in the 14 rules that stock blocks also break, not judged) | sign-off `drc`, `lvs` |
+
+What is closed: setup and hold in all three modes at SS and FF, insertion,
+skew, port-register spread, SLVT share, IR drop, throughput, the RX and NLMS
+latencies, output valid after a switch, DRC, LVS, equivalence, the scan
+chains, the X check and the hand-off views. What is open is the phase floor
+below.
 
 ## Open items
 
@@ -56,15 +65,29 @@ check.
   clock path passes both edges in exactly the same time. Three layout runs
   went after the difference (`runs/clock-01.rst` to `clock-03.rst`): a
   switch of mirrored NAND2 stages, a tree of inverters (not kept) and a trim
-  stage at the root of the buffer tree. The kept one, `clock-03`, gives
-  404 ps high at the switch output and 407 ps at the `rx_out_valid` flop at
-  SS, 406 and 405 ps low at FF, and 403 ps at worst over all flop and SRAM
-  pins (from 391 ps in `final-06`). What is left is the spread of the tree
-  from pin to pin (4.8 ps at SS, 3.0 ps at FF), a residue that differs
-  between the corners, and the simulation's rounding of every delay to
-  1 ps. No phase in a switch window was shorter than the steady ones.
-- **Mutant 98 is equivalent** (it still counts as a survivor of the mutation
-  check, within its bars): `cfg_load` stuck at 1 in the timing loop's delay
+  stage at the root of the buffer tree. The best, `clock-03`, is kept. On
+  `final-07` the switch output has 407 ps high and low at SS, and the
+  shortest phase is 405 ps (high at a register clock pin at SS, low at the
+  switch output and a register pin at FF); over all 7,719 flop and SRAM pins
+  the shortest is 401 ps in whole ps (`make clock_stages`), from 391 ps in
+  `final-06`. What is left is the spread of the gated tree's edge difference
+  from pin to pin (-4.9 to +1.2 ps at SS, -1.0 to +2.3 ps at FF), a residue
+  that differs between the corners, and the simulation's rounding of every
+  delay to 1 ps. No phase in a switch window was shorter than the steady
+  ones.
+- **Timing models, RX in hold at SS** (`signoff/pending`, `compare_views_rx_in_hold`).
+  `make compare-views` on `final-07` (`runs/views-02.rst`) finds every judged
+  port group within 1.9 ps of flat timing, except RX in hold at SS, which the
+  models read 5.3 ps (func_A, func_B) and 5.5 ps (shift) better than the
+  routed block, against 5 ps. A Liberty pin is a lumped capacitance, and the
+  routed net from `rx_in_i[1]` to its first buffer has 17 ps of wire. The
+  integration notes ask the chip for 6 ps of extra hold margin on `rx_in_*`
+  at SS. The flat reference is the layout tool's timer, since OpenROAD's
+  passes no edge through a clock gate held enabled; OpenROAD's port slacks
+  can read 4 to 8 ps lower, and which timer is right was not settled.
+- **Mutant 98 is equivalent** (numbered 100 in the sign-off's draw since the
+  gated RTL; it still counts as a survivor of the mutation check, within its
+  bars): `cfg_load` stuck at 1 in the timing loop's delay
   load. `make tll-load-proof` proves the mutated timing loop equal to the
   original at `tll_delay`, by induction with a model of the shadows and the
   strobe spacing, and `make tll-load-proof-negative` shows two mutants of the
@@ -76,16 +99,29 @@ check.
   boxes in DRC and LVS.
 - **Not checked here.** Flat timing across a hierarchy does not apply, since
   the block is one level. The Liberty models of `make views` hold only the
-  port arcs (see the integration notes for what the chip must add); they
-  agree with flat routed timing within 2.9 ps at every judged port group
-  (`runs/views-01.rst`). The
+  port arcs (see the integration notes for what the chip must add). The
   equivalence check holds `scan_en` at 0, so scan shift is left to the scan
   shift simulation.
+- **Weaknesses found.** On the gated netlist the equivalence check against
+  the RTL finds no trace to a planted difference and ends with no answer,
+  although it names the changed gate; a real fault would still fail
+  `make equiv`, which passes only on a proof (see `tools/README.rst`). The
+  asynchronous clear of `rx_out_valid` by `core_rst_n` (542 ps at SS) is
+  left out by the flow's timer and by the timing models, so the chip must
+  reset the channel filter with the block (integration notes). Of the
+  register banks that load in at most half of the cycles, the pclk banks
+  (480 bits), the overrun counts, the Farrow's `factor` and `frame_update`
+  stay ungated (`runs/gating-01.rst`). The timing-driven placer puts the APB
+  registers and the clock switch nearer the middle of the die than the plan
+  (`doc/physical.rst`).
 
 RTL and outline are frozen at commit 13ab339 (die 211.572 x 152.28 um, core
-207.252 x 147.96 um, 53% at the floorplan). One RTL change followed, commit
+207.252 x 147.96 um, 53% at the floorplan). RTL changes followed: commit
 96a2d8e, because the timing loop applied the next frame's `TLL_HOLD` at
-8-cycle RX spacing, against the canceller specification.
+8-cycle RX spacing, against the canceller specification; and, for the
+closure review of the gating coverage and of the phase floor, the mirrored
+clock switch (a9d8165), the data reset and the gated data banks (9c69801)
+and the NLMS latency assertions (38549f2).
 
 ## Layout of the repository
 
@@ -122,3 +158,13 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 `build/` may be a link to a cache folder. Each stage restarts only when the
 content of its inputs changes.
+
+## Release
+
+Release 1.0 is commit 2e5ef36. A fresh clone of it with an empty build
+folder ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (`signoff-06`)
+and then `signoff run signoff/im2c.toml --release` (`release-01`); both gave
+SIGNOFF PASS, and `runs/signoff.csv` came out unchanged. The release is not
+signed off, because `make signoff` exited 1 on the two open items above
+(`runs/signoff-06.rst`). Later commits change only the records and the
+documents.
