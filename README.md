@@ -166,5 +166,6 @@ folder ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (`signoff-06`)
 and then `signoff run signoff/im2c.toml --release` (`release-01`); both gave
 SIGNOFF PASS, and `runs/signoff.csv` came out unchanged. The release is not
 signed off, because `make signoff` exited 1 on the two open items above
-(`runs/signoff-06.rst`). Later commits change only the records and the
-documents.
+(`runs/signoff-06.rst`). Later commits change the records, the documents
+and the model comparison of `views-02` (`tools/views.mk`,
+`scripts/compare_views.tcl`), none of which the layout or the sign-off reads.
