@@ -179,6 +179,8 @@ include tools/netsim.mk
 include tools/switchsim.mk
 include tools/equiv.mk
 include ci.mk
+include eco/source.mk
+include eco/layout.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's
 # SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)
