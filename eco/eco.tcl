@@ -374,13 +374,42 @@ proc clock_root {inst} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [string match "u_clk_mux.*" [$driver getName]]} {
-            return clk_core
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        if {[string match "u_clk_mux.*" [$driver getName]]} {
+            return [$driver getName]
         }
         set input [expr {[string match "ICG*" [[$driver getMaster] getName]] ? "CLK" : "A"}]
         set net [[$driver findITerm $input] getNet]
     }
     error "eco: no clock root for [$inst getName]"
+}
+
+# The scan path from a net leads through buffers and inverters (repair's
+# hold buffers among them) to exactly one scan input or scan_out port.
+proc scan_sinks {net} {
+    set sinks {}
+    set pending [list $net 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current depth]
+        foreach bterm [$current getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} {
+                lappend sinks [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match "SDFH*" $master]} {
+                lappend sinks [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+            }
+        }
+    }
+    return $sinks
 }
 
 set stitches {}
@@ -396,33 +425,26 @@ dict for {name flop} $new_flops {
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
         if {$best ne "" && $distance >= $best_distance} continue
         if {[clock_root $inst] ne $domain} continue
+        set sinks [scan_sinks [[$inst findITerm QN] getNet]]
+        if {[llength $sinks] != 1 || [lindex $sinks 0 0] ne "flop"} continue
         set best $inst
         set best_distance $distance
     }
     if {$best eq ""} {
         error "eco: no scan neighbour for $name"
     }
-    set chain_net [[$best findITerm QN] getNet]
-    set successors {}
-    foreach iterm [$chain_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend successors $iterm
-        }
-    }
-    set ports [$chain_net getBTerms]
+    # the new flop goes in front of the successor's scan input, behind any
+    # buffers that repair put on that scan path
+    set successor [lindex [scan_sinks [[$best findITerm QN] getNet]] 0 1]
+    set successor_input [$successor findITerm SI]
+    set chain_net [$successor_input getNet]
     set output [$flop findITerm QN]
     if {[$output getNet] eq "NULL"} {
         $output connect [odb::dbNet_create $block "${name}_scan_out"]
     }
     set flop_out [$output getNet]
-    foreach iterm $successors {
-        $iterm disconnect
-        $iterm connect $flop_out
-    }
-    foreach port $ports {
-        $port disconnect
-        $port connect $flop_out
-    }
+    $successor_input disconnect
+    $successor_input connect $flop_out
     [$flop findITerm SI] connect $chain_net
     mark_net $chain_net
     mark_net $flop_out
@@ -682,31 +704,6 @@ check_placement
 detailed_route -check_only -output_drc $stage_dir/drc.rpt
 
 # the stitch record: each chain's length from its ports, and each new flop
-# The scan path from a net leads through buffers and inverters (repair's
-# hold buffers among them) to exactly one scan input or scan_out port.
-proc scan_sinks {net} {
-    set sinks {}
-    set pending [list $net 0]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending current depth]
-        foreach bterm [$current getBTerms] {
-            if {[string match "scan_out*" [$bterm getName]]} {
-                lappend sinks [list port [$bterm getName]]
-            }
-        }
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI" && [string match "SDFH*" $master]} {
-                lappend sinks [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
-                lappend pending [[$inst findITerm Y] getNet] [expr {$depth + 1}]
-            }
-        }
-    }
-    return $sinks
-}
 set stitch [open $stage_dir/stitch.txt w]
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

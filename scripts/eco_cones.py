@@ -9,6 +9,7 @@ word as a released net is taken from the layout.
 
 import argparse
 import gzip
+import hashlib
 import json
 import random
 import re
@@ -306,19 +307,14 @@ class Simulation:
         return self.values[net]
 
 
-def gate_key(netlist, name):
-    """A clock gate by the first register that it clocks."""
-    pending = [netlist.net(netlist.cells[name][1]["GCLK"])]
-    clocked = []
-    while pending:
-        current = pending.pop()
-        for load, pin in netlist.loads.get(current, []):
-            master, pins = netlist.cells[load]
-            if function(master) in ("BUF", "INV"):
-                pending.append(netlist.net(pins["Y"]))
-            elif pin == "CLK" and is_register(master):
-                clocked.append(register_name(load))
-    return min(clocked) if clocked else name
+def gate_key(netlist, name, simulation):
+    """A clock gate by its function: enable, test enable and clock source."""
+    master, pins = netlist.cells[name]
+    digest = hashlib.sha1()
+    for pin in ("ENA", "SE"):
+        digest.update(simulation.value(pins[pin]).to_bytes(simulation.width // 8 + 1, "little"))
+    digest.update(repr(clock_source(netlist, {}, pins["CLK"])).encode())
+    return "gate_" + digest.hexdigest()[:16]
 
 
 def clock_source(netlist, keys, net):
@@ -429,10 +425,11 @@ def main():
     released = Netlist(args.released, directions)
     new = Netlist(args.new, directions)
     layout = Netlist(args.layout, directions)
-    released_keys = {name: gate_key(released, name) for name, (m, _) in released.cells.items() if is_gate(m)}
-    new_keys = {name: gate_key(new, name) for name, (m, _) in new.cells.items() if is_gate(m)}
     released_run = Simulation(released, functions, args.patterns, args.seed)
     new_run = Simulation(new, functions, args.patterns, args.seed)
+    released_keys = {name: gate_key(released, name, released_run)
+                     for name, (m, _) in released.cells.items() if is_gate(m)}
+    new_keys = {name: gate_key(new, name, new_run) for name, (m, _) in new.cells.items() if is_gate(m)}
     released_points = endpoints(released, released_run, released_keys)
     new_points = endpoints(new, new_run, new_keys)
 
