@@ -13,11 +13,15 @@ ECO_LIBERTY = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_2
 	asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
 	asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
 
+# the instances of the modules that the patch changes, whose endpoints are
+# proved by SAT (the top's registers always are)
+ECO_PROVED = $(or $(shell sed -n 's|^+++ b/rtl/im2c_\([a-z0-9_]*\)\.sv.*|u_\1.|p' $(ECO_PATCHES) /dev/null),none)
+
 include tools/eco.mk
 
 eco_synth_key = $(call content_key,$(wildcard $(ECO_SRC)/key.*) $(ECO_TOOL_FILES) $(TOOL_FILES))
 eco_edit_key = $(call content_key,$(ECO_FLOW)/synth/im2c.v $(FLOW_DIR)/synth/im2c.v $(ECO_START)/im2c.v \
-	scripts/eco_cones.py)
+	scripts/eco_cones.py $(ECO_PATCHES))
 eco_key = $(call content_key,$(ECO_EDIT) $(ECO_START)/im2c.odb eco/eco.tcl flow/setup.tcl flow/clock_cells.tcl \
 	$(ECO_SRC)/constraints/im2c_flow.sdc $(ECO_TOOL_FILES) flow/stream_gds.py flow/picture.tcl)
 
@@ -43,8 +47,9 @@ $(ECO_FLOW)/edit/key.%:
 	mkdir -p $(ECO_FLOW)/edit
 	python3 scripts/eco_cones.py --released $(FLOW_DIR)/synth/im2c.v --new $(ECO_FLOW)/synth/im2c.v \
 		--layout $(ECO_START)/im2c.v --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --patterns 262144 \
+		--work $(ECO_FLOW)/edit/proof --prove $(ECO_PROVED) \
 		--out $(ECO_FLOW)/edit/edit.json --tcl $(ECO_EDIT) > $(ECO_FLOW)/edit/edit.log
-	tail -n 1 $(ECO_FLOW)/edit/edit.log
+	grep -v '^changed:' $(ECO_FLOW)/edit/edit.log
 	touch $@
 
 $(ECO_FLOW)/final/key.%:

@@ -11,8 +11,10 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
+import subprocess
 from collections import defaultdict
 
 CELL_RE = re.compile(r"^([A-Z][A-Za-z0-9]*?)(x\d+\w*|xp\d+\w*)?_ASAP7_75t_(R|L|SL)$")
@@ -217,7 +219,7 @@ def liberty_functions(paths):
                     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
                     if not re.fullmatch(r"[A-Za-z0-9_ ()&|~]*", expression):
                         raise SystemExit(f"eco_cones: unread function {text} of {cell}/{pin}")
-                    functions.setdefault(cell, {})[pin] = compile(expression, cell, "eval")
+                    functions.setdefault(cell, {})[pin] = (compile(expression, cell, "eval"), expression)
     return functions
 
 
@@ -302,7 +304,7 @@ class Simulation:
             if cell not in self.functions or pin not in self.functions[cell]:
                 raise SystemExit(f"eco_cones: no function for {master}/{pin}")
             scope = {p: self.values[n] for p, n in inputs.items()}
-            self.values[current] = eval(self.functions[cell][pin], {}, scope) & self.mask
+            self.values[current] = eval(self.functions[cell][pin][0], {}, scope) & self.mask
             stack.pop()
         return self.values[net]
 
@@ -342,6 +344,7 @@ def clock_source(netlist, keys, net):
 def endpoints(netlist, simulation, keys):
     """Every endpoint with its value word, keyed by register, gate, SRAM or port."""
     result = {}
+    nets = {}
     for name, (master, pins) in netlist.cells.items():
         directions = netlist.directions[master]
         if is_register(master):
@@ -359,10 +362,112 @@ def endpoints(netlist, simulation, keys):
                 result[(kind, key, pin)] = ("clock", clock_source(netlist, keys, net))
             else:
                 result[(kind, key, pin)] = ("data", simulation.value(net))
+                nets[(kind, key, pin)] = netlist.net(net)
     for port, direction in netlist.ports.items():
         if direction == "output":
             result[("port", port, "")] = ("data", simulation.value(port))
-    return result
+            nets[("port", port, "")] = netlist.net(port)
+    return result, nets
+
+
+def cone_cells(netlist, simulation, net, limit):
+    """The cells between a net and its sources, or None past limit cells."""
+    cells = set()
+    pending = [netlist.net(net)]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if simulation.source_key(current) is not None:
+            continue
+        name, _ = netlist.drivers[current]
+        if name in cells:
+            continue
+        cells.add(name)
+        if len(cells) > limit:
+            return None
+        master, pins = netlist.cells[name]
+        for pin, other in pins.items():
+            if netlist.directions[master][pin] != "OUTPUT":
+                pending.append(netlist.net(other))
+    return cells
+
+
+def cone_module(module, netlist, simulation, functions, points, sources):
+    """A combinational module of the cones: one output for each point."""
+    names = {}
+
+    def name(net):
+        net = netlist.net(net)
+        key = simulation.source_key(net)
+        if key is not None:
+            if key[0] == "const":
+                return "1'b1" if key[1] == "1" else "1'b0"
+            word = "s_" + hashlib.sha1(repr(key).encode()).hexdigest()[:16]
+            sources[word] = key
+            return word
+        if net not in names:
+            names[net] = f"{module}_w_{len(names)}"
+        return names[net]
+
+    lines = []
+    cells = set()
+    outputs = []
+    for index, (net, limit) in enumerate(points):
+        outputs.append((f"e_{index}", name(net)))
+        cells |= cone_cells(netlist, simulation, net, limit) or set()
+    for cell in sorted(cells):
+        master, pins = netlist.cells[cell]
+        base = re.sub(r"_(R|L|SL)$", "", master)
+        for pin, net in sorted(pins.items()):
+            if netlist.directions[master][pin] != "OUTPUT":
+                continue
+            inputs = {p: name(n) for p, n in pins.items() if netlist.directions[master][p] != "OUTPUT"}
+            expression = re.sub(r"\b[A-Z][A-Z0-9]*\b", lambda m: inputs[m.group(0)], functions[base][pin][1])
+            lines.append(f"  assign {name(net)} = {expression};")
+    wires = [f"  wire {w};" for w in sorted(set(names.values()))]
+    body = wires + lines + [f"  assign {e} = {n};" for e, n in outputs]
+    return body, [e for e, _ in outputs]
+
+
+def prove_equal(released, new, released_run, new_run, functions, pairs, work):
+    """Pairs of nets (released, new) that a SAT proof finds unequal or leaves open."""
+    sources = {}
+    gold, outputs = cone_module("gold", released, released_run, functions,
+                                [(a, 100000) for a, b in pairs], sources)
+    gate, _ = cone_module("gate", new, new_run, functions, [(b, 100000) for a, b in pairs], sources)
+    ports = sorted(sources)
+    with open(f"{work}/sources.txt", "w") as handle:
+        for word, key in sorted(sources.items()):
+            handle.write(f"{word} {' '.join(key)}\n")
+    with open(f"{work}/cones.v", "w") as handle:
+        for module, body in (("gold", gold), ("gate", gate)):
+            handle.write(f"module {module} ({', '.join(ports + outputs)});\n")
+            for port in ports:
+                handle.write(f"  input {port};\n")
+            for output in outputs:
+                handle.write(f"  output {output};\n")
+            handle.write("\n".join(body) + "\nendmodule\n")
+    with open(f"{work}/cones.ys", "w") as handle:
+        handle.write("read_verilog cones.v\nequiv_make gold gate equiv\nhierarchy -top equiv\n"
+                     "equiv_simple -undef\nequiv_status\n")
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", "cones.log", "cones.ys"], cwd=work, timeout=900,
+                                capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
+    except subprocess.TimeoutExpired:
+        raise SystemExit("eco_cones: the cone proof did not end within 15 minutes")
+    if result.returncode != 0:
+        raise SystemExit(f"eco_cones: the cone proof did not run: {result.stderr[-400:]}")
+    log = open(f"{work}/cones.log").read()
+    match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", log)
+    if not match or int(match.group(1)) != len(pairs):
+        raise SystemExit("eco_cones: the cone proof gave no count of its points")
+    open_points = set(int(index) for index in re.findall(r"Unproven \$equiv .*: \\e_(\d+)_gold", log))
+    if len(open_points) != int(match.group(3)):
+        raise SystemExit("eco_cones: the cone proof lists other unproven points than it counts")
+    return open_points
 
 
 def clock_name(value, layout_gates):
@@ -416,6 +521,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=1 << 16)
     parser.add_argument("--seed", default="eco")
+    parser.add_argument("--proof-cells", type=int, default=400, help="largest cone proved by SAT")
+    parser.add_argument("--work", required=True, help="folder for the cone proof")
+    parser.add_argument("--prove", nargs="+", default=[],
+                        help="instance prefixes whose registers are proved, those of the changed modules")
     parser.add_argument("--out", required=True, help="the edit, as JSON")
     parser.add_argument("--tcl", help="the edit as Tcl lists, for the layout script")
     args = parser.parse_args()
@@ -430,10 +539,48 @@ def main():
     released_keys = {name: gate_key(released, name, released_run)
                      for name, (m, _) in released.cells.items() if is_gate(m)}
     new_keys = {name: gate_key(new, name, new_run) for name, (m, _) in new.cells.items() if is_gate(m)}
-    released_points = endpoints(released, released_run, released_keys)
-    new_points = endpoints(new, new_run, new_keys)
+    released_points, released_nets = endpoints(released, released_run, released_keys)
+    new_points, new_nets = endpoints(new, new_run, new_keys)
 
-    changed = sorted(key for key, value in new_points.items() if released_points.get(key) != value)
+    changed = set(key for key, value in new_points.items() if released_points.get(key) != value)
+
+    # Random words seldom reach a wide decode, so the endpoints of the changed
+    # modules, the registers of the top and the output ports that they found
+    # equal are proved equal too, where their cones are small enough for a
+    # SAT proof. The rest rests on the words and on the equivalence check of
+    # the finished layout.
+    pairs = []
+    keys = []
+    unproved = 0
+    for key, (state, value) in sorted(new_points.items()):
+        if key in changed or state != "data":
+            continue
+        if key not in released_nets:
+            continue
+        if key[0] == "register" and not key[1].startswith(tuple(args.prove)) and "." in key[1]:
+            continue
+        released_net, new_net = released_nets[key], new_nets[key]
+        if (cone_cells(released, released_run, released_net, args.proof_cells) is None
+                or cone_cells(new, new_run, new_net, args.proof_cells) is None):
+            unproved += 1
+            continue
+        pairs.append((released_net, new_net))
+        keys.append(key)
+    os.makedirs(args.work, exist_ok=True)
+    with open(f"{args.work}/points.txt", "w") as handle:
+        for index, key in enumerate(keys):
+            handle.write(f"e_{index} {' '.join(key)}\n")
+    different = prove_equal(released, new, released_run, new_run, functions, pairs, args.work)
+    for index in sorted(different):
+        changed.add(keys[index])
+    print(f"eco_cones: {len(pairs)} endpoints proved by SAT, {len(different)} of them changed; "
+          f"{unproved} with cones over {args.proof_cells} cells rest on {args.patterns} random patterns")
+    for key in changed:
+        if key[0] == "gate" and key not in released_points:
+            continue
+        if key[0] == "gate" and key[2] == "ENA" and released_points.get(key) == new_points[key]:
+            raise SystemExit(f"eco_cones: clock gate {key[1]} changes its enable only in rare cases, which this edit does not handle")
+    changed = sorted(changed)
     removed = sorted(key for key in released_points if key not in new_points)
     print(f"eco_cones: {len(changed)} changed endpoints of {len(new_points)}, {args.patterns} patterns")
     for key in changed:
@@ -453,7 +600,7 @@ def main():
             continue
         if name not in layout.cells or function(layout.cells[name][0]) != function(master):
             continue
-        reusable.setdefault(released_run.values[net], (name, pin))
+        reusable.setdefault(released_run.values[net], (name, pin, net))
     layout_registers = {register_name(name): name for name, (m, _) in layout.cells.items() if is_register(m)}
     new_registers = {register_name(name): name for name, (m, _) in new.cells.items() if is_register(m)}
     layout_gates = {}
@@ -462,88 +609,107 @@ def main():
             raise SystemExit(f"eco_cones: clock gate {name} is not in the layout")
         layout_gates[key] = name
 
-    edits = {"cells": [], "endpoints": [], "registers": [], "gates": []}
-    nets = {}
-    reused = set()
+    # A released net is taken for a new one only if both compute the same
+    # word, and where both cones are small, a proof must agree; a net whose
+    # proof fails is copied, and the edit is built again.
+    forbidden = set()
+    for attempt in range(20):
+        reuse_pairs = []
+        edits = {"cells": [], "endpoints": [], "registers": [], "gates": []}
+        nets = {}
+        reused = set()
 
-    def reference(net):
-        """How the edit reaches a net of the new netlist in the layout."""
-        net = new.net(net)
-        if net in nets:
-            return nets[net]
-        key = new_run.source_key(net)
-        if key is not None:
-            kind = key[0]
-            if kind == "const":
-                result = {"const": key[1]}
-            elif kind == "port":
-                result = {"port": key[1]}
-            elif kind == "register":
-                if key[1] in layout_registers:
-                    result = {"register": layout_registers[key[1]], "pin": key[2]}
+        def reference(net):
+            """How the edit reaches a net of the new netlist in the layout."""
+            net = new.net(net)
+            if net in nets:
+                return nets[net]
+            key = new_run.source_key(net)
+            if key is not None:
+                kind = key[0]
+                if kind == "const":
+                    result = {"const": key[1]}
+                elif kind == "port":
+                    result = {"port": key[1]}
+                elif kind == "register":
+                    if key[1] in layout_registers:
+                        result = {"register": layout_registers[key[1]], "pin": key[2]}
+                    else:
+                        result = {"new_register": key[1], "pin": key[2]}
+                elif kind == "macro":
+                    result = {"instance": key[1], "pin": key[2]}
                 else:
-                    result = {"new_register": key[1], "pin": key[2]}
+                    raise SystemExit(f"eco_cones: a data cone reads clock gate {key[1]}")
+                nets[net] = result
+                return result
+            name, pin = new.drivers[net]
+            master, pins = new.cells[name]
+            value = new_run.value(net)
+            if function(master) == "BUF":
+                result = reference(pins["A"])
+            elif value in reusable and net not in forbidden:
+                cell, out, released_net = reusable[value]
+                reused.add(cell)
+                reuse_pairs.append((released_net, net))
+                result = {"instance": cell, "pin": out}
+            else:
+                cell = f"eco_cone_{len(edits['cells'])}"
+                result = {"new_net": f"eco_net_{len(edits['cells'])}"}
+                nets[net] = result
+                entry = {"name": cell, "master": master, "source": name, "pins": {}}
+                edits["cells"].append(entry)
+                for p, n in sorted(pins.items()):
+                    if new.directions[master][p] == "OUTPUT":
+                        if new.net(n) == net:
+                            entry["pins"][p] = result
+                    else:
+                        entry["pins"][p] = reference(n)
+                return result
+            nets[net] = result
+            return result
+
+        for key in changed:
+            kind, name, pin = key
+            state, value = new_points[key]
+            if kind == "register":
+                instance = new_registers[name]
+            elif kind == "gate":
+                instance = next(n for n, k in new_keys.items() if k == name)
+            else:
+                instance = name
+            entry = {"kind": kind, "name": name, "pin": pin}
+            if kind == "register":
+                entry["layout"] = layout_registers.get(name)
+            elif kind == "gate":
+                entry["layout"] = layout_gates.get(name)
             elif kind == "macro":
-                result = {"instance": key[1], "pin": key[2]}
-            else:
-                raise SystemExit(f"eco_cones: a data cone reads clock gate {key[1]}")
-            nets[net] = result
-            return result
-        name, pin = new.drivers[net]
-        master, pins = new.cells[name]
-        value = new_run.value(net)
-        if function(master) == "BUF":
-            result = reference(pins["A"])
-        elif value in (0, new_run.mask):
-            result = {"const": "1" if value else "0"}
-        elif value in reusable:
-            cell, out = reusable[value]
-            reused.add(cell)
-            result = {"instance": cell, "pin": out}
-        else:
-            cell = f"eco_cone_{len(edits['cells'])}"
-            result = {"new_net": f"eco_net_{len(edits['cells'])}"}
-            nets[net] = result
-            entry = {"name": cell, "master": master, "source": name, "pins": {}}
-            edits["cells"].append(entry)
-            for p, n in sorted(pins.items()):
-                if new.directions[master][p] == "OUTPUT":
-                    if new.net(n) == net:
-                        entry["pins"][p] = result
+                entry["layout"] = name
+            if state == "clock":
+                if value[0] == "gate":
+                    entry["clock"] = {"gate": layout_gates.get(value[1]), "key": value[1], "inverted": value[2]}
+                elif value[0] == "port":
+                    entry["clock"] = {"port": value[1], "inverted": value[2]}
                 else:
-                    entry["pins"][p] = reference(n)
-            return result
-        nets[net] = result
-        return result
-
-    for key in changed:
-        kind, name, pin = key
-        state, value = new_points[key]
-        if kind == "register":
-            instance = new_registers[name]
-        elif kind == "gate":
-            instance = next(n for n, k in new_keys.items() if k == name)
-        else:
-            instance = name
-        entry = {"kind": kind, "name": name, "pin": pin}
-        if kind == "register":
-            entry["layout"] = layout_registers.get(name)
-        elif kind == "gate":
-            entry["layout"] = layout_gates.get(name)
-        elif kind == "macro":
-            entry["layout"] = name
-        if state == "clock":
-            if value[0] == "gate":
-                entry["clock"] = {"gate": layout_gates.get(value[1]), "key": value[1], "inverted": value[2]}
-            elif value[0] == "port":
-                entry["clock"] = {"port": value[1], "inverted": value[2]}
+                    entry["clock"] = {"cell": value[1], "pin": value[2], "inverted": value[3]}
+            elif kind == "port":
+                entry["net"] = reference(name)
             else:
-                entry["clock"] = {"cell": value[1], "pin": value[2], "inverted": value[3]}
-        elif kind == "port":
-            entry["net"] = reference(name)
-        else:
-            entry["net"] = reference(new.cells[instance][1][pin])
-        edits["endpoints"].append(entry)
+                entry["net"] = reference(new.cells[instance][1][pin])
+            edits["endpoints"].append(entry)
+
+        check = [(a, b) for a, b in reuse_pairs
+                 if cone_cells(released, released_run, a, args.proof_cells) is not None
+                 and cone_cells(new, new_run, b, args.proof_cells) is not None]
+        work = f"{args.work}/reuse_{attempt}"
+        os.makedirs(work, exist_ok=True)
+        different = prove_equal(released, new, released_run, new_run, functions, check, work) if check else set()
+        print(f"eco_cones: round {attempt}: {len(reuse_pairs)} released nets taken, {len(check)} proved, "
+              f"{len(different)} of them differ")
+        if not different:
+            break
+        forbidden |= {check[index][1] for index in different}
+    else:
+        raise SystemExit("eco_cones: the reused nets did not settle in 20 rounds")
 
     for name in sorted(new_registers):
         if name in layout_registers:
