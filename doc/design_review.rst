@@ -6,7 +6,9 @@ and got only the requirements and the plan. Each finding below shows a failing
 case, and the plan was changed as stated. A second review of the plan added
 the cases S1 to S5. The cases C1 and C2 come from the RTL changes of the
 closure (the data reset of the gated banks and the mirrored clock switch),
-worked through in the same way but not by a separate review. The last column names the testbench run (``+test=NAME``)
+worked through in the same way but not by a separate review. A review of the
+plan for release 1.1 (the overrun clear and the port buffers beside their
+pins) added the cases E1 to E4. The last column names the testbench run (``+test=NAME``)
 or the layout run that covers the case. A run that is not yet in place says
 so.
 
@@ -194,3 +196,62 @@ so.
        drive is chosen in the RTL wrappers.
      - ``make clock_stages`` (every stage's rise and fall from the SDF) and
        ``make switch_sim`` on ``final-07``; ``clock_switch`` at RTL
+   * - E1
+     - The clear's answer and the status snapshot cross on separate
+       synchronizers. A snapshot taken in the edge where the clear lands
+       carries the old count (5), its toggle can arrive one ``pclk`` cycle
+       after the answer, and it overwrites the renewed copy after
+       ``PREADY``, so a read issued at once returns 5.
+     - medium
+     - A clear sequence bit toggles in the core when the clear lands and
+       travels in the snapshot. The write's answer waits for the first
+       snapshot with the expected bit, and because snapshots arrive in the
+       order taken no older one follows it. Both handshake resets clear the
+       bit at both ends.
+     - ``overrun_clear`` (a read in the first ``pclk`` cycle after the
+       clear's ``PREADY`` at random phase over many trials, and the clear
+       with each reset alone). The zero-delay simulation cannot show the
+       original fault, because both toggles of one core edge pass equal
+       synchronizers and reach ``pclk`` in the same cycle
+   * - E2
+     - The clear changes the load enable of the pclk request bank, so its
+       cones come from a synthesis without the hold buffers that repair
+       added, and the moved APB port buffers drive longer wires. Copying,
+       legalizing and routing repairs none of this, and a frozen table that
+       accepts only moved buffers, removed cells and added flops rejects any
+       repair.
+     - high
+     - The ECO stage repairs setup, hold, slew and capacitance at SS and FF
+       with the released margins, again after routing. The frozen table
+       lists the cells that repair adds or resizes as a group with its
+       reason, against a target set first.
+     - sign-off slack and electrical checks of the ECO database in every
+       mode at SS and FF (run ``eco-01``, not yet in place)
+   * - E3
+     - The released synthesis maps to plain flops and ties the gates' test
+       enables low, and the scan swap and stitching run in stages that the
+       ECO does not repeat. New flops would sit on no chain, and a new gate
+       would stop its chain in shift.
+     - high
+     - The ECO stage applies the released swap to new flops and gates,
+       stitches each new flop into a chain of its own clock next to its
+       nearest neighbour, and writes a stitch record of the new lengths.
+     - the floorplan and scan check and ``make scan_shift`` through every
+       chain at its new length on the ECO database (run ``eco-01``, not yet
+       in place)
+   * - E4
+     - The released synthesis gates only banks of four bits or more, so
+       gating the new one-bit registers cannot come from it. A hand-placed
+       RVT gate on a frozen leaf would be rejected by the frozen table,
+       arrive a gate delay late (shift hold margin 4.4 ps at FF) and add an
+       RVT cell to a clock path that misses its phase floor.
+     - medium
+     - Banks of four bits or more are gated as released, and a smaller one
+       joins a gate with the same enable or stays ungated with its reason.
+       The clear adds no gate: its one snapshot bit joins the snapshot
+       bank's gate, and the other four new bits are ungated (ECO 1.1, RTL).
+       An added gate would be SLVT and listed in the frozen table.
+     - the synthesis of the patched copy in the ECO stage (539 gates for
+       6,110 bits, against 539 for 6,109 in release 1.0); the clock gate
+       report, the clock report and ``make switch_sim`` on the ECO database
+       (run ``eco-01``, not yet in place)

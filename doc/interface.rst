@@ -197,10 +197,12 @@ copy, so firmware can change several fields and commit them together.
        an abandoned core access has not yet been acknowledged
    * - 0x0018
      - ``OVERRUN``
-     - RO
+     - RO, W1C core
      - 0
      - [15:0] dropped ``tx_valid`` strobes; [31:16] dropped ``rx_in_valid``
-       strobes; each saturates at 0xFFFF and clears on a core reset
+       strobes; each saturates at 0xFFFF and clears on a core reset. A write
+       with bit 0 set clears the TX count, and with bit 16 set the RX count
+       (release 1.1 on)
    * - 0x001C
      - ``CAPTURE_START``
      - WO
@@ -282,15 +284,46 @@ Registers of type *core* live in the clk_core domain and are reached through
 the access handshake. ``PREADY`` stays low until the core answers. A write of
 1 to ``CONFIG_UPDATE`` or ``CAPTURE_START`` also holds ``PREADY`` low until
 the core has taken it, with the same 64-cycle time-out. Writing 0 to either
-ends OKAY and does nothing. Writes to ``ID``, ``CLK_STATUS``, ``STATUS``,
-``OVERRUN`` and ``TLL_STATUS`` end OKAY and are ignored. A write to the
-capture window ends with PSLVERR.
+ends OKAY and does nothing. Writes to ``ID``, ``CLK_STATUS``, ``STATUS`` and
+``TLL_STATUS`` end OKAY and are ignored, and so do writes to ``OVERRUN`` in
+release 1.0. A write to the capture window ends with PSLVERR.
 
 ``STATUS.CORE_RESET`` is the core reset carried into pclk, ORed with the APB
 reset. The pclk copy of ``OVERRUN``, ``STATUS.CAPTURE_DONE``,
 ``STATUS.CAPTURE_BUSY`` and ``TLL_STATUS`` is refreshed every few pclk cycles
 and cleared by either reset. Once ``CAPTURE_START`` is accepted, ``STATUS``
 reads ``CAPTURE_BUSY`` = 1 and ``CAPTURE_DONE`` = 0 at once.
+
+Overrun clear
+-------------
+
+From release 1.1 on, firmware clears each overrun count by a write to
+``OVERRUN``, typically at the start of a measurement window. Bit 0 clears the
+TX count and bit 16 the RX count, and a write with both bits set clears both
+in the same ``clk_core`` edge. Other bits are ignored. A write with neither
+bit set ends OKAY at once and does nothing, whatever the state of the core.
+
+The clear is a core request through the access handshake, under the rules of
+``CONFIG_UPDATE``. ``PREADY`` stays low until the core has taken the clear and
+the pclk copy of ``OVERRUN`` has been renewed from a status snapshot taken
+after it, and the write then ends OKAY. The 64-cycle time-out and the rules
+of a core access apply: the write ends with PSLVERR and clears nothing while
+``STATUS.CORE_RESET`` is set, while no clock switch branch is active, while
+``STATUS.ABANDONED`` is set by an abandoned core access, or when a write
+strobe is low.
+
+The clear lands at one ``clk_core`` edge. A dropped strobe counted at that
+edge is counted after the clear, so its count reads 1. A drop counted at an
+earlier edge is cleared, and one at a later edge counts as usual. A dropped
+``tx_valid`` is counted at the second ``clk_core`` edge after the edge that
+registers it, and a dropped ``rx_in_valid`` at the first edge after the edge
+that registers it. The count that is not cleared keeps counting through the
+clear. A saturated count of 0xFFFF clears like any other and counts again
+from 0.
+
+A read of ``OVERRUN`` that starts after the clearing write has completed
+never returns a count from before the clear. It returns the drops counted at
+or after the landing edge, up to the last snapshot, saturating at 0xFFFF.
 
 Where requests meet
 -------------------
@@ -337,3 +370,61 @@ Where requests meet
        shadowed registers end with PSLVERR
    * - ``CLK_SEL`` written while an access is in flight
      - the write completes; the access completes or times out as above
+   * - ``OVERRUN`` clear meeting a dropped strobe of the cleared stream in
+       the same ``clk_core`` edge
+     - the strobe counts after the clear, so the count reads 1 (or more with
+       later drops); a drop counted one edge earlier is cleared, one edge
+       later counts
+   * - ``OVERRUN`` clear of one count while the other stream drops strobes
+     - the other count is not changed by the clear and counts every drop
+   * - ``OVERRUN`` clear of a count saturated at 0xFFFF
+     - the count reads 0, or the drops counted from the landing edge on
+   * - ``OVERRUN`` read that starts in the first ``pclk`` cycle after the
+       clearing write's ``PREADY``
+     - returns only drops counted at or after the landing edge, never the
+       count from before the clear
+   * - ``OVERRUN`` write with neither bit 0 nor bit 16 set
+     - ends OKAY at once, also while ``STATUS.CORE_RESET`` is set or no
+       switch branch is active, and changes nothing
+   * - ``OVERRUN`` clear while ``STATUS.CORE_RESET`` is set, while no switch
+       branch is active, or while ``STATUS.ABANDONED`` is set
+     - ends with PSLVERR at once and clears nothing
+   * - ``OVERRUN`` clear with any write strobe low
+     - ends with PSLVERR at once and clears nothing
+   * - ``OVERRUN`` clear in flight when ``core_rst_n`` asserts
+     - ends with PSLVERR; both counts are cleared by the reset, and
+       ``OVERRUN`` reads 0 once ``STATUS.CORE_RESET`` reads 0 until the next
+       drop
+   * - ``OVERRUN`` clear in flight when ``presetn`` asserts
+     - the transfer is ended by the reset of the APB, which resets the bus
+       master with it, so no ``PREADY`` follows. The clear may or may not
+       take effect. The core keeps counting, and once ``STATUS.CORE_RESET``
+       reads 0 ``OVERRUN`` reads the kept counts with or without that clear
+   * - ``OVERRUN`` clear started in the first ``pclk`` cycle after either
+       reset is released
+     - ends with PSLVERR and clears nothing while ``STATUS.CORE_RESET``
+       still reads 1 when the access starts; otherwise a normal clear that
+       ends OKAY
+   * - ``OVERRUN`` clear without an answer after 64 ``pclk`` cycles (for
+       example ``clk_b`` stops in func_B while the clear is in flight)
+     - ends with PSLVERR as a timed-out core access, and ``STATUS.ABANDONED``
+       is set until the late answer arrives or a reset clears the handshake.
+       The request stays open, so the clear lands once ``clk_core`` runs
+       again (``clk_b`` restarts, or ``CLK_SEL`` = 0 moves the core to
+       ``clk_a``), unless a reset comes first. Until it lands, ``OVERRUN``
+       reads the counts without the clear
+   * - ``OVERRUN`` clear that the core has taken when ``clk_core`` stops
+       before a snapshot follows
+     - ends with PSLVERR at the time-out although the counts are cleared;
+       ``STATUS.ABANDONED`` is not set. Until ``clk_core`` runs again,
+       ``OVERRUN`` may read a count from before the clear
+   * - ``OVERRUN`` clear started while a clock switch is in progress
+       (``CLK_SEL`` was written just before)
+     - ends with PSLVERR at once if ``CLK_STATUS`` reads 0 when the access
+       starts; otherwise the clear lands on whichever branch clocks the
+       core, and the write ends OKAY, or with PSLVERR at the time-out if
+       ``clk_core`` stays stopped for 64 ``pclk`` cycles. Which branch takes
+       it is free. The counts are kept across the switch
+   * - ``OVERRUN`` clear while a ``CONFIG_UPDATE`` or ``CAPTURE_START`` is
+       abandoned, or while a capture runs
+     - a normal clear; neither blocks it, and the clear changes neither

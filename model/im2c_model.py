@@ -35,6 +35,11 @@ ORDER_ESTIMATE = 6
 ORDER_TIMING_LOOP = 7
 ORDER_TX = 8
 
+# a dropped strobe taken at edge t is counted in OVERRUN at edge t + these
+TX_DROP_COUNT_EDGES = 2
+RX_DROP_COUNT_EDGES = 1
+OVERRUN_MAX = 0xFFFF
+
 DEFAULT_CONFIG = {
     "cancel_en": True,
     "adapt_en": True,
@@ -61,12 +66,45 @@ class Result:
         self.delay_updates = []
         self.tx_overruns = 0
         self.rx_overruns = 0
+        self.tx_drop_edges = []
+        self.rx_drop_edges = []
+        self.tx_overrun_count = 0
+        self.rx_overrun_count = 0
         self.references = []
         self.frame_references = []
         self.nlms = None
 
 
-def run(tx, rx, config, taps=8, initial_weights=None, references=None):
+def overrun_counts(tx_edges, rx_edges, clears=(), until=None):
+    """OVERRUN as the core holds it after edge until (after the last event if None).
+
+    tx_edges and rx_edges are the edges at which drops are counted. clears is
+    a list of (edge, clear_tx, clear_rx), the clk_core edges at which clears
+    land. A drop counted at the landing edge counts after the clear, and each
+    count saturates at 0xFFFF. Returns (tx count, rx count).
+    """
+    counts = []
+    for drops, field in ((tx_edges, 1), (rx_edges, 2)):
+        cleared = {clear[0] for clear in clears if clear[field]}
+        count = 0
+        for edge in sorted(set(drops) | cleared):
+            if until is not None and edge > until:
+                break
+            dropped = edge in drops
+            if edge in cleared:
+                count = 1 if dropped else 0
+            elif dropped:
+                count = min(count + 1, OVERRUN_MAX)
+        counts.append(count)
+    return counts[0], counts[1]
+
+
+def overrun_register(tx_count, rx_count):
+    """The OVERRUN word for two counts."""
+    return (rx_count << 16) | tx_count
+
+
+def run(tx, rx, config, taps=8, initial_weights=None, references=None, clears=()):
     """Run the data path.
 
     tx and rx are lists of (cycle, i, q) strobes. config holds the shadowed
@@ -77,6 +115,8 @@ def run(tx, rx, config, taps=8, initial_weights=None, references=None):
     references, if given, is a list of (cycle, i, q) aligned reference
     samples at the canceller's input (the edge that registers x_valid); the
     front end and tx are then not used, for vectors of the canceller alone.
+    clears lists the overrun clears as (edge, clear_tx, clear_rx), the edge
+    at which each lands; they change only the OVERRUN counts.
     """
     settings = dict(DEFAULT_CONFIG)
     settings.update(config)
@@ -120,6 +160,7 @@ def run(tx, rx, config, taps=8, initial_weights=None, references=None):
     def tx_strobe(cycle, value_i, value_q):
         if not tx_filter.strobe(cycle):
             result.tx_overruns += 1
+            result.tx_drop_edges.append(cycle + TX_DROP_COUNT_EDGES)
             return
         ref = coarse.step(value_i, value_q, settings["coarse_delay"])
         env = front_end.envelope(ref[0], ref[1], settings["env_shift"])
@@ -132,6 +173,7 @@ def run(tx, rx, config, taps=8, initial_weights=None, references=None):
     def frame(cycle, value_i, value_q):
         if not rx_filter.strobe(cycle):
             result.rx_overruns += 1
+            result.rx_drop_edges.append(cycle + RX_DROP_COUNT_EDGES)
             return
         sample = (canceller.wrap(value_i, 16), canceller.wrap(value_q, 16))
         state = {}
@@ -178,6 +220,8 @@ def run(tx, rx, config, taps=8, initial_weights=None, references=None):
     while events:
         _, _, _, action = heapq.heappop(events)
         action()
+    result.tx_overrun_count, result.rx_overrun_count = overrun_counts(
+        result.tx_drop_edges, result.rx_drop_edges, clears)
     return result
 
 
@@ -198,6 +242,40 @@ def lowpass_coefficients():
 def power_db(values):
     total = sum(value[0] * value[0] + value[1] * value[1] for value in values)
     return 10.0 * math.log10(max(total, 1) / max(len(values), 1))
+
+
+def overrun_selftest():
+    """Clears against drops in and around their landing edge, and at saturation."""
+    failures = []
+    cases = [
+        ("drop one edge before the clear", [10, 20], [], [(21, True, False)], (0, 0)),
+        ("drop in the landing edge", [10, 21], [], [(21, True, False)], (1, 0)),
+        ("drop one edge after the clear", [10, 22], [], [(21, True, False)], (1, 0)),
+        ("rx clear leaves tx", [10, 20], [11, 30], [(25, False, True)], (2, 1)),
+        ("both in one edge", [5, 9], [6, 9], [(9, True, True)], (1, 1)),
+        ("no clear", [1, 2, 3], [4], [], (3, 1)),
+    ]
+    for name, tx_edges, rx_edges, clears, expected in cases:
+        found = overrun_counts(tx_edges, rx_edges, clears)
+        if found != expected:
+            failures.append(f"overrun counts, {name}: {found}, expected {expected}")
+    many = list(range(1, OVERRUN_MAX + 11))
+    if overrun_counts(many, [], []) != (OVERRUN_MAX, 0):
+        failures.append("overrun count does not saturate at 0xFFFF")
+    if overrun_counts(many, [], [(OVERRUN_MAX + 5, True, False)]) != (6, 0):
+        failures.append("a clear of a saturated count does not count again from the landing edge")
+    if overrun_counts(many, [], [(100, True, False)], until=100) != (1, 0):
+        failures.append("the count after the landing edge is not 1")
+
+    # strobes every 2 cycles: every second one is dropped, and the clear lands
+    # with the fifth drop, so that one and the five after it count
+    tx = [(16 + 2 * index, 0, 0) for index in range(20)]
+    result = run(tx, [], {}, clears=[(16 + 2 * 9 + TX_DROP_COUNT_EDGES, True, False)])
+    if result.tx_overruns != 10 or result.tx_overrun_count != 6:
+        failures.append(f"model run: {result.tx_overruns} drops and a count of {result.tx_overrun_count}, "
+                        f"expected 10 and 6")
+    print(f"overrun counts: {len(cases) + 4} cases")
+    return failures
 
 
 def selftest(frames=3000, taps=8, seed=1, mu=0x8000):
@@ -271,6 +349,7 @@ def selftest(frames=3000, taps=8, seed=1, mu=0x8000):
         failures.append(f"{nlms.saturations} saturated weight accumulates")
     if result.tx_overruns or result.rx_overruns:
         failures.append("overruns in a paced workload")
+    failures += overrun_selftest()
     for failure in failures:
         print("FAIL: " + failure)
     print("selftest " + ("failed" if failures else "passed"))
