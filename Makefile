@@ -180,6 +180,7 @@ include tools/switchsim.mk
 include tools/equiv.mk
 include ci.mk
 include eco/source.mk
+include tools/eco_bench.mk
 include eco/layout.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's

@@ -111,3 +111,90 @@ removed, so no ECO gate is needed.
 The counters' clear is written as a synchronous clear on purpose. Written as
 a load that takes priority over the count, it gave both counters a shared
 enable, and synthesis put them behind four new gates (543 in all).
+
+Testbench
+---------
+
+The release 1.1 testbench is ``tb.patch``, which make applies to a copy of
+``tb/`` beside the RTL patch. It adds one run, ``+test=overrun_clear
++seed=6``, after the eleven runs of release 1.0 in the ECO's design
+description. The bench takes twelve runs at most, so every case of the clear
+is a part of this one run. The eleven released runs are unchanged and pass on
+the patched RTL. The patched bench README describes each part in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it checks
+     - Interface document, Where requests meet
+   * - writes that clear nothing
+     - neither bit set: OKAY at once, counts unchanged; each partial
+       ``PSTRB``: PSLVERR at once, nothing cleared
+     - write with neither bit set; clear with any write strobe low
+   * - each clear alone and both
+     - bit 0, bit 16, both and all 32 bits: the cleared counts read 0, the
+       other is kept, later drops count from 0
+     - Overrun clear section
+   * - read at once
+     - 48 clears at random phase in func_A and func_B, each followed by four
+       reads from the first ``pclk`` cycle after ``PREADY``
+     - read in the first ``pclk`` cycle after ``PREADY`` (review E1)
+   * - mid-traffic
+     - 12 clears with drops at the full rate through the write: each
+       cleared count holds the drops from one landing edge inside the write,
+       one edge for both counts, the other count every drop
+     - clear meeting a drop in the same edge; clear of one count while the
+       other drops
+   * - saturation
+     - both counts at 0xFFFF, the TX count cleared while RX stays
+       saturated, then both cleared
+     - clear of a saturated count
+   * - capture and taps
+     - a clear during a capture ends OKAY and the capture runs on; the taps
+       are unchanged by every clear
+     - clear while a capture runs
+   * - reset during a clear
+     - ``core_rst_n`` alone and ``presetn`` alone at 80 ns, at 12 points over
+       the clear
+     - clear in flight when ``core_rst_n`` or ``presetn`` asserts
+   * - first cycle after a reset
+     - a clear in the first ``pclk`` cycle after each reset alone and both
+     - clear started in the first ``pclk`` cycle after a reset
+   * - core in reset, no branch
+     - PSLVERR at once during ``core_rst_n`` and with ``CLK_SEL`` = 1 and
+       ``clk_b`` stopped, counts kept; writes without a clear bit OKAY
+     - clear while ``STATUS.CORE_RESET`` is set or no branch is active
+   * - time-out
+     - ``clk_b`` stopped in func_B at 14 points over the clear: PSLVERR after
+       64 cycles, ``STATUS.ABANDONED``, the counts without the clear until
+       ``clk_b`` runs, then cleared; once across the switch back to A
+     - clear without an answer after 64 cycles; clear taken before
+       ``clk_core`` stops
+   * - across a switch
+     - a clear in the first ``pclk`` cycle after each of six ``CLK_SEL``
+       writes, A to B and back
+     - clear started while a clock switch is in progress
+
+In the sign-off's bench check on this patch (12 of 12 runs pass), the new run
+takes 3.6 to 5.7 s and all twelve 14.5 s. The landing edge is not seen at
+the ports, so the rule that a drop in the landing edge reads 1 is checked
+only through the two counts of a clear of both, which must agree on one
+landing edge.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/eco_mutants/`` holds 19 edits of the lines that the RTL patch adds or
+changes, in the form that ``scripts/edit_rtl.py`` applies: inverted and
+swapped clear bits, a drop of the landing edge lost in either count, stuck
+and unreset sequence bits on both ends, an answer that does not wait for a
+snapshot from after the clear, a sequence check left out, a refused clear
+that still moves the expected bit, a clear that is never answered, a clear
+that also issues a tap request, neither-bit writes sent to the core, a
+strobe check left out, and a count that loses its core reset or takes the
+APB reset. ``make eco-mutants`` runs the bench of ``eco/design.json`` on the
+patched copy, where every run must pass, and on each mutant, newest runs
+first, until a run fails. It fails on a survivor and on any edit, build or
+run that does not complete. All 19 were caught in the run of the final patches, each by
+``overrun_clear``.
