@@ -410,8 +410,9 @@ Where requests meet
      - ends with PSLVERR as a timed-out core access, and ``STATUS.ABANDONED``
        is set until the late answer arrives or a reset clears the handshake.
        The request stays open, so the clear lands once ``clk_core`` runs
-       again (``clk_b`` restarts, or ``CLK_SEL`` = 0 moves the core to
-       ``clk_a``), unless a reset comes first. Until it lands, ``OVERRUN``
+       again, once ``clk_b`` restarts (the switch leaves branch B for
+       ``CLK_SEL`` = 0 only on edges of ``clk_b``), unless a reset comes
+       first. Until it lands, ``OVERRUN``
        reads the counts without the clear
    * - ``OVERRUN`` clear that the core has taken when ``clk_core`` stops
        before a snapshot follows
