@@ -15,8 +15,10 @@ ifeq ($(strip $(EQUIV_PLATFORM)),)
 $(error EQUIV_PLATFORM is empty: set PLATFORM_DIR or FLOW_HOME)
 endif
 
-# sources in the order of the design description, the package first
-EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# sources in the order of the design description, the package first; a
+# patched copy of the sources names its own description
+EQUIV_DESIGN ?= design.json
+EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 
 # the libraries that the flow maps to, at the slow corner, the SRAMs last
 EQUIV_LIB_DIR = $(realpath $(EQUIV_PLATFORM))/lib/NLDM

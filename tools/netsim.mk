@@ -8,6 +8,8 @@ SCAN_THREADS ?= 2
 # lengths must match its stitching lines
 SCAN_STITCH_LOG ?=
 SCAN_BROKEN_CHAIN ?= 7
+# bench folder; a patched copy of the sources names its own
+SCAN_BENCH ?= tb
 
 scan_models = python3 scripts/make_cell_models.py --netlist $(1) --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(SCAN_DIR)/cells.v
 
@@ -16,7 +18,8 @@ scan_trace = python3 scripts/scan_chains.py trace --netlist $(SCAN_NETLIST) --ce
 	&& cat $(SCAN_DIR)/trace.log || { cat $(SCAN_DIR)/trace.log; false; }
 
 # $(call scan_files,NETLIST,LIST)
-scan_files = printf '%s\n' $(SCAN_DIR)/cells.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v $(1) tb/im2c_scan_tb.sv > $(2)
+scan_files = printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_BENCH)/models/fakeram7_256x32.v $(SCAN_BENCH)/models/fakeram_256x64.v \
+	$(1) $(SCAN_BENCH)/im2c_scan_tb.sv > $(2)
 
 scan_sim = poppy sim -f $(1) -f $(SCAN_DIR)/chains.f --top im2c_scan_tb --threads $(SCAN_THREADS) > $(2) 2>&1
 

@@ -1,12 +1,16 @@
 # Simulator commands of the project's own benches. The Makefile names only the targets.
 
 XCHECK_DIR ?= build/xcheck
+# a patched copy of the sources names its design description and folders
+XCHECK_DESIGN ?= design.json
+XCHECK_RTL ?= rtl
+XCHECK_BENCH ?= tb
 
-$(XCHECK_DIR)/files.f: design.json $(wildcard rtl/*.sv) $(wildcard tb/models/*) tb/im2c_xcheck_tb.sv
+$(XCHECK_DIR)/files.f: $(XCHECK_DESIGN) $(wildcard $(XCHECK_RTL)/*.sv) $(wildcard $(XCHECK_BENCH)/models/*) $(XCHECK_BENCH)/im2c_xcheck_tb.sv
 	mkdir -p $(XCHECK_DIR)
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
-	ls tb/models/* >> $@
-	echo tb/im2c_xcheck_tb.sv >> $@
+	python3 -c "import json; print('\n'.join(json.load(open('$(XCHECK_DESIGN)'))['files']))" > $@
+	ls $(XCHECK_BENCH)/models/* >> $@
+	echo $(XCHECK_BENCH)/im2c_xcheck_tb.sv >> $@
 
 # four-state run: no control output may be unknown once the resets have acted
 xcheck: $(XCHECK_DIR)/files.f
@@ -33,21 +37,25 @@ xcheck-negative: $(XCHECK_DIR)/files.f
 NLMS_LATENCY_DIR ?= build/nlms-latency
 NLMS_LATENCY_THREADS ?= 2
 NLMS_LATENCY_SIM = poppy sim --top im2c_tb --threads $(NLMS_LATENCY_THREADS) --two-state=0 --two-state-module im2c
-NLMS_LATENCY_CHECK := tb/im2c_nlms_latency_check.sv
-NLMS_LATENCY_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# a patched copy of the sources names its design description and folders
+NLMS_LATENCY_DESIGN ?= design.json
+NLMS_LATENCY_RTL ?= rtl
+NLMS_LATENCY_BENCH ?= tb
+NLMS_LATENCY_CHECK ?= $(NLMS_LATENCY_BENCH)/im2c_nlms_latency_check.sv
+NLMS_LATENCY_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(NLMS_LATENCY_DESIGN)"))["clocks"][0]["period_ns"])')
 
 # $(call nlms_latency_files,RTL_DIR,LIST): the design from RTL_DIR, the models, the bench and the checker
-nlms_latency_files = python3 -c "import json; d = json.load(open('design.json')); \
-	print('\n'.join([name.replace('rtl/', '$(1)/', 1) for name in d['files']]))" > $(2) && \
-	ls tb/models/* >> $(2) && \
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(2) && \
+nlms_latency_files = python3 -c "import json; d = json.load(open('$(NLMS_LATENCY_DESIGN)')); \
+	print('\n'.join([name.replace('$(NLMS_LATENCY_RTL)/', '$(1)/', 1) for name in d['files']]))" > $(2) && \
+	ls $(NLMS_LATENCY_BENCH)/models/* >> $(2) && \
+	python3 -c "import json; print('\n'.join(json.load(open('$(NLMS_LATENCY_DESIGN)'))['bench']['files']))" >> $(2) && \
 	echo $(NLMS_LATENCY_CHECK) >> $(2)
 
 nlms-latency:
 	rm -rf $(NLMS_LATENCY_DIR)
 	mkdir -p $(NLMS_LATENCY_DIR)
-	$(call nlms_latency_files,rtl,$(NLMS_LATENCY_DIR)/files.f)
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	$(call nlms_latency_files,$(NLMS_LATENCY_RTL),$(NLMS_LATENCY_DIR)/files.f)
+	python3 -c "import json; print('\n'.join(json.load(open('$(NLMS_LATENCY_DESIGN)'))['bench']['plusargs']))" \
 		> $(NLMS_LATENCY_DIR)/runs.txt
 	test -s $(NLMS_LATENCY_DIR)/runs.txt
 	status=0; index=0; while read -r plusargs; do index=$$((index + 1)); \
@@ -68,7 +76,7 @@ nlms-latency-negative:
 	rm -rf $(NLMS_LATENCY_DIR)-negative
 	mkdir -p $(NLMS_LATENCY_DIR)-negative
 	for late in 8 7; do \
-		python3 scripts/edit_rtl.py tests/cases/nlms_imag_update_late_$$late.json rtl \
+		python3 scripts/edit_rtl.py tests/cases/nlms_imag_update_late_$$late.json $(NLMS_LATENCY_RTL) \
 			$(NLMS_LATENCY_DIR)-negative/rtl_$$late || exit 1; \
 		$(call nlms_latency_files,$(NLMS_LATENCY_DIR)-negative/rtl_$$late,$(NLMS_LATENCY_DIR)-negative/files_$$late.f) \
 			|| exit 1; \

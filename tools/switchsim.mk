@@ -15,6 +15,8 @@ SWITCH_NEGATIVE_SEEDS ?= 1 2 3
 SWITCH_ROUNDS ?= 3
 SWITCH_THREADS ?= 2
 SWITCH_PLATFORM ?= $(PLATFORM_DIR)
+# bench folder; a patched copy of the sources names its own
+SWITCH_BENCH ?= tb
 
 switch_sdc := $(wildcard constraints/*.sdc)
 
@@ -44,8 +46,8 @@ $(SWITCH_DIR)/im2c_%.sdf: $(SWITCH_DEF) $(wildcard $(SWITCH_SPEF) $(SWITCH_SPEF_
 
 # $(call switch_run,NETLIST): one run of the bench; the shell gives corner,
 # seed and log, and gets code, the simulator's exit code
-switch_run = poppy sim -f $(SWITCH_DIR)/cells/cells.f tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v \
-	$(1) tb/im2c_switch_netlist_tb.sv --top im2c_switch_netlist_tb --timescale-override 1ps/1ps \
+switch_run = poppy sim -f $(SWITCH_DIR)/cells/cells.f $(SWITCH_BENCH)/models/fakeram7_256x32.v \
+	$(SWITCH_BENCH)/models/fakeram_256x64.v $(1) $(SWITCH_BENCH)/im2c_switch_netlist_tb.sv --top im2c_switch_netlist_tb --timescale-override 1ps/1ps \
 	-sdf max:im2c_switch_netlist_tb.dut=$(SWITCH_DIR)/im2c_$$corner.sdf -sdf_macro fakeram7_256x32,fakeram_256x64 \
 	+no_notifier -tchk_report $${log%.log}.tchk --threads $(SWITCH_THREADS) --cache $(SWITCH_DIR)/cache \
 	+seed=$$seed +rounds=$(SWITCH_ROUNDS) > $$log 2>&1; code=$$?
