@@ -64,3 +64,19 @@ $(ECO_FLOW)/final/key.%:
 	STAGE_DIR=$(ECO_FLOW)/final PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/picture.tcl > $(ECO_FLOW)/final/picture.log 2>&1
 	touch $@
+
+# The [frozen] table of the ECO's sign-off names every cell that the ECO
+# stage moved or removed, so it is written from the stage's own lists.
+# eco-frozen-check fails when the committed table no longer matches the
+# ECO database.
+ECO_FROZEN := signoff/im2c_eco_frozen.toml
+eco_frozen = python3 scripts/eco_frozen.py --cells $(ECO_FLOW)/final/eco_cells.txt --edit $(ECO_FLOW)/edit/edit.json \
+	--start '$$released/final/im2c.def' --start-def $(ECO_START)/im2c.def --final-def $(ECO_FLOW)/final/im2c.def --out $(1)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: eco
+	$(call eco_frozen,$(ECO_FROZEN))
+
+eco-frozen-check: eco
+	$(call eco_frozen,$(ECO_FLOW)/final/frozen.toml)
+	diff $(ECO_FROZEN) $(ECO_FLOW)/final/frozen.toml || { echo "eco-frozen-check: $(ECO_FROZEN) does not match the ECO database; run make eco-frozen"; exit 1; }
