@@ -182,6 +182,7 @@ include ci.mk
 include eco/source.mk
 include tools/eco_bench.mk
 include eco/layout.mk
+include eco/checks.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's
 # SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)
