@@ -17,3 +17,21 @@ im2c,setup_slack_ns,0.028208
 im2c,synth_cells,47855
 im2c,timed_endpoints,54292
 im2c,wire_length_um,334416
+im2c_eco,bench_cycles_per_ref_sample,4
+im2c_eco,bench_cycles_per_rx_sample,8
+im2c_eco,bench_rx_latency_cycles,2
+im2c_eco,bench_workload_end_ns,6990
+im2c_eco,bench_workload_start_ns,190
+im2c_eco,cell_area_um2,8254.66
+im2c_eco,core_area_um2,30665
+im2c_eco,die_area_um2,32218.2
+im2c_eco,excepted_endpoints,2242
+im2c_eco,exceptions,24
+im2c_eco,hold_slack_ns,0.005304
+im2c_eco,max_delays_ns,0.8138
+im2c_eco,period_ns,0.8138
+im2c_eco,power_mw,98.6778
+im2c_eco,setup_slack_ns,0.0282
+im2c_eco,synth_cells,47624
+im2c_eco,timed_endpoints,54322
+im2c_eco,wire_length_um,341142

@@ -30,7 +30,10 @@ def components(path):
         if inside and words and words[0] == "-":
             if words[2].startswith("FILLER"):
                 continue
-            place = words[words.index("+", 3) + 1:] if "+" in words[3:] else []
+            place = []
+            for keyword in ("PLACED", "FIXED", "COVER"):
+                if keyword in words:
+                    place = words[words.index(keyword) + 1:words.index(keyword) + 6]
             cells[words[1].replace("\\", "")] = (words[2], " ".join(place))
     return cells
 
@@ -57,7 +60,7 @@ def main():
     start = components(args.start_def)
     final = components(args.final_def)
     removed = sorted(name for name in start if name not in final)
-    moved = sorted(name for name in start if name in final and start[name] != final[name])
+    moved = sorted(name for name in start if name in final and start[name][1] != final[name][1])
     flops = sorted(register["instance"] for register in json.load(open(args.edit))["registers"])
     others = [name for name in moved if name not in port_buffers]
     moved = [name for name in moved if name in port_buffers]
@@ -65,7 +68,7 @@ def main():
     lines = [HEADER, "[frozen]", f"start = {quoted(args.start)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]', "except = ["]
     groups = [
-        ("signal port buffers moved beside their pins (some also resized by repair)", moved),
+        ("signal port buffers moved beside their pins", moved),
         ("gates of the cones that the clear changed, whose outputs no longer reach anything", removed),
         ("other released cells that the ECO stage moved: buffers on nets that repair split", others),
         ("new flops of the clear, scan flops on existing clock leaves", flops),
