@@ -86,8 +86,9 @@ mode at SS, TT and FF, electrical, clocks, crossings, drc, lvs, power, ir and
 the goals; ``frozen`` failed because the hand-kept except list named cells
 that the run did not change, which the table written by
 ``scripts/eco_frozen.py`` replaces (``make eco-frozen``; checked alone with
-``--only frozen`` afterwards, see below). ``runs/signoff.csv`` holds the
-recorded rows of ``im2c_eco``.
+``--only frozen`` afterwards: PASS, 7 of 7 items). ``runs/signoff.csv``
+holds the recorded rows of ``im2c_eco``. No single whole run with the
+corrected table has been made yet, so release 1.1 has no SIGNOFF PASS.
 
 Own checks on the ECO database: views written from it, ``compare-views``
 passed in all six runs with its negative, and ``check-lef-pins`` with its

@@ -72,8 +72,6 @@ def main():
         ("gates of the cones that the clear changed, whose outputs no longer reach anything", removed),
         ("other released cells that the ECO stage moved: buffers on nets that repair split", others),
         ("new flops of the clear, scan flops on existing clock leaves", flops),
-        ("copied cone cells, tie cells, and the buffers that repair adds (eco_cone, eco_tie, eco_repair, eco_hold)",
-         ["eco_*"]),
     ]
     for comment, names in groups:
         if not names:

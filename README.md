@@ -169,3 +169,14 @@ signed off, because `make signoff` exited 1 on the two open items above
 (`runs/signoff-06.rst`). Later commits change the records, the documents
 and the model comparison of `views-02` (`tools/views.mk`,
 `scripts/compare_views.tcl`), none of which the layout or the sign-off reads.
+
+Release 1.1 (the overrun clear and the port buffers beside their pins) is an
+ECO on the routed database of release 1.0: `make eco` builds it from the
+patches in `eco/` into `build/eco/flow/final`, and `make eco-signoff` runs
+`signoff/im2c_eco.toml` and the project's own checks on it; `make signoff`
+still builds and checks release 1.0 alone. Run `eco-01` (`runs/eco-01.rst`)
+gave 28 passed checks of that configuration with the models' RX in hold
+within 1.2 ps of flat timing; its frozen table failed then and passes alone
+once written from the ECO's own lists. Release 1.1 is **not yet released**:
+its sign-off has not been run whole with that table, from a clean checkout,
+or with `--release`, and `make eco-checks` has not been run to its end.
