@@ -98,11 +98,18 @@ and the 19 mutants of the new logic are in ``eco/README.rst``.
 What failed or went unchecked
 -----------------------------
 
-- ``make eco-checks`` (scan shift at the new lengths, clock and clock gate
-  reports, X check, NLMS latency, floorplan and SLVT checks, switch
-  simulation, eqcheck against the patched RTL) was written but not run to
-  its end on this database in this session; the sign-off's equiv, rtl and
-  gatesim checks did pass.
+- ``make eco-checks`` was run on an earlier ECO database (before the SAT
+  proof of the changed endpoints, whose netlist failed gatesim, equiv and
+  rtl in a sign-off of its own), not on this one. There the floorplan and
+  scan check, SLVT (8.45%), X check, scan shift through all 16 chains at the
+  lengths of ``stitch.txt``, NLMS latency (9 cycles), clock report (func_A
+  insertion 317.7 ps SS and 197.5 ps FF, skew 33.7 and 22.6 ps), clock gate
+  report and compare-views passed, the switch simulation stayed at the
+  pending 405 ps, and the layout proof of eqcheck stopped on the clock of
+  ``u_status_cdc.hold_rx_count[9]``, which the ECO keeps on its released
+  gate while the new synthesis puts it behind another gate with the same
+  enable. None of these has been run on this database; the sign-off's equiv,
+  rtl and gatesim checks passed on it.
 - The ECO's sign-off was not run from a clean checkout, and
   ``signoff run --release`` on ``signoff/im2c_eco.toml`` was not run. Release
   1.1 is therefore not released.
