@@ -36,7 +36,17 @@ EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # $(call equiv_job,TEMPLATE,CANDIDATE,NAME,BUDGET): job file NAME.yaml
 equiv_job = sed -e "s|@CANDIDATE@|$(2)|" -e "s|@NAME@|$(3)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	-e "s|@BUDGET@|$(4)|" -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" \
-	tools/equiv/$(1).yaml.in > $(EQUIV_DIR)/$(3).yaml
+	tools/equiv/$(1).yaml.in > $(EQUIV_DIR)/$(3).yaml \
+	$(if $(and $(filter layout_job,$(1)),$(strip $(EQUIV_LAYOUT_CLOCK_GATES))), \
+		&& echo "clock_gates: $(strip $(EQUIV_LAYOUT_CLOCK_GATES))" >> $(EQUIV_DIR)/$(3).yaml)
+
+# How the layout proof takes the library clock gates. Empty keeps the
+# checker's default, which pairs each register's clock net with the other
+# netlist's; as_enables lets a clock gate stand for the enable of its
+# registers, as in the proof against the RTL. A layout that an ECO edited
+# keeps the released grouping of registers under gates of one enable, which
+# a new synthesis may group otherwise.
+EQUIV_LAYOUT_CLOCK_GATES ?=
 
 # $(call equiv_netlist,SOURCE,FULL,COMPARED[,MUTANT]): Verilog from a DEF or a netlist
 equiv_netlist = $(if $(filter %.def,$(1)),DEF,VERILOG)=$(1) PLATFORM_DIR=$(EQUIV_PLATFORM) \
@@ -77,7 +87,10 @@ equiv: equiv-inputs
 	test "$$(cat $(EQUIV_DIR)/layout.exit) $$(cat $(EQUIV_DIR)/rtl.exit)" = "0 0"
 
 # A copy of the placed netlist with one AND gate in front of a data register
-# made an OR must give a difference (exit 1) against the synthesized netlist,
+# made an OR must give a difference (exit 1) against the synthesized netlist;
+# with the clock gates taken as enables, the checker may instead end with no
+# answer (exit 2), which counts only if its verdict names the data of that
+# register as differing,
 # and the same change in the synthesized netlist must fail against the RTL.
 # Since the RTL has no clock gates, the proof against it finds no trace to a
 # difference on the gated netlist and ends with no answer (exit 2); that
@@ -89,7 +102,13 @@ equiv-negative: equiv-inputs
 	grep -h 'mutant' $(EQUIV_DIR)/mutant_netlist.log
 	$(call equiv_job,layout_job,mutant.v,mutant,$(EQUIV_LAYOUT_BUDGET))
 	$(call equiv_run,mutant)
-	test "$$(cat $(EQUIV_DIR)/mutant.exit)" = 1
+	register=$$(sed -n 's/^equivalence netlist: mutant .* in front of \(.*\)$$/\1/p' $(EQUIV_DIR)/mutant_netlist.log | tr -d '\\'); \
+	test -n "$$register" && case "$$(cat $(EQUIV_DIR)/mutant.exit)" in \
+	1) echo "equiv-negative: the layout proof found the difference" ;; \
+	2) test -n "$(strip $(EQUIV_LAYOUT_CLOCK_GATES))" && \
+		grep -h -F "Verdict: INCONCLUSIVE (exit 2): unmatched-registers $$register:data differs" $(EQUIV_DIR)/mutant.out | cut -c 1-300 && \
+		echo "equiv-negative: with clock gates taken as enables, the layout proof names the data of $$register as differing" ;; \
+	*) false ;; esac
 	$(call equiv_netlist,$(EQUIV_SYNTH),$(EQUIV_DIR)/synth_mutant.v,$(EQUIV_DIR)/in/synth_mutant.v,1) \
 		> $(EQUIV_DIR)/synth_mutant_netlist.log 2>&1
 	grep -h 'mutant' $(EQUIV_DIR)/synth_mutant_netlist.log
@@ -100,6 +119,30 @@ equiv-negative: equiv-inputs
 	1) echo "equiv-negative: the proof against the RTL found the difference" ;; \
 	2) grep -h "diagnosis: suspect: $$gate (" $(EQUIV_DIR)/rtl_mutant.out | cut -c 1-300 && \
 		echo "equiv-negative: no trace to the difference, and the diagnosis names $$gate" ;; \
+	*) false ;; esac
+
+# The layout's netlist straight against the RTL, under the rules of the
+# proof against the RTL, for a layout that an ECO edited: its netlist is the
+# released one with copied cones, and no synthesis run gives it whole.
+.PHONY: equiv-layout-rtl equiv-layout-rtl-negative
+equiv-layout-rtl: equiv-inputs
+	$(call equiv_job,rtl_job,placed.v,layout_rtl,$(EQUIV_BUDGET))
+	$(call equiv_run,layout_rtl)
+	test "$$(cat $(EQUIV_DIR)/layout_rtl.exit)" = 0
+
+# The mutant of equiv-negative in the layout's netlist must fail against the
+# RTL under the rule of equiv-negative's second half.
+equiv-layout-rtl-negative: equiv-inputs
+	$(call equiv_netlist,$(EQUIV_DEF),$(EQUIV_DIR)/layout_mutant.v,$(EQUIV_DIR)/in/layout_mutant.v,1) \
+		> $(EQUIV_DIR)/layout_mutant_netlist.log 2>&1
+	grep -h 'mutant' $(EQUIV_DIR)/layout_mutant_netlist.log
+	$(call equiv_job,rtl_job,layout_mutant.v,layout_rtl_mutant,$(EQUIV_BUDGET))
+	$(call equiv_run,layout_rtl_mutant)
+	gate=$$(sed -n 's/^equivalence netlist: mutant \([^ ]*\) .*/\1/p' $(EQUIV_DIR)/layout_mutant_netlist.log); \
+	test -n "$$gate" && case "$$(cat $(EQUIV_DIR)/layout_rtl_mutant.exit)" in \
+	1) echo "equiv-layout-rtl-negative: the proof against the RTL found the difference" ;; \
+	2) grep -h "diagnosis: suspect: $$gate (" $(EQUIV_DIR)/layout_rtl_mutant.out | cut -c 1-300 && \
+		echo "equiv-layout-rtl-negative: no trace to the difference, and the diagnosis names $$gate" ;; \
 	*) false ;; esac
 
 # The timing loop's delay load, mutant 98. The loop and the shadow model of
