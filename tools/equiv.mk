@@ -58,6 +58,16 @@ equiv_run = (cd -P $(EQUIV_DIR) && start=$$(date +%s) && \
 	{ eqcheck --config $(1).yaml > $(1).out 2>&1; echo $$? > $(1).exit; } && \
 	echo "$(1): exit $$(cat $(1).exit), $$(( $$(date +%s) - start )) s" && { grep -h 'Verdict' $(1).out || echo 'no verdict line'; } | cut -c 1-600)
 
+# $(call equiv_rtl_negative,NETLIST_LOG,RUN,TARGET): the rule for a mutant
+# against the RTL. A difference (exit 1) passes, and no answer (exit 2) only
+# with a diagnosis that names the changed gate, which NETLIST_LOG gives.
+equiv_rtl_negative = gate=$$(sed -n 's/^equivalence netlist: mutant \([^ ]*\) .*/\1/p' $(1)); \
+	test -n "$$gate" && case "$$(cat $(EQUIV_DIR)/$(2).exit)" in \
+	1) echo "$(3): the proof against the RTL found the difference" ;; \
+	2) line=$$(grep -h -m 1 -F "diagnosis: suspect: $$gate (" $(EQUIV_DIR)/$(2).out) && echo "$$line" | cut -c 1-300 && \
+		echo "$(3): no trace to the difference, and the diagnosis names $$gate" ;; \
+	*) false ;; esac
+
 .PHONY: equiv equiv-inputs equiv-negative
 
 # The reference, the stages and the compared netlists lie in in/ below the
@@ -106,7 +116,8 @@ equiv-negative: equiv-inputs
 	test -n "$$register" && case "$$(cat $(EQUIV_DIR)/mutant.exit)" in \
 	1) echo "equiv-negative: the layout proof found the difference" ;; \
 	2) test -n "$(strip $(EQUIV_LAYOUT_CLOCK_GATES))" && \
-		grep -h -F "Verdict: INCONCLUSIVE (exit 2): unmatched-registers $$register:data differs" $(EQUIV_DIR)/mutant.out | cut -c 1-300 && \
+		line=$$(grep -h -m 1 -F "Verdict: INCONCLUSIVE (exit 2): unmatched-registers $$register:data differs" $(EQUIV_DIR)/mutant.out) && \
+		echo "$$line" | cut -c 1-300 && \
 		echo "equiv-negative: with clock gates taken as enables, the layout proof names the data of $$register as differing" ;; \
 	*) false ;; esac
 	$(call equiv_netlist,$(EQUIV_SYNTH),$(EQUIV_DIR)/synth_mutant.v,$(EQUIV_DIR)/in/synth_mutant.v,1) \
@@ -114,12 +125,7 @@ equiv-negative: equiv-inputs
 	grep -h 'mutant' $(EQUIV_DIR)/synth_mutant_netlist.log
 	$(call equiv_job,rtl_job,synth_mutant.v,rtl_mutant,$(EQUIV_BUDGET))
 	$(call equiv_run,rtl_mutant)
-	gate=$$(sed -n 's/^equivalence netlist: mutant \([^ ]*\) .*/\1/p' $(EQUIV_DIR)/synth_mutant_netlist.log); \
-	test -n "$$gate" && case "$$(cat $(EQUIV_DIR)/rtl_mutant.exit)" in \
-	1) echo "equiv-negative: the proof against the RTL found the difference" ;; \
-	2) grep -h "diagnosis: suspect: $$gate (" $(EQUIV_DIR)/rtl_mutant.out | cut -c 1-300 && \
-		echo "equiv-negative: no trace to the difference, and the diagnosis names $$gate" ;; \
-	*) false ;; esac
+	$(call equiv_rtl_negative,$(EQUIV_DIR)/synth_mutant_netlist.log,rtl_mutant,equiv-negative)
 
 # The layout's netlist straight against the RTL, under the rules of the
 # proof against the RTL, for a layout that an ECO edited: its netlist is the
@@ -138,12 +144,7 @@ equiv-layout-rtl-negative: equiv-inputs
 	grep -h 'mutant' $(EQUIV_DIR)/layout_mutant_netlist.log
 	$(call equiv_job,rtl_job,layout_mutant.v,layout_rtl_mutant,$(EQUIV_BUDGET))
 	$(call equiv_run,layout_rtl_mutant)
-	gate=$$(sed -n 's/^equivalence netlist: mutant \([^ ]*\) .*/\1/p' $(EQUIV_DIR)/layout_mutant_netlist.log); \
-	test -n "$$gate" && case "$$(cat $(EQUIV_DIR)/layout_rtl_mutant.exit)" in \
-	1) echo "equiv-layout-rtl-negative: the proof against the RTL found the difference" ;; \
-	2) grep -h "diagnosis: suspect: $$gate (" $(EQUIV_DIR)/layout_rtl_mutant.out | cut -c 1-300 && \
-		echo "equiv-layout-rtl-negative: no trace to the difference, and the diagnosis names $$gate" ;; \
-	*) false ;; esac
+	$(call equiv_rtl_negative,$(EQUIV_DIR)/layout_mutant_netlist.log,layout_rtl_mutant,equiv-layout-rtl-negative)
 
 # The timing loop's delay load, mutant 98. The loop and the shadow model of
 # tests/cases/timing_loop_env.sv form the reference, and a copy of the loop
