@@ -1,17 +1,22 @@
-# Continuous integration: the function checks of the sign-off, the flow through
+# Continuous integration: the function checks of the sign-off, on the released
+# sources and on the patched sources of release 1.1, the flow through
 # placement, equivalence of its netlist, the early sign-off on its database, and
 # the project's own checks. Each sign-off run gets its own folder.
 
 CI_DIR ?= build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-early ci-own
+.PHONY: ci ci-function ci-eco-function ci-early ci-own
 
-ci: ci-function place equiv ci-early ci-own
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function ci-eco-function place equiv ci-early ci-own
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/function
+
+# release 1.1: the lock, design and bench checks on the patched sources
+ci-eco-function: eco-source
+	signoff run signoff/im2c_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/eco-function
 
 ci-early: place
 	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early

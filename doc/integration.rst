@@ -12,6 +12,97 @@ the layout of run ``final-07`` and the sign-off run ``signoff-05``, which
 built it again from a clean checkout of commit e725318 and signed it off,
 unless a table names another run.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0: a firmware clear
+of the ``OVERRUN`` counts (Interface, section "Overrun clear"), and every
+signal port's buffer placed beside its pin. The rest of this document holds
+for both releases, with the figures of release 1.0, except where this
+section gives others. The figures of this section come from the ECO layout of
+run ``eco-02`` (``make eco``) and the project's own checks on it (``make
+eco-views``, ``make eco-checks``), unless a line names another run.
+
+.. list-table:: What release 1.1 changes for the chip
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.1
+   * - outline, pins, pin order, supply pins
+     - unchanged. The pin order tables below, written again from the ECO's
+       routed DEF, equal those of ``final-07`` (``make eco-pin-table``).
+   * - ``OVERRUN`` (0x0018)
+     - read as before, and a write with bit 0 or bit 16 set clears the TX or
+       RX count. The write waits for the core like a core access, and ends
+       with PSLVERR under the same rules. Firmware that never writes the
+       register sees release 1.0.
+   * - port timing with the models
+     - Every judged port group of every model is within 2.0 ps of flat
+       timing of the ECO layout, RX in hold within 1.5 ps at both corners
+       (``make eco-views-checks``). The 6 ps of extra hold margin on
+       ``rx_in_*`` at SS that release 1.0 asks for (see Hand-off views) is
+       not needed with these views. The port budgets are unchanged.
+   * - clear of ``rx_out_valid`` by ``core_rst_n``
+     - 655.5 ps after the pin at SS and 323.4 ps at FF, against 570 and
+       284 ps in release 1.0 (run ``views-02``): the output buffer now
+       stands at the pin, 3 to 4 um further from the register. The rule
+       under Timing with the models is unchanged.
+   * - clock insertion and skew
+     - ``clk_core`` 317.7 ps latest at SS and 197.5 ps at FF in func_A
+       (316.6 and 196.7 ps in func_B), skew 33.7 and 22.6 ps, port
+       registers within 7.9 ps (SS) and 3.7 ps (FF) of their mean, to
+       7,738 sinks; ``pclk`` 162.8 and 103.3 ps latest to 574 registers
+       (``make eco-checks``, clock report)
+   * - scan chains
+     - 8,265 scan flops; chains 6 and 7 hold 516 flops each and chain 15
+       holds 568, and the other chains are as in release 1.0 (table
+       below). Each scan flop inverts, so the three longer chains now end
+       true.
+   * - clock phase after a switch
+     - 405 ps at the switch output and a register clock pin at FF, 406 ps
+       at a register clock pin at SS, in the netlist simulation of switches
+       on the ECO netlist: still under the 407 ps floor, as in release 1.0
+
+.. list-table:: Chains of release 1.1 (``stitch.txt`` of ``make eco``)
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Flops of
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 5, 9, 12, 14
+     - 513 each
+     - ``clk_core``
+     - inverted
+   * - 1, 3, 8, 11, 13
+     - 512 each
+     - ``clk_core``
+     - true
+   * - 6, 7
+     - 516 each
+     - ``clk_core``
+     - true
+   * - 10
+     - 514
+     - ``clk_core``
+     - true
+   * - 15
+     - 568
+     - APB registers
+     - true
+
+The five new flops are the three ``clk_core`` flops
+``u_core_access.clear_req``, ``u_status_cdc.clear_sequence`` and
+``u_status_cdc.hold_clear_sequence`` (one on chain 6, two on chain 7) and
+the two ``pclk`` flops ``u_core_access.request_clear`` and
+``u_status_cdc.expected_clear_sequence`` (chain 15), each stitched next to
+its nearest neighbour of the same clock; ``stitch.txt`` names each one's
+neighbour.
+The hand-off views of release 1.1 are written by ``make eco-views`` into
+``build/eco/flow/views``, with the same files and methods as under Hand-off
+views.
+
 Outline
 -------
 

@@ -342,6 +342,13 @@ Crossings
      - request and acknowledge toggles (``im2c_core_access``), each
        synchronized by two flops; address and data held stable while the
        request is open
+   * - overrun clear, pclk to clk_core and back (from release 1.1)
+     - the clear bits travel as a core request of the tap and capture
+       access handshake; the core flips a clear sequence bit at the edge
+       where the clear lands and sends it back in the status bundle, and the
+       write completes only once a bundle carrying the expected bit has
+       renewed the pclk copy of ``OVERRUN`` (Interface, section "Overrun
+       clear")
    * - ``CLK_SEL`` to each branch, enables back
      - two-flop synchronizers in ``im2c_clk_mux``
    * - resets

@@ -102,11 +102,16 @@ Clock gates
 A synthesis of the patched copy with the released script reports 539 clock
 gates for 6,110 bits, against 539 gates for 6,109 bits in release 1.0. The
 one new gated bit is ``hold_clear_sequence``, which joins the gate of
-``hold_sequence``. Synthesis splits the 54-bit snapshot bank over five gates
-of the same enable, so the new bit also moves ``hold_tx_count[15]`` from
-that gate to its neighbour. Both gates open on ``send_ready``, so the ECO
-can leave ``hold_tx_count[15]`` on its released gate. No gate is added or
-removed, so no ECO gate is needed.
+``hold_sequence``. Synthesis splits the snapshot bank (53 bits in release
+1.0, 54 with the new bit) over five gates of the same enable, so the new bit
+also moves ``hold_rx_count[9]`` from that gate to its neighbour (the
+synthesis netlists of both releases, read gate by gate). Both gates open on
+``send_ready``, so the ECO leaves ``hold_rx_count[9]`` on its released gate.
+No gate is added or removed, so no ECO gate is needed. For the same reason
+the layout proof against the patched synthesis takes each clock gate as the
+enable of its registers (``make eco-checks``); with each register's clock
+net paired instead, it finds ``hold_rx_count[9]`` on another gate than the
+patched synthesis.
 
 The counters' clear is written as a synchronous clear on purpose. Written as
 a load that takes priority over the count, it gave both counters a shared

@@ -24,12 +24,13 @@ eco_sources = XCHECK_DESIGN=eco/design.json XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_BEN
 
 .PHONY: eco-checks eco-signoff eco-views eco-report-links eco-clock-report eco-clock-gate-report eco-xcheck \
 	eco-check-floorplan eco-check-slvt eco-check-selftest eco-scan-shift eco-stitch-negative eco-nlms-latency \
-	eco-views-checks eco-switch-sim eco-equiv
+	eco-views-checks eco-switch-sim eco-equiv eco-pin-table eco-pin-table-negative
 
 # every check runs, and the target fails if one of them fails
 eco-checks:
 	$(MAKE) -k --no-print-directory eco-clock-report eco-clock-gate-report eco-xcheck eco-check-floorplan \
-		eco-check-slvt eco-check-selftest eco-scan-shift eco-stitch-negative eco-nlms-latency eco-views-checks eco-switch-sim eco-equiv
+		eco-check-slvt eco-check-selftest eco-scan-shift eco-stitch-negative eco-nlms-latency eco-views-checks eco-switch-sim eco-equiv \
+		eco-pin-table eco-pin-table-negative
 
 # the sign-off of the ECO configuration, then the own checks; SIGNOFF_FLAGS
 # takes --record or --release
@@ -144,10 +145,51 @@ eco-switch-sim: eco-source
 	@$(eco_final_done)
 	$(MAKE) $(eco_make_flags) $(eco_switch_inputs) switch_sim switch_sim-negative clock_stages
 
-# the routed ECO netlist against the patched synthesis netlist, and that
-# against the patched RTL
+# The routed ECO netlist against the patched RTL, straight, and by the two
+# released proofs that chain through the patched synthesis netlist. The ECO
+# keeps the released grouping of registers under clock gates of one enable,
+# and the new synthesis groups some of them otherwise (the RX count snapshot
+# u_status_cdc.hold_rx_count[9] sits under another gate of the same enable),
+# so the layout proof takes the clock gates by their enables, as the proof
+# against the RTL does. Each proof has its negative.
 eco-equiv: eco-source
 	@$(eco_final_done)
 	$(MAKE) $(eco_make_flags) EQUIV_DIR=$(ECO_CHECK_DIR)/equiv EQUIV_DEF=$(eco_final)/im2c.def \
 		EQUIV_SYNTH=$(ECO_CHECK_FLOW)/synth/im2c.v EQUIV_STAGES=$(ECO_CHECK_FLOW)/synth/stages \
-		EQUIV_DESIGN=eco/design.json equiv equiv-negative
+		EQUIV_DESIGN=eco/design.json $(eco_equiv_settings) \
+		equiv-layout-rtl equiv equiv-layout-rtl-negative equiv-negative
+
+# The pin order table written from the ECO's routed DEF must equal the
+# committed one, which names the run of its DEF. Both are compared with that
+# name in the same place, so only the pins can differ.
+eco_pin_dir = $(ECO_CHECK_DIR)/pins
+eco_pin_label = RUN-OF-THE-DEF
+eco_pin_committed_run = $(shell sed -n '1s/.* from the routed DEF of run \([^ ]*\)\.$$/\1/p' doc/pin_order.rst)
+
+# $(call eco_pin_compare,DEF,NAME): the table from DEF into NAME.rst, compared with the committed one
+eco_pin_compare = test -n "$(eco_pin_committed_run)" \
+		|| { echo "eco-pin-table: doc/pin_order.rst names no run in its first line"; exit 1; }; \
+	python3 scripts/pin_table.py --run $(eco_pin_label) $(1) $(eco_pin_dir)/$(2).rst && \
+	sed 's/$(eco_pin_committed_run)/$(eco_pin_label)/g' doc/pin_order.rst > $(eco_pin_dir)/committed.rst && \
+	diff $(eco_pin_dir)/committed.rst $(eco_pin_dir)/$(2).rst > $(eco_pin_dir)/$(2).diff
+
+eco-pin-table:
+	@$(eco_final_done)
+	mkdir -p $(eco_pin_dir)
+	$(call eco_pin_compare,$(eco_final)/im2c.def,eco) \
+		|| { head -n 20 $(eco_pin_dir)/eco.diff; echo "eco-pin-table: the ECO's pin order differs"; exit 1; }
+	echo "eco-pin-table: the pin order table from $(eco_final)/im2c.def equals doc/pin_order.rst (run $(eco_pin_committed_run))"
+
+# The same comparison on a copy of the ECO's DEF with rx_in_i[1] moved 36 nm
+# along the west edge must fail and show the moved pin.
+eco-pin-table-negative:
+	@$(eco_final_done)
+	mkdir -p $(eco_pin_dir)
+	awk 'BEGIN { done = 0 } /^    - rx_in_i\[1\] \+ NET/ { pin = 1 } \
+		pin && match($$0, /\+ FIXED \( -?[0-9]+ -?[0-9]+ \)/) { split(substr($$0, RSTART, RLENGTH), f, " "); \
+			$$0 = substr($$0, 1, RSTART - 1) "+ FIXED ( " f[4] " " (f[5] - 36) " )" substr($$0, RSTART + RLENGTH); pin = 0; done = 1 } \
+		{ print } END { exit !done }' $(eco_final)/im2c.def > $(eco_pin_dir)/moved.def
+	if $(call eco_pin_compare,$(eco_pin_dir)/moved.def,moved); then \
+		echo "eco-pin-table-negative: the moved pin passed"; exit 1; fi
+	grep -F '``rx_in_i[1]``' $(eco_pin_dir)/moved.diff
+	echo "eco-pin-table-negative: the table from the DEF with rx_in_i[1] moved differs, as it must"

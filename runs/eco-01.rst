@@ -32,8 +32,10 @@ rebuilt until none failed (seven rounds)::
 
 The five new flops are SDFH scan flops on existing clock leaves, each
 stitched in front of its nearest neighbour's successor on a chain of its own
-clock (``stitch.txt``: chains 6, 7 and 12 to 14 of ``clk_core`` and chain 15
-of ``pclk`` each one or two flops longer, 516 and 568 the longest). The one
+clock (``stitch.txt``: chain 6 of ``clk_core`` one flop longer, chain 7 of
+``clk_core`` and chain 15 of ``pclk`` two, at 516, 516 and 568; this record
+first named chains 12 to 14 as well, whose lengths are those of release
+1.0). The one
 new bit behind a clock gate, ``hold_clear_sequence``, joins the released
 gate of the snapshot bank, so no gate is added. Repair held every unchanged
 cell and net, so only new cells and port buffers were sized; one scan-enable

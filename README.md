@@ -75,7 +75,7 @@ below.
   that differs between the corners, and the simulation's rounding of every
   delay to 1 ps. No phase in a switch window was shorter than the steady
   ones.
-- **Timing models, RX in hold at SS** (`signoff/pending`, `compare_views_rx_in_hold`).
+- **Timing models, RX in hold at SS, release 1.0 only** (`signoff/pending`, `compare_views_rx_in_hold`).
   `make compare-views` on `final-07` (`runs/views-02.rst`) finds every judged
   port group within 1.9 ps of flat timing, except RX in hold at SS, which the
   models read 5.3 ps (func_A, func_B) and 5.5 ps (shift) better than the
@@ -85,6 +85,9 @@ below.
   at SS. The flat reference is the layout tool's timer, since OpenROAD's
   passes no edge through a clock gate held enabled; OpenROAD's port slacks
   can read 4 to 8 ps lower, and which timer is right was not settled.
+  Release 1.1 places each port buffer beside its pin, and its models come
+  within 2.0 ps of flat timing in every judged group, RX in hold within
+  1.5 ps (`make eco-views-checks`, run `eco-02`).
 - **Mutant 98 is equivalent** (numbered 100 in the sign-off's draw since the
   gated RTL; it still counts as a survivor of the mutation check, within its
   bars): `cfg_load` stuck at 1 in the timing loop's delay
@@ -106,7 +109,8 @@ below.
   the RTL finds no trace to a planted difference and ends with no answer,
   although it names the changed gate; a real fault would still fail
   `make equiv`, which passes only on a proof (see `tools/README.rst`). The
-  asynchronous clear of `rx_out_valid` by `core_rst_n` (542 ps at SS) is
+  asynchronous clear of `rx_out_valid` by `core_rst_n` (570 ps at SS in
+  release 1.0, run `views-02`; 655.5 ps in release 1.1, run `eco-02`) is
   left out by the flow's timer and by the timing models, so the chip must
   reset the channel filter with the block (integration notes). Of the
   register banks that load in at most half of the cycles, the pclk banks
@@ -134,7 +138,8 @@ and the NLMS latency assertions (38549f2).
 | `constraints/` | SDC by mode (`im2c_func_A.sdc`, `im2c_func_B.sdc`, `im2c_shift.sdc`) and the flow's constraints |
 | `flow/` | floorplan, SRAM and pin placement, power grid, scan, placement, clock tree, routing and final stages (OpenROAD Tcl) |
 | `tools/` | the layer that names the synthesis, layout, simulation and equivalence tools; `tools/README.rst` gives their versions and steps |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.1: the RTL and testbench patches, the ECO stage's Tcl and make files, and the own checks of the ECO layout (`eco/README.rst`); `tests/eco_mutants/` holds the mutants of the new logic |
+| `signoff/` | the sign-off configurations of release 1.0 (`im2c.toml`) and release 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table), the locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -147,7 +152,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, and the project's own checks |
+| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, and the project's own checks |
 | `make final` | synthesis to routed DEF, GDS, netlist and SPEF in `build/flow/final/` |
 | `make signoff` | `make final`, then the whole sign-off and the project's own checks |
 | `make clock_report` | insertion delay, skew and port-register spread in func_A and func_B at SS and FF |
@@ -155,6 +160,12 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | the hand-off views from the routed database: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode |
 | `make unit_picture RUN_NAME=run` | the floorplan picture above, from the routed DEF |
 | `make pin_table RUN_NAME=run` | the pin order table of the integration notes, from the routed DEF |
+| `make eco` | release 1.1: the patches of `eco/` applied to a copy of the sources, synthesized, and made as an ECO on the routed database of `make final`, into `build/eco/flow/final/` |
+| `make eco-signoff` | `make eco`, its hand-off views, the sign-off of `signoff/im2c_eco.toml` and `make eco-checks` |
+| `make eco-checks` | the project's own checks on the ECO layout and the patched sources: clock and clock-gate reports, X check, floorplan and scan check, SLVT, scan shift at the new chain lengths, NLMS latency, LEF pins, timing models, switch simulation, equivalence with the patched RTL, pin order, each with its negative |
+| `make eco-views` | the hand-off views of release 1.1, into `build/eco/flow/views/` |
+| `make eco-mutants` | the bench of release 1.1 on each mutant of the new logic in `tests/eco_mutants/` |
+| `make eco-frozen` | the `[frozen]` table of the ECO's sign-off, from the ECO's cell lists (`make eco-frozen-check` compares it with the committed one) |
 
 `build/` may be a link to a cache folder. Each stage restarts only when the
 content of its inputs changes.
@@ -174,9 +185,8 @@ Release 1.1 (the overrun clear and the port buffers beside their pins) is an
 ECO on the routed database of release 1.0: `make eco` builds it from the
 patches in `eco/` into `build/eco/flow/final`, and `make eco-signoff` runs
 `signoff/im2c_eco.toml` and the project's own checks on it; `make signoff`
-still builds and checks release 1.0 alone. Run `eco-01` (`runs/eco-01.rst`)
-gave 28 passed checks of that configuration with the models' RX in hold
-within 1.2 ps of flat timing; its frozen table failed then and passes alone
-once written from the ECO's own lists. Release 1.1 is **not yet released**:
-its sign-off has not been run whole with that table, from a clean checkout,
-or with `--release`, and `make eco-checks` has not been run to its end.
+still builds and checks release 1.0 alone, from the released `rtl/`, `tb/`,
+`flow/` and `constraints/`, which the ECO never edits. The integration
+notes (section "Release 1.1") give what the chip sees change. Release 1.1
+is **not yet released**: its sign-off from a clean checkout with `--record`
+and its `--release` run are still to be made.
