@@ -15,8 +15,10 @@ eco_final = $(ECO_CHECK_FLOW)/final
 eco_final_done = test -n "$(wildcard $(eco_final)/key.*)" \
 	|| { echo "eco checks: $(eco_final) holds no key, the ECO stage has not finished"; exit 1; }
 
-# the released targets, on the ECO layout; -o final keeps the release flow out
-eco_make_flags = --no-print-directory -k -o final
+# the released targets, on the ECO layout; -o final keeps the release flow
+# out, and -j 1 keeps each check's own steps in order, since a negative reads
+# what its check wrote
+eco_make_flags = --no-print-directory -k -j 1 -o final
 
 # the patched sources in place of rtl/ and tb/
 eco_sources = XCHECK_DESIGN=eco/design.json XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_BENCH=$(ECO_SRC)/tb \
@@ -26,9 +28,12 @@ eco_sources = XCHECK_DESIGN=eco/design.json XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_BEN
 	eco-check-floorplan eco-check-slvt eco-check-selftest eco-scan-shift eco-stitch-negative eco-nlms-latency \
 	eco-views-checks eco-switch-sim eco-equiv eco-pin-table eco-pin-table-negative
 
-# every check runs, and the target fails if one of them fails
+# Every check runs, ECO_CHECK_JOBS of them side by side, each in folders of
+# its own, and the target fails if one of them fails.
+ECO_CHECK_JOBS ?= 4
+
 eco-checks:
-	$(MAKE) -k --no-print-directory eco-clock-report eco-clock-gate-report eco-xcheck eco-check-floorplan \
+	$(MAKE) -k -j $(ECO_CHECK_JOBS) --no-print-directory eco-clock-report eco-clock-gate-report eco-xcheck eco-check-floorplan \
 		eco-check-slvt eco-check-selftest eco-scan-shift eco-stitch-negative eco-nlms-latency eco-views-checks eco-switch-sim eco-equiv \
 		eco-pin-table eco-pin-table-negative
 
