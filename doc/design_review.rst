@@ -226,7 +226,8 @@ so.
        lists the cells that repair adds or resizes as a group with its
        reason, against a target set first.
      - sign-off slack and electrical checks of the ECO database in every
-       mode at SS and FF (run ``eco-01``, not yet in place)
+       mode at SS, TT and FF, and ``frozen`` with the generated table (runs
+       ``eco-03`` and ``release-02``: pass)
    * - E3
      - The released synthesis maps to plain flops and ties the gates' test
        enables low, and the scan swap and stitching run in stages that the
@@ -237,8 +238,9 @@ so.
        stitches each new flop into a chain of its own clock next to its
        nearest neighbour, and writes a stitch record of the new lengths.
      - the floorplan and scan check and ``make scan_shift`` through every
-       chain at its new length on the ECO database (run ``eco-01``, not yet
-       in place)
+       chain at its new length on the ECO database, and a stitch record
+       with a wrong length that must fail (``make eco-checks``, runs
+       ``eco-02`` and ``eco-03``: pass)
    * - E4
      - The released synthesis gates only banks of four bits or more, so
        gating the new one-bit registers cannot come from it. A hand-placed
@@ -254,4 +256,6 @@ so.
      - the synthesis of the patched copy in the ECO stage (539 gates for
        6,110 bits, against 539 for 6,109 in release 1.0); the clock gate
        report, the clock report and ``make switch_sim`` on the ECO database
-       (run ``eco-01``, not yet in place)
+       (``make eco-checks``, runs ``eco-02`` and ``eco-03``: the reports
+       pass with 541 gates; the switch simulation stays at the pending
+       405 ps)

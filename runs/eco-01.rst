@@ -121,3 +121,46 @@ What failed or went unchecked
   expected bit) rather than by filtering the copy's load, which the plan
   asks for; the copy's 32 bits keep their released gates. The zero-delay
   simulation cannot show the original fault with both clocks running.
+
+From a clean checkout: runs signoff-08, eco-03 and release-02
+--------------------------------------------------------------
+
+A fresh clone of commit 85374f8 with an empty build folder ran, one after
+the other:
+
+- ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (``signoff-08``,
+  04:07 to 06:10): release 1.0 rebuilt, ``SIGNOFF PASS im2c: 28 passed``,
+  the figures of ``signoff-06``; the own checks failed only on
+  ``switch_sim`` and ``compare-views``, the two pending items of release
+  1.0.
+- ``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--record`` (``eco-03``, from
+  05:11): ``make eco`` gave a DEF equal byte for byte to that of ``eco-02``,
+  and the sign-off gave ``SIGNOFF PASS im2c_eco: 29 passed; not
+  applicable: antenna, rebuilt, levels, faults, record``, with ``frozen``
+  (7 of 7, 345 placement and 5 clock-tree changes allowed by the generated
+  table) and ``goals`` (9 of 9) among the passes. Then ``make eco-checks``, four checks side by side, ran to 07:25.
+  Every check and negative passed except two: the switch simulation, at
+  the pending phase floor (0 of 8 runs, 401 ps in whole ps over the 7,722
+  sinks), and ``equiv-layout-rtl-negative``, which ended with no answer
+  after 1,109 s and named no suspect (a listed miss, see
+  ``tools/README.rst``). The routed ECO netlist was proved equal to the
+  patched RTL (exit 0 in 40 s), and the chained proofs through the patched
+  synthesis passed (6 s and 38 s) with their negatives; ``compare-views``
+  passed in all six runs; scan shift passed on all 16 chains at the lengths
+  of ``stitch.txt``; the clock and clock gate reports, the X check, the
+  floorplan, scan and SLVT checks, NLMS latency, the abstract's pins and the
+  pin order table passed, each negative failing as it must. ``make
+  eco-signoff`` therefore exited with an error.
+- ``signoff run signoff/im2c_eco.toml --release -j 8`` (``release-02``),
+  started at 06:45 once the recording run had ended: running when this record was written; its result follows below.
+
+``--record`` left ``runs/signoff.csv`` as committed in both sign-offs, so
+the ECO's figures equal those of ``eco-01``.
+
+The table of slack by mode and corner from ``release-02`` follows once
+that run has ended.
+
+The models' RX in hold against flat timing at SS went from +5.3 ps (func_A,
+``views-02``, a miss) to -1.2 ps (``eco-02``, ``eco-03``), and every judged
+group of every model is within 2.0 ps. Insertion and skew are given in
+``eco-02.rst``.

@@ -264,6 +264,59 @@ Sign-off runs
      - PASS: 29 passed, record within its bars
      - ``signoff-06.rst``
 
+   * - ``signoff-07``
+     - ``final-07`` (fresh checkout of 266c2cc)
+     - ``make signoff`` with ``--record``: all, and the project's own checks
+     - PASS from the sign-off command: 28 passed, figures as ``signoff-05``;
+       own checks fail on ``switch_sim`` and ``compare-views`` (both pending)
+     - ``signoff-07.rst``
+   * - ``signoff-08``
+     - ``final-07`` (fresh clone of 85374f8)
+     - ``make signoff`` with ``--record``: all, and the project's own checks
+     - PASS from the sign-off command: 28 passed, figures as ``signoff-05``;
+       own checks fail on ``switch_sim`` and ``compare-views`` (both pending)
+     - ``eco-01.rst``
+   * - ``eco-03``
+     - ECO 1.1 on ``final-07`` (same checkout)
+     - ``make eco-signoff`` with ``--record``: all of ``im2c_eco.toml``, and
+       the project's own checks of the ECO layout
+     - PASS from the sign-off command: 29 passed, ``frozen`` and ``goals``
+       among them, setup +28.2 ps, hold +5.3 ps; own checks fail on the
+       switch simulation (pending) and ``equiv-layout-rtl-negative`` (listed
+       miss)
+     - ``eco-01.rst``
+   * - ``release-02``
+     - ECO 1.1 (same checkout)
+     - all of ``im2c_eco.toml``, with ``--release``
+     - running when this table was written
+     - ``eco-01.rst``
+
+ECO runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - What ran
+     - Result
+     - Record
+   * - ``eco-01``
+     - routed database of ``final-07``
+     - ``make eco`` (8 threads), the sign-off of ``im2c_eco.toml`` with
+       ``--record``, the views and their checks
+     - 358 cells added, 185 removed, 65 resized, 160 moved; 28 passed,
+       ``frozen`` failed on a hand-kept list and passed alone with the
+       generated table
+     - ``eco-01.rst``
+   * - ``eco-02``
+     - routed database of ``final-07`` (fresh checkout of 266c2cc)
+     - ``make eco`` (8 threads) and every own check of the ECO layout
+     - the same layout as ``eco-01``; every own check passes except the
+       switch simulation (pending phase floor, 405 ps)
+     - ``eco-02.rst``
+
 View checks
 -----------
 

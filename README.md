@@ -7,7 +7,9 @@ aligned to a fraction of a sample, and fed to a complex NLMS filter whose
 estimate is subtracted from the RX stream. The chip carries eight copies. The
 block is one flat hardened level on ASAP7: about 54,700 instances and 16 SRAMs
 on a 211.6 x 152.3 um die, closed in func_A (clk_core at 1228.8 MHz), func_B
-(983.04 MHz) and scan shift on one layout.
+(983.04 MHz) and scan shift on one layout. Release 1.1 is an ECO on that
+layout: a firmware clear of the overrun counts, and each port buffer beside
+its pin (see Release).
 
 ![floorplan coloured by unit](doc/im2c_units.png)
 
@@ -18,7 +20,7 @@ ticks along the edges. Cells whose names carry no unit take the unit of most
 of their neighbours on short signal nets; 703 could not be traced and are
 grey. The clock switch is framed because its cells are too small to see.
 
-## Targets and results
+## Release 1.0: targets and results
 
 Figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
 clone of commit 2e5ef36 with an empty build folder (sign-off run
@@ -58,9 +60,60 @@ latencies, output valid after a switch, DRC, LVS, equivalence, the scan
 chains, the X check and the hand-off views. What is open is the phase floor
 below.
 
+## Release 1.1: targets and results
+
+Release 1.1 is release 1.0 with an ECO on its routed database: a firmware
+clear of the `OVERRUN` counts and every signal port's buffer beside its
+pin (`eco/README.rst`, `runs/eco-01.rst`). Its figures come from a fresh
+clone of commit 85374f8 with an empty build folder, which ran `make signoff`
+(release 1.0, run `signoff-08`), then `make eco-signoff THREADS=8
+SIGNOFF_FLAGS=--record` (run `eco-03`) and `signoff run
+signoff/im2c_eco.toml --release` (run `release-02`). The ECO layout was the
+same, file for file, as that of run `eco-02`, whose own checks give the
+figures marked so.
+
+The sign-off command gave **SIGNOFF PASS** on `signoff/im2c_eco.toml`
+with `--record` (29 passed, `frozen` and the ECO's goals among them;
+`runs/signoff.csv` came out as committed); the `--release` run is
+`release-02` (see Release). The project's own checks of the ECO layout all passed
+except two, so release 1.1 is **not signed off** either: the switch
+simulation stays at the pending 405 ps phase, and the negative of the new
+proof of the routed netlist against the RTL fails, since the checker ends
+with no answer and names no suspect on its mutant (see the open items). The
+models' RX in hold, open in release 1.0, passes.
+
+![routed layout of release 1.1](doc/im2c_eco_routed.png)
+
+The routed layout of release 1.1 (run `eco-03`), as the ECO stage draws it
+from its DEF with `flow/picture.tcl`: the eight delay-line SRAMs along the
+top, the eight capture SRAMs at the lower left, and the pins on all four
+edges.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Setup, every mode, SS and FF, extracted, 5% OCV | slack >= 0 | +28.2 ps worst (func_A, SS; `eco-03`); func_B +209.1 ps, shift +366.2 ps at SS (`eco-01`, the same layout) | sign-off `slack` |
+| Hold, every mode, SS and FF | slack >= 0 (8 ps uncertainty in) | +5.3 ps worst (shift, FF; `eco-03`); func_A and func_B +13.8 ps at FF (`eco-01`) | sign-off `slack` |
+| clk_core insertion, pin through the switch to every flop and SRAM | <= 380 ps | 317.7 ps func_A, 316.6 ps func_B (SS); 197.5 and 196.7 ps (FF) | `make eco-checks`, run `eco-02` |
+| Clock skew | <= 80 ps | 33.7 ps (SS), 22.6 ps (FF), both modes | `make eco-checks`, run `eco-02` |
+| Port registers about their own mean | <= 30 ps | 7.9 ps (SS), 3.7 ps (FF) | `make eco-checks`, run `eco-02` |
+| SLVT share of instances | <= 32% | 8.44% (4,633 of 54,904), all 859 clock-path cells SLVT | `make eco-checks`, run `eco-02` |
+| Static IR drop per rail, fed under the assumed M8 straps | <= 2% | 1.79% worst rail (`eco-01`) | sign-off `ir` |
+| Clock gating throughout | every bank that loads in at most half the cycles | 6,110 bits behind 539 gates; the one new gated bit joins a released gate; the four ungated new bits are single bits or stay with their ungated released banks (`eco/README.rst`) | synthesis of the patched copy, `make eco-checks` (541 gates, every enable timed) |
+| Cycles per reference sample, per RX sample; RX in to RX out | <= 4, <= 8; <= 4 cycles | 4, 8; 2 edges | sign-off `bench` (12 runs) |
+| Error to last tap update | <= 16 cycles | 9 edges over the 12 bench runs | `make eco-checks`, run `eco-02` |
+| clk_core phase after A-to-B-to-A switches | >= 407 ps | **405 ps** (low at the switch output and a register pin, FF); 401 ps in whole ps over all 7,722 sinks (open, as in release 1.0) | `make eco-checks`, run `eco-02` |
+| Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make eco-checks`, run `eco-02` |
+| Timing models against flat timing | within 5 ps | every judged group within 2.0 ps; RX in hold -1.2 ps (SS), -1.5 ps (FF) | `make eco-checks`, runs `eco-02`, `eco-03` |
+| Workload power, func_A | none | 98.68 mW (`eco-03`) | sign-off `power` |
+| ECO size (goals of `signoff/im2c_eco.toml`) | added <= 800, removed <= 600, resized <= 400, moved <= 400 cells; rerouted <= 3,000 nets | 358 added, 185 removed, 65 resized, 160 moved; 1,253 nets rerouted (`eco-01`); goals pass in `eco-03` | sign-off `goals` |
+| Frozen: ports, pins, pin order, outline, placement and clock tree of release 1.0 | every change listed | pass; the pin order table is unchanged | sign-off `frozen`, `make eco-pin-table` |
+| Equivalence with the patched RTL | proved | routed netlist against the patched RTL, and through the patched synthesis | sign-off `equiv`, `rtl`; `make eco-checks` |
+| Instances | about 50,000 plus 16 SRAMs | 54,904 with the SRAMs, routed, 55.0% utilization | ECO report |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
+
 ## Open items
 
-- **Clock phase floor after a switch** (`signoff/pending`, `switch_sim_phase_floor`).
+- **Clock phase floor after a switch, both releases** (`signoff/pending`, `switch_sim_phase_floor`).
   The floor equals `clk_a`'s own 407 ps phase, so it holds only where the
   clock path passes both edges in exactly the same time. Three layout runs
   went after the difference (`runs/clock-01.rst` to `clock-03.rst`): a
@@ -74,7 +127,9 @@ below.
   from pin to pin (-4.9 to +1.2 ps at SS, -1.0 to +2.3 ps at FF), a residue
   that differs between the corners, and the simulation's rounding of every
   delay to 1 ps. No phase in a switch window was shorter than the steady
-  ones.
+  ones. Release 1.1 gives the same picture (run `eco-02`): 405 ps low at
+  the switch output and a register pin at FF, 406 ps high at a register
+  pin at SS, and 401 ps in whole ps over the 7,722 sinks.
 - **Timing models, RX in hold at SS, release 1.0 only** (`signoff/pending`, `compare_views_rx_in_hold`).
   `make compare-views` on `final-07` (`runs/views-02.rst`) finds every judged
   port group within 1.9 ps of flat timing, except RX in hold at SS, which the
@@ -88,6 +143,16 @@ below.
   Release 1.1 places each port buffer beside its pin, and its models come
   within 2.0 ps of flat timing in every judged group, RX in hold within
   1.5 ps (`make eco-views-checks`, run `eco-02`).
+- **Release 1.1: the negative of the routed netlist's proof against the RTL
+  fails.** `make eco-equiv` proves the routed ECO netlist equal to the
+  patched RTL (exit 0), and its negative plants the AND-to-OR change of
+  `equiv-negative` into that netlist. The checker did not pass the mutant,
+  but ended with no answer (exit 2 after 994 and 1,109 s, runs `eco-02` and
+  `eco-03`) and named no suspect, which the negative's rule requires; it
+  stays in as a listed miss. The chained proofs through the patched
+  synthesis and their negatives pass. The rule had passed any exit 2 until
+  commit 1304655, since the diagnosis was piped through `cut`
+  (`tools/README.rst`).
 - **Mutant 98 is equivalent** (numbered 100 in the sign-off's draw since the
   gated RTL; it still counts as a survivor of the mutation check, within its
   bars): `cfg_load` stuck at 1 in the timing loop's delay
@@ -181,12 +246,21 @@ signed off, because `make signoff` exited 1 on the two open items above
 and the model comparison of `views-02` (`tools/views.mk`,
 `scripts/compare_views.tcl`), none of which the layout or the sign-off reads.
 
-Release 1.1 (the overrun clear and the port buffers beside their pins) is an
-ECO on the routed database of release 1.0: `make eco` builds it from the
-patches in `eco/` into `build/eco/flow/final`, and `make eco-signoff` runs
-`signoff/im2c_eco.toml` and the project's own checks on it; `make signoff`
-still builds and checks release 1.0 alone, from the released `rtl/`, `tb/`,
-`flow/` and `constraints/`, which the ECO never edits. The integration
-notes (section "Release 1.1") give what the chip sees change. Release 1.1
-is **not yet released**: its sign-off from a clean checkout with `--record`
-and its `--release` run are still to be made.
+Release 1.1 is commit 85374f8: the overrun clear and the port buffers
+beside their pins, as an ECO on the routed database of release 1.0. `make
+eco` builds it from the patches in `eco/` into `build/eco/flow/final`, `make
+eco-views` writes its hand-off views into `build/eco/flow/views`, and `make
+eco-signoff` runs `signoff/im2c_eco.toml` and the project's own checks on
+it. The integration notes (section "Release 1.1") give what the chip sees
+change. A fresh clone of 85374f8 with an empty build folder ran, one after
+the other, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (`signoff-08`),
+`make eco-signoff THREADS=8 SIGNOFF_FLAGS=--record` (`eco-03`) and `signoff
+run signoff/im2c_eco.toml --release -j 8` (`release-02`), all recorded in
+`runs/eco-01.rst`. The sign-off command passed the first two, and
+`runs/signoff.csv` came out unchanged; `release-02` had not ended at this
+commit. Release 1.1 is not signed off, for the two own checks named above.
+
+Release 1.0 is still built and checked by `make signoff` from the same
+checkout: the released `rtl/`, `tb/`, `flow/` and `constraints/` are never
+edited, the ECO works on copies in `build/eco`, and `signoff-08` gave
+release 1.0's figures again with the same two open items.
