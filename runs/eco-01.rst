@@ -151,14 +151,88 @@ the other:
   floorplan, scan and SLVT checks, NLMS latency, the abstract's pins and the
   pin order table passed, each negative failing as it must. ``make
   eco-signoff`` therefore exited with an error.
-- ``signoff run signoff/im2c_eco.toml --release -j 8`` (``release-02``),
-  started at 06:45 once the recording run had ended: running when this record was written; its result follows below.
+- ``signoff run signoff/im2c_eco.toml --release -j 8`` (``release-02``,
+  06:45 to 08:13, started again once the recording run had left its
+  folder): ``SIGNOFF PASS im2c_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults``, the record's 20 items within their bars and
+  the goals at 358 cells added, 185 removed, 65 resized, 160 moved and
+  1,253 nets rerouted.
 
 ``--record`` left ``runs/signoff.csv`` as committed in both sign-offs, so
 the ECO's figures equal those of ``eco-01``.
 
-The table of slack by mode and corner from ``release-02`` follows once
-that run has ended.
+.. list-table:: Before and after: release 1.0 (``signoff-08``) and release 1.1 (``release-02``), from the sign-off reports
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - release 1.0
+     - release 1.1
+   * - setup, func_A at SS
+     - +28.2 ps
+     - +28.2 ps
+   * - setup, func_A at TT
+     - +226.2 ps
+     - +222.7 ps
+   * - setup, func_A at FF
+     - +264.8 ps
+     - +265.4 ps
+   * - setup, func_B at SS
+     - +231.7 ps
+     - +209.1 ps
+   * - setup, func_B at TT
+     - +429.7 ps
+     - +417.0 ps
+   * - setup, func_B at FF
+     - +468.2 ps
+     - +468.9 ps
+   * - setup, shift at SS
+     - +366.2 ps
+     - +366.2 ps
+   * - setup, shift at TT
+     - +481.3 ps
+     - +481.3 ps
+   * - setup, shift at FF
+     - +543.5 ps
+     - +543.5 ps
+   * - hold, func_A at SS
+     - +32.8 ps
+     - +32.8 ps
+   * - hold, func_A at TT
+     - +21.0 ps
+     - +21.0 ps
+   * - hold, func_A at FF
+     - +13.8 ps
+     - +13.8 ps
+   * - hold, func_B at SS
+     - +32.8 ps
+     - +32.8 ps
+   * - hold, func_B at TT
+     - +21.0 ps
+     - +21.0 ps
+   * - hold, func_B at FF
+     - +13.8 ps
+     - +13.8 ps
+   * - hold, shift at SS
+     - +26.1 ps
+     - +27.4 ps
+   * - hold, shift at TT
+     - +11.9 ps
+     - +13.0 ps
+   * - hold, shift at FF
+     - +4.4 ps
+     - +5.3 ps
+   * - power on the workload (func_A, SS)
+     - 98.65 mW
+     - 98.68 mW
+   * - static drop, worst rail
+     - 1.79% (11.3 mV)
+     - 1.79% (11.3 mV)
+   * - clock skew, port skew (sign-off clocks)
+     - 18.4 ps, 9.0 ps
+     - 18.8 ps, 8.9 ps
+   * - cells added, removed, resized, moved; nets rerouted
+     - 
+     - 358, 185, 65, 160; 1,253 (goals 800, 600, 400, 400, 3,000)
 
 The models' RX in hold against flat timing at SS went from +5.3 ps (func_A,
 ``views-02``, a miss) to -1.2 ps (``eco-02``, ``eco-03``), and every judged

@@ -288,7 +288,7 @@ Sign-off runs
    * - ``release-02``
      - ECO 1.1 (same checkout)
      - all of ``im2c_eco.toml``, with ``--release``
-     - running when this table was written
+     - PASS: 30 passed, record within its bars, goals met
      - ``eco-01.rst``
 
 ECO runs

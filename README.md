@@ -74,8 +74,8 @@ figures marked so.
 
 The sign-off command gave **SIGNOFF PASS** on `signoff/im2c_eco.toml`
 with `--record` (29 passed, `frozen` and the ECO's goals among them;
-`runs/signoff.csv` came out as committed); the `--release` run is
-`release-02` (see Release). The project's own checks of the ECO layout all passed
+`runs/signoff.csv` came out as committed) and again with `--release`
+(`release-02`: 30 passed, the record among them). The project's own checks of the ECO layout all passed
 except two, so release 1.1 is **not signed off** either: the switch
 simulation stays at the pending 405 ps phase, and the negative of the new
 proof of the routed netlist against the RTL fails, since the checker ends
@@ -91,21 +91,21 @@ edges.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, every mode, SS and FF, extracted, 5% OCV | slack >= 0 | +28.2 ps worst (func_A, SS; `eco-03`); func_B +209.1 ps, shift +366.2 ps at SS (`eco-01`, the same layout) | sign-off `slack` |
-| Hold, every mode, SS and FF | slack >= 0 (8 ps uncertainty in) | +5.3 ps worst (shift, FF; `eco-03`); func_A and func_B +13.8 ps at FF (`eco-01`) | sign-off `slack` |
+| Setup, every mode, SS and FF, extracted, 5% OCV | slack >= 0 | +28.2 ps worst (func_A, SS); func_B +209.1 ps, shift +366.2 ps (`release-02`) | sign-off `slack` |
+| Hold, every mode, SS and FF | slack >= 0 (8 ps uncertainty in) | +5.3 ps worst (shift, FF); func_A and func_B +13.8 ps at FF (`release-02`) | sign-off `slack` |
 | clk_core insertion, pin through the switch to every flop and SRAM | <= 380 ps | 317.7 ps func_A, 316.6 ps func_B (SS); 197.5 and 196.7 ps (FF) | `make eco-checks`, run `eco-02` |
 | Clock skew | <= 80 ps | 33.7 ps (SS), 22.6 ps (FF), both modes | `make eco-checks`, run `eco-02` |
 | Port registers about their own mean | <= 30 ps | 7.9 ps (SS), 3.7 ps (FF) | `make eco-checks`, run `eco-02` |
 | SLVT share of instances | <= 32% | 8.44% (4,633 of 54,904), all 859 clock-path cells SLVT | `make eco-checks`, run `eco-02` |
-| Static IR drop per rail, fed under the assumed M8 straps | <= 2% | 1.79% worst rail (`eco-01`) | sign-off `ir` |
+| Static IR drop per rail, fed under the assumed M8 straps | <= 2% | 1.26% (8.0 mV) VDD, 1.79% (11.3 mV) VSS (`release-02`) | sign-off `ir` |
 | Clock gating throughout | every bank that loads in at most half the cycles | 6,110 bits behind 539 gates; the one new gated bit joins a released gate; the four ungated new bits are single bits or stay with their ungated released banks (`eco/README.rst`) | synthesis of the patched copy, `make eco-checks` (541 gates, every enable timed) |
 | Cycles per reference sample, per RX sample; RX in to RX out | <= 4, <= 8; <= 4 cycles | 4, 8; 2 edges | sign-off `bench` (12 runs) |
 | Error to last tap update | <= 16 cycles | 9 edges over the 12 bench runs | `make eco-checks`, run `eco-02` |
 | clk_core phase after A-to-B-to-A switches | >= 407 ps | **405 ps** (low at the switch output and a register pin, FF); 401 ps in whole ps over all 7,722 sinks (open, as in release 1.0) | `make eco-checks`, run `eco-02` |
 | Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | `make eco-checks`, run `eco-02` |
 | Timing models against flat timing | within 5 ps | every judged group within 2.0 ps; RX in hold -1.2 ps (SS), -1.5 ps (FF) | `make eco-checks`, runs `eco-02`, `eco-03` |
-| Workload power, func_A | none | 98.68 mW (`eco-03`) | sign-off `power` |
-| ECO size (goals of `signoff/im2c_eco.toml`) | added <= 800, removed <= 600, resized <= 400, moved <= 400 cells; rerouted <= 3,000 nets | 358 added, 185 removed, 65 resized, 160 moved; 1,253 nets rerouted (`eco-01`); goals pass in `eco-03` | sign-off `goals` |
+| Workload power, func_A | none | 98.68 mW (80.60 mW of it the SRAM estimate) (`release-02`) | sign-off `power` |
+| ECO size (goals of `signoff/im2c_eco.toml`) | added <= 800, removed <= 600, resized <= 400, moved <= 400 cells; rerouted <= 3,000 nets | 358 added, 185 removed, 65 resized, 160 moved; 1,253 nets rerouted (`release-02`) | sign-off `goals` |
 | Frozen: ports, pins, pin order, outline, placement and clock tree of release 1.0 | every change listed | pass; the pin order table is unchanged | sign-off `frozen`, `make eco-pin-table` |
 | Equivalence with the patched RTL | proved | routed netlist against the patched RTL, and through the patched synthesis | sign-off `equiv`, `rtl`; `make eco-checks` |
 | Instances | about 50,000 plus 16 SRAMs | 54,904 with the SRAMs, routed, 55.0% utilization | ECO report |
@@ -256,9 +256,10 @@ change. A fresh clone of 85374f8 with an empty build folder ran, one after
 the other, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (`signoff-08`),
 `make eco-signoff THREADS=8 SIGNOFF_FLAGS=--record` (`eco-03`) and `signoff
 run signoff/im2c_eco.toml --release -j 8` (`release-02`), all recorded in
-`runs/eco-01.rst`. The sign-off command passed the first two, and
-`runs/signoff.csv` came out unchanged; `release-02` had not ended at this
-commit. Release 1.1 is not signed off, for the two own checks named above.
+`runs/eco-01.rst`. The sign-off command passed all three (`release-02`:
+`SIGNOFF PASS im2c_eco: 30 passed`), and `runs/signoff.csv` came out
+unchanged. Release 1.1 is not signed off, for the two own checks named
+above.
 
 Release 1.0 is still built and checked by `make signoff` from the same
 checkout: the released `rtl/`, `tb/`, `flow/` and `constraints/` are never
