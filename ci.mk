@@ -1,15 +1,16 @@
 # Continuous integration: the function checks of the sign-off, on the released
 # sources and on the patched sources of release 1.1, the flow through
-# placement, equivalence of its netlist, the early sign-off on its database, and
-# the project's own checks. Each sign-off run gets its own folder.
+# placement, equivalence of its netlist, the early sign-off on its database, the
+# project's own checks, and the derivative through placement with its
+# floorplan checks and early sign-off. Each sign-off run gets its own folder.
 
 CI_DIR ?= build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-eco-function ci-early ci-own
+.PHONY: ci ci-function ci-eco-function ci-early ci-own ci-compact
 
-ci: ci-function ci-eco-function place equiv ci-early ci-own
-	@echo "ci: 9 passed, 0 failed"
+ci: ci-function ci-eco-function place equiv ci-early ci-own ci-compact
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/function
@@ -22,6 +23,12 @@ ci-early: place
 	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early
 
 ci-own: place xcheck xcheck-negative check-floorplan check-slvt
+
+# the derivative's placed database
+ci-compact: compact-place
+	$(MAKE) --no-print-directory COMPACT_FLOORPLAN_STAGE=place compact-check-floorplan compact-check-slvt
+	signoff run signoff/im2c_compact.toml --early $(COMPACT_DIR)/place/im2c.def -D flow=$(COMPACT_DIR) \
+		-j $(CI_CORES) --out $(CI_DIR)/compact-early
 
 # own checks of the placed design
 check-floorplan: place

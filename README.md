@@ -252,7 +252,8 @@ and the NLMS latency assertions (38549f2).
 | `flow/` | floorplan, SRAM and pin placement, power grid, scan, placement, clock tree, routing and final stages (OpenROAD Tcl) |
 | `tools/` | the layer that names the synthesis, layout, simulation and equivalence tools; `tools/README.rst` gives their versions and steps |
 | `eco/` | release 1.1: the RTL and testbench patches, the ECO stage's Tcl and make files, and the own checks of the ECO layout (`eco/README.rst`); `tests/eco_mutants/` holds the mutants of the new logic |
-| `signoff/` | the sign-off configurations of release 1.0 (`im2c.toml`) and release 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table), the locked limits and the pending list |
+| `compact/` | release 2.0: the make files of the derivative's layout and of its own checks; its flow settings are in `flow/compact.tcl` |
+| `signoff/` | the sign-off configurations of release 1.0 (`im2c.toml`), release 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table) and release 2.0 (`im2c_compact.toml`), the locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -265,7 +266,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, and the project's own checks |
+| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, the project's own checks, and the derivative through placement with its floorplan and SLVT checks and early sign-off |
 | `make final` | synthesis to routed DEF, GDS, netlist and SPEF in `build/flow/final/` |
 | `make signoff` | `make final`, then the whole sign-off and the project's own checks |
 | `make clock_report` | insertion delay, skew and port-register spread in func_A and func_B at SS and FF |
@@ -278,6 +279,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make compact` | the derivative 2.0 from release 1.1's patched sources, with `flow/compact.tcl`, into `build/compact/final/` |
 | `make compact-drop` | the drop estimate on the derivative's placed database |
 | `make compact-signoff` | `make compact`, its hand-off views, the sign-off of `signoff/im2c_compact.toml` and `make compact-checks` |
+| `make compact-checks` | the project's own checks of release 1.1 on the derivative's layout, with its outline and regions in the floorplan check and the pin coordinates against release 1.0's, each with its negative |
+| `make compact-views` | the hand-off views of the derivative, into `build/compact/views/` |
 | `make eco-checks` | the project's own checks on the ECO layout and the patched sources: clock and clock-gate reports, X check, floorplan and scan check, SLVT, scan shift at the new chain lengths, NLMS latency, LEF pins, timing models, switch simulation, equivalence with the patched RTL, pin order, each with its negative |
 | `make eco-views` | the hand-off views of release 1.1, into `build/eco/flow/views/` |
 | `make eco-mutants` | the bench of release 1.1 on each mutant of the new logic in `tests/eco_mutants/` |
