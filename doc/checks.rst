@@ -103,7 +103,10 @@ whose line the good input already gives. The routing case copies the flow's
 scripts with M8 as the top layer. The missing-file case points at a DEF that
 does not exist. One case is positive: with ``rx_out`` placed level with
 ``rx_in``, ``rx_in_out_level`` must pass. The run writes its inputs to
-``build/checks/selftest``. ``CHECK_CASES`` limits it to the cases named.
+``build/checks/selftest``, together with copies of both scripts taken when it
+starts, from which every case runs. An edit of either script during the
+self-test therefore does not reach its runs. ``CHECK_CASES`` limits it to the
+cases named.
 
 .. list-table::
    :header-rows: 1

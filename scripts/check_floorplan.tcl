@@ -148,6 +148,14 @@ proc selftest {} {
     file mkdir $work
     set ::env(CHECK_MODE) check
 
+    # every run takes these copies of the two scripts, because openroad reads
+    # a script a few kilobytes at a time while it runs, and a script rewritten
+    # in place during the self-test would run as two versions spliced together.
+    set check_script $work/check_floorplan_[pid].tcl
+    set fault_script $work/layout_faults_[pid].tcl
+    file copy -force [info script] $check_script
+    file copy -force tests/cases/layout_faults.tcl $fault_script
+
     # case: fault, input it applies to, item, expected result, text of the line
     set cases {
         missing_def         -          read                FAIL "cannot read"
@@ -225,7 +233,7 @@ proc selftest {} {
     set ::env(CHECK_DEF) $placed_def
     set ::env(CHECK_FLOORPLAN_DEF) $floorplan_def
     set ::env(CHECK_FLOW_SCRIPTS) $flow_scripts
-    lassign [run_openroad [info script]] good_status good_output
+    lassign [run_openroad $check_script] good_status good_output
     puts "good input: check_floorplan exit $good_status"
 
     set only [setting CHECK_CASES ""]
@@ -263,7 +271,7 @@ proc selftest {} {
                 set ::env(CHECK_FAULT) $name
                 set ::env(CHECK_GOOD_DEF) [expr {$input eq "floorplan" ? $floorplan_def : $placed_def}]
                 set ::env(CHECK_BAD_DEF) $bad_def
-                lassign [run_openroad tests/cases/layout_faults.tcl] status output
+                lassign [run_openroad $fault_script] status output
                 if {$status != 0 || ![file exists $bad_def]} {
                     fail selftest_$name "the fault could not be applied: [lindex [split [string trim $output] \n] end]"
                     continue
@@ -271,11 +279,12 @@ proc selftest {} {
                 set ::env([expr {$input eq "floorplan" ? "CHECK_FLOORPLAN_DEF" : "CHECK_DEF"}]) $bad_def
             }
         }
-        lassign [run_openroad [info script]] status output
+        lassign [run_openroad $check_script] status output
         dict set results $name [list $status $output]
         judge $name $item $expect $text $status $output $good_output
         file delete -force $bad_def
     }
+    file delete $check_script $fault_script
     puts "SUMMARY check_floorplan selftest: $::passed cases as expected, $::failed not"
     exit [expr {$::failed > 0 ? 1 : 0}]
 }
