@@ -288,7 +288,7 @@ so.
      - ``make compact-drop`` (run ``compact-01``: 5.59% and 6.18% against
        release 1.0's 3.11% and 4.26% with the same estimate, so M5 and M7
        straps every 2.7 um); the sign-off's ``ir`` on the routed derivative
-       (run ``signoff-10``)
+       (runs ``signoff-10`` and ``signoff-12``: 0.97% and 0.73%)
    * - D3
      - Abutment. Spreading the same pin order over the shorter west and east
        edges would move every DFE-facing pin, while the neighbours abut bit
@@ -298,7 +298,7 @@ so.
        and clock pins move.
      - the pin coordinate check against release 1.0's pin table and its
        negative, which moves one west pin (``make compact-pin-coordinates``
-       and ``compact-pin-coordinates-negative``)
+       and ``compact-pin-coordinates-negative``, run ``signoff-12``)
    * - D4
      - Port buffers. Release 1.0's flow leaves each port buffer where the
        placer puts it, which left 17 ps of wire on ``rx_in_i[1]`` and the
@@ -309,7 +309,8 @@ so.
        beside its pin, fixes it and reports the distances.
      - ``place/port_buffers.rpt`` (run ``compact-03``: 213 buffers, at most
        4.70 um); the timing models against flat timing on the derivative
-       (``make compact-views-checks``)
+       (``make compact-views-checks``, run ``signoff-12``: every judged
+       group within 2.6 ps)
    * - D5
      - Phase floor. A draft listed the floor as holding, but both releases
        miss it (405 ps), and the trim was sized for release 1.0's tree.
@@ -320,4 +321,4 @@ so.
      - ``make clock_stages`` on the first compact tree (run ``compact-02``:
        INVx8 in place of INVx4, worst pin 3.7 ps in place of 4.5 ps) and
        the switch simulation on the routed derivative
-       (``make compact-switch-sim``)
+       (``make compact-switch-sim``, run ``signoff-12``: 405 ps, pending)

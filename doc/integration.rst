@@ -17,8 +17,9 @@ Release 2.0 (derivative ``im2c_compact``)
 
 The derivative is release 1.1's function on a smaller die, laid out anew
 (the physical design document, section "Derivative 2.0"). Its figures come
-from the layout of run ``compact-03`` and the sign-off run ``signoff-10`` in
-the working build. It is not yet released from a clean checkout.
+from the layout of run ``compact-03``, rebuilt in a fresh clone of the
+release commit, and from the sign-off run ``signoff-12`` and the project's
+own checks in that clone (``make compact-signoff``).
 
 .. list-table:: What the derivative changes for the chip
    :header-rows: 1
@@ -49,14 +50,15 @@ the working build. It is not yet released from a clean checkout.
    * - clock insertion and skew
      - ``clk_core`` 328.4 ps latest at SS and 203.3 ps at FF in func_A,
        skew 42.6 and 24.1 ps, port registers within 7.9 ps (SS) and 5.1 ps
-       (FF) of their mean (``make compact-clock-report``)
+       (FF) of their mean (``make compact-clock-report``, run ``signoff-12``)
    * - clear of ``rx_out_valid`` by ``core_rst_n``
-     - not measured on the derivative; release 1.1's 655.5 ps at SS and
-       323.4 ps at FF stand until its views are checked
+     - 580.5 ps after the pin at SS and 286.3 ps at FF, against release
+       1.1's 655.5 and 323.4 ps (``make compact-views-checks``, run
+       ``signoff-12``); as in release 1.1 the model has no such arc
    * - clock phase after a switch
      - 405 ps low at the switch output and a register pin at FF, 406 ps
-       high at a register pin at SS (``make compact-switch-sim`` in a clean
-       clone of 3c15c07), under the 407 ps floor as in releases 1.0 and 1.1
+       high at a register pin at SS (``make compact-switch-sim``, run
+       ``signoff-12``), under the 407 ps floor as in releases 1.0 and 1.1
    * - hand-off views
      - ``make compact-views`` into ``build/compact/views``, with the same
        files and methods as under Hand-off views

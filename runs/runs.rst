@@ -376,3 +376,11 @@ Derivative runs
        hold +7.7 ps, drop 0.97% and 0.73%, 98.23 mW; ``release-03`` in a
        fresh clone of 3c15c07: SIGNOFF PASS with ``--release``, 29 passed
      - ``compact-03.rst``
+   * - ``signoff-11``, ``signoff-12``, ``release-04``
+     - fresh clones of b832070: release 1.0 (``make signoff``, ``make eco``)
+       and the derivative (``make compact-signoff``, then ``--release``)
+     - the three DEFs byte-identical to ``final-07``, ``eco-02`` and
+       ``compact-03``; SIGNOFF PASS on both recorded runs with the figures
+       unchanged; every own check of the derivative passed except the switch
+       simulation (405 ps); release 1.0's two pending items as before
+     - ``release-04.rst``

@@ -115,13 +115,17 @@ the west, and the pins on all four edges.
 ## Derivative 2.0 (`im2c_compact`): targets and results
 
 Release 2.0 is release 1.1's function laid out anew in 80% of release 1.0's
-die (the physical design document, section "Derivative 2.0"). Figures come
-from the layout of run `compact-03` (`make compact`, commit d455c72) and
-the sign-off run `signoff-10` on it in the working build, which gave
-**SIGNOFF PASS** on `signoff/im2c_compact.toml` (28 passed, recorded),
-unless a row names another run. A fresh clone of 3c15c07 rebuilt the same
-DEF, and `signoff run signoff/im2c_compact.toml --release` there gave SIGNOFF
-PASS (29 passed, run `release-03`).
+die (the physical design document, section "Derivative 2.0"). Its figures
+come from a fresh clone of commit b832070 with an empty build folder, which
+rebuilt the layout of run `compact-03` byte for byte and ran `make
+compact-signoff THREADS=8 SIGNOFF_FLAGS=--record` (sign-off run
+`signoff-12`) and then `signoff run signoff/im2c_compact.toml --release`
+(`release-04`, passed at the second attempt), unless a row names another
+run (`runs/release-04.rst`).
+The sign-off command gave **SIGNOFF PASS** on `signoff/im2c_compact.toml`
+(28 passed, recorded; `runs/signoff.csv` came out unchanged). Every own
+check passed except the switch simulation on the phase floor, so the
+derivative is **not signed off**.
 
 ![routed layout of the derivative](doc/im2c_compact_routed.png)
 
@@ -143,11 +147,16 @@ row below it at the west, and the pins on all four edges.
 | SLVT share of instances | <= 32% | 10.97% | 8.4% |
 | Instances | about 50,000 | 54,261 (54,245 cells, 16 SRAMs) | 54,731 |
 | West and east pins | release 1.0's coordinates | equal (`make compact-pin-coordinates`) | - |
-| Clock phase after a switch | >= 407 ps | 405 ps low at FF, 406 ps high at SS (pending) | 405 ps (pending) |
+| Port registers about their own mean | <= 30 ps | 7.9 ps (SS), 5.1 ps (FF) | 8.2 ps, 3.8 ps |
+| Timing models against flat timing | within 5 ps | every judged group within 2.6 ps | RX in hold 5.3 ps at SS (pending) |
+| Error to last tap update | <= 16 cycles | 9 edges over the 12 bench runs | 9 edges |
+| Output valid after a switch | <= 64 cycles | 5 to 12 cycles after the CLK_SEL write | 5 to 12 cycles |
+| Clock phase after a switch | >= 407 ps | **405 ps** low at the switch output and a register pin at FF, 406 ps high at a register pin at SS; 402 ps in whole ps over all 7,722 sinks (pending) | 405 ps (pending) |
+| Equivalence with the patched RTL | proved | routed netlist proved (49 s); its negative names the changed gate | - |
 
 ## Open items
 
-- **Clock phase floor after a switch, both releases** (`signoff/pending`, `switch_sim_phase_floor`).
+- **Clock phase floor after a switch, every release** (`signoff/pending`, `switch_sim_phase_floor`).
   The floor equals `clk_a`'s own 407 ps phase, so it holds only where the
   clock path passes both edges in exactly the same time. Three layout runs
   went after the difference (`runs/clock-01.rst` to `clock-03.rst`): a
@@ -189,18 +198,21 @@ row below it at the west, and the pins on all four edges.
   (`runs/equiv-01.rst`, `tools/README.rst`). The checker still finds no
   trace to the mutant, so the negative passes on the diagnosis alone.
   Release 1.1's `make eco-checks` was not run again whole with the fix.
-- **Derivative 2.0 (`im2c_compact`) is not signed off.** `signoff run
-  signoff/im2c_compact.toml --record` gave SIGNOFF PASS on the layout of
-  `compact-03` in the working build (`signoff-10`). A fresh clone of
-  3c15c07 rebuilt that DEF byte for byte and ran `make compact-checks`
-  whole: every own check passed except the switch simulation on the phase
-  floor (405 ps, `signoff/pending`), so the derivative is not signed off.
-  In the same clone `signoff run signoff/im2c_compact.toml --release` gave
-  SIGNOFF PASS (29 passed, the record among them, run `release-03`); the
-  clone's own `--record` sign-off was stopped after `slack` to free the
-  cores (`runs/compact-03.rst`). The `route_eco` stage added 960 hold buffers for
-  53 shift endpoints, which a shift-aware balance of the core and APB trees
-  might avoid; it was not tried.
+- **Derivative 2.0 (`im2c_compact`) is not signed off.** In a fresh clone
+  of b832070 the sign-off command passed (`signoff-12`, `release-04`), and
+  `make compact-checks` passed every own check except the switch
+  simulation: 406 ps high at a register pin at SS and 405 ps low at the
+  switch output and a register pin at FF, under the 407 ps floor, as in
+  releases 1.0 and 1.1. Over all 7,722 sinks the edge difference spreads
+  from -3.9 to +1.4 ps at SS and from -1.3 to +2.8 ps at FF
+  (`runs/release-04.rst`). The sign-off command's `rtl` check failed once
+  and passed once on the same inputs (64 registers of
+  `u_nlms.u_step.square_first` unpaired after a second reading of the RTL
+  that only the failed attempt made); the cause was not found. The trim was resized on the first compact tree
+  (`runs/compact-02.rst`), and no further attempt on the floor was made.
+  The `route_eco` stage added 960 hold buffers for 53 shift endpoints,
+  which a shift-aware balance of the core and APB trees might avoid; it
+  was not tried.
 - **Mutant 98 is equivalent** (numbered 100 in the sign-off's draw since the
   gated RTL; it still counts as a survivor of the mutation check, within its
   bars): `cfg_load` stuck at 1 in the timing loop's delay
@@ -315,16 +327,29 @@ run signoff/im2c_eco.toml --release -j 8` (`release-02`), all recorded in
 unchanged. Release 1.1 is not signed off, for the two own checks named
 above.
 
-The derivative 2.0 is built by `make compact` from release 1.1's patched
-sources into `build/compact`, with the settings of `flow/compact.tcl`, and
-`make compact-signoff` runs `signoff/im2c_compact.toml` and `make
-compact-checks` on it; `make compact-views` writes its hand-off views. Its
-layout `compact-03` passed the sign-off command in the working build
-(`signoff-10`, recorded) and with `--release` in a fresh clone of commit
-3c15c07 (`release-03`). Release 2.0 is not signed off, since the switch
-simulation misses the phase floor.
+Release 2.0 is commit b832070: the derivative `im2c_compact`, built by `make
+compact` from release 1.1's patched sources into `build/compact` with the
+settings of `flow/compact.tcl`. `make compact-signoff` runs
+`signoff/im2c_compact.toml` and `make compact-checks` on it, and `make
+compact-views` writes its hand-off views. The integration notes (section
+"Release 2.0") give what the chip sees change. A fresh clone of b832070 with
+an empty build folder ran `make compact-signoff THREADS=8
+SIGNOFF_FLAGS=--record` (`signoff-12`) and then `signoff run
+signoff/im2c_compact.toml --release` (`release-04`). The sign-off command
+passed the first with `runs/signoff.csv` unchanged. The first `--release`
+attempt, which shared the machine with other runs, failed the `rtl` check
+alone, and the same
+command passed when run again (29 passed, the record among them); both
+attempts are in `runs/release-04.rst`. Release 2.0
+is not signed off, since the switch simulation misses the phase floor.
+Later commits change CI, the self-test of the floorplan check, the records
+and the documents, none of which the layout or the sign-off reads.
 
 Release 1.0 is still built and checked by `make signoff` from the same
-checkout: the released `rtl/`, `tb/`, `flow/` and `constraints/` are never
-edited, the ECO works on copies in `build/eco`, and `signoff-08` gave
-release 1.0's figures again with the same two open items.
+checkout. The released `rtl/`, `tb/` and `constraints/` are never edited,
+and the ECO works on copies in `build/eco`. The layout scripts in `flow/`
+take the derivative's settings as variables whose defaults are release
+1.0's. In a second fresh clone of b832070, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` (`signoff-11`) and `make eco` gave release 1.0's and
+1.1's DEFs byte for byte (sha256 1beb2376... and 7c94d6...), SIGNOFF PASS
+with release 1.0's figures, and the same two open items.
