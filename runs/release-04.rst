@@ -126,4 +126,12 @@ The exact phases from ``make clock_stages`` in the same run::
 ``signoff-11``. All passed except the two pending items, with the figures of
 ``signoff-06``: the switch simulation (0 of 8 runs, 405 ps, sinks 401 ps in
 whole ps) and RX in hold of the timing models at SS (+5.3 ps in func_A and
-func_B, +5.5 ps in shift, against 5 ps). ``make eco-checks`` was not run.
+func_B, +5.5 ps in shift, against 5 ps).
+
+``make eco-checks THREADS=8`` then ran in that clone on release 1.1's
+layout, for the first time whole since the equivalence fix of ``equiv-01``.
+Every check passed except ``eco-switch-sim`` (0 of 8 runs, 405 ps low at the
+switch output and the register pin at FF, as in ``eco-02``). The routed
+netlist was proved against the patched RTL (31 s), and its negative named
+``_066243_`` (exit 2, 982 s). The timing models came within 2.0 ps of flat
+timing in every judged group, and the scan shift passed 16 of 16 chains.

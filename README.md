@@ -197,7 +197,10 @@ row below it at the west, and the pins on all four edges.
   (995 s) and on the derivative's (1,082 s), and the proof still passes
   (`runs/equiv-01.rst`, `tools/README.rst`). The checker still finds no
   trace to the mutant, so the negative passes on the diagnosis alone.
-  Release 1.1's `make eco-checks` was not run again whole with the fix.
+  In a fresh clone of b832070, release 1.1's `make eco-checks` ran whole
+  with the fix and passed every check except the switch simulation (405
+  ps); its routed negative named `_066243_` after 982 s
+  (`runs/release-04.rst`).
 - **Derivative 2.0 (`im2c_compact`) is not signed off.** In a fresh clone
   of b832070 the sign-off command passed (`signoff-12`, `release-04`), and
   `make compact-checks` passed every own check except the switch
