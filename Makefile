@@ -232,3 +232,4 @@ signoff: final
 		nlms-latency nlms-latency-negative tll-load-proof tll-load-proof-negative \
 		compare-views compare-views-negative check-lef-pins check-lef-pins-negative || status=1; \
 	exit $$status
+include compact_lp/layout.mk

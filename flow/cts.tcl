@@ -13,13 +13,32 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the flops. They are taken off before the tree and hung on leaves of
 # the register tree after it.
+#
+# With sram_clock_gates set, each macro is clocked through a clock gate of
+# its own in the RTL. The gate's clock input is taken off instead, and the
+# gate stands in for the leaf buffer below.
 set block [ord::get_db_block]
+set sram_clock_gates [flow_setting sram_clock_gates 0]
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set pin [$inst findITerm clk]
+    if {$sram_clock_gates} {
+        set gate ""
+        foreach driver [[$pin getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "clock tree: no clock gate drives [$inst getName]/clk"
+        }
+        dict set sram_gates [$inst getName] [$gate getName]
+        set pin [$gate findITerm CLK]
+    }
     set root [$pin getNet]
     set neighbours {}
     foreach load [$root getITerms] {
@@ -31,7 +50,11 @@ foreach inst [$block getInsts] {
     dict set sram_clocks [$inst getName] $neighbours
     $pin disconnect
 }
-puts "clock tree: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+if {$sram_clock_gates} {
+    puts "clock tree: [dict size $sram_clocks] SRAM clock gates taken off the tree"
+} else {
+    puts "clock tree: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+}
 
 # one tree for each clock root, SLVT buffers only
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -73,6 +96,20 @@ dict for {name neighbours} $sram_clocks {
         error "clock tree: no register leaf found for $name"
     }
     set parent [[$best findITerm A] getNet]
+    if {$sram_clock_gates} {
+        set gate [$block findInst [dict get $sram_gates $name]]
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $gate swapMaster [$db findMaster [flow_setting sram_gate_cell ICGx4_ASAP7_75t_SL]]
+        $gate setDoNotTouch $kept
+        [$gate findITerm CLK] connect $parent
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        puts [format "clock tree: %s behind %s (%s) from %s, beside %s (%.1f um)" \
+            $name [$gate getName] [[$gate getMaster] getName] [$parent getName] [$best getName] \
+            [ord::dbu_to_microns $best_distance]]
+        continue
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
     set leaf [odb::dbNet_create $block "clknet_sram_$index"]
     $leaf setSigType CLOCK

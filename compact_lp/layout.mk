@@ -1,0 +1,45 @@
+# Release 2.1, im2c_compact_lp: the twice-patched sources synthesized with
+# the released script and laid out by the release flow with release 2.0's
+# settings and the two of flow/compact_lp.tcl, into a build folder of its own.
+
+COMPACT_LP_VARIANT := flow/compact_lp.tcl
+compact_lp_make = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_LP_DIR) FLOW_VARIANT=$(COMPACT_LP_VARIANT) \
+	FLOW_COMMON="flow/setup.tcl $(TOOL_FILES) $(COMPACT_VARIANT) $(COMPACT_LP_VARIANT)" FINAL_FROM=route_eco -o synth
+
+compact_lp_synth_key = $(call content_key,$(ECO_RELEASED) $(ECO_PATCHES) $(COMPACT_LP_PATCHES) $(ECO_TOOL_FILES) $(TOOL_FILES))
+
+.PHONY: compact-lp compact-lp-synth compact-lp-place compact-lp-cts compact-lp-route compact-lp-global-route
+
+compact-lp-synth: compact-lp-source
+	@$(MAKE) --no-print-directory $(COMPACT_LP_DIR)/synth/key.$(compact_lp_synth_key)
+
+$(COMPACT_LP_DIR)/synth/key.%:
+	rm -rf $(COMPACT_LP_DIR)/synth
+	mkdir -p $(COMPACT_LP_DIR)/synth
+	$(call eco_synthesize,$(COMPACT_LP_SRC),$(COMPACT_LP_DIR)/synth)
+	touch $@
+
+compact-lp-place: compact-lp-synth
+	$(compact_lp_make) place
+
+compact-lp-cts: compact-lp-synth
+	$(compact_lp_make) cts
+
+compact-lp-route: compact-lp-synth
+	$(compact_lp_make) route
+
+compact-lp: compact-lp-synth
+	$(compact_lp_make) final
+
+# the global routes alone, judged before any detailed route
+compact-lp-global-route: compact-lp-cts
+	$(compact_lp_make) layout-global-route
+
+# the sign-off of release 2.1, then its own checks; SIGNOFF_FLAGS takes
+# --record or --release
+.PHONY: compact-lp-signoff
+compact-lp-signoff: compact-lp
+	$(MAKE) --no-print-directory compact-lp-views
+	status=0; signoff run signoff/im2c_compact_lp.toml -D flow=$(COMPACT_LP_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-lp-checks || status=1; \
+	exit $$status
