@@ -57,14 +57,16 @@ run in a third. It failed ``rtl`` alone, and every other check passed::
           note: 320 registers of the final netlist have no partner: u_nlms.u_step.square_partial[0][0], ...
 
 Its folder holds a second reading of the RTL (``read_slang-optimised``)
-that the passing runs do not have, and in that reading the unpacked array
-``square_partial`` is named bit by bit rather than word by word, so its
-registers found no partner. The inputs were the same files as in
+that the passing runs do not have. The unpacked array ``square_partial`` is
+named bit by bit in the RTL's reading and word by word in the netlist, so
+its registers found no partner. The inputs were the same files as in
 ``signoff-12``, whose ``rtl`` passed 7 of 7. The same command, run again
 alone on the machine at ``-j 12`` with ``--out build/signoff-release2``,
 passed as above, with the notes of ``signoff-12`` (919 of 25,908 points on
-random cycles). Why the first run took the second reading was not found.
-The sign-off command was not changed, and the failed run is kept here.
+random cycles). Run ``rtlcheck-01`` traced the failure to the first
+reading, whose search for register partners ran out of its fixed time on
+the loaded machine, so that the check went on to the second reading. The
+sign-off command was not changed, and the failed run is kept here.
 
 Own checks
 ----------

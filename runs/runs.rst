@@ -290,6 +290,14 @@ Sign-off runs
      - all of ``im2c_eco.toml``, with ``--release``
      - PASS: 30 passed, record within its bars, goals met
      - ``eco-01.rst``
+   * - ``rtlcheck-01``
+     - ``compact-03``, the kept folders of both ``release-04`` attempts
+     - ``rtl``, read from the kept folders and logs; nothing run
+     - the first attempt's FAIL is the written reading's: its search for
+       register partners ran out of its fixed time on a loaded machine and
+       left the 320 ``square_partial`` bits unpaired; a fault of the
+       command, ``patience`` unchanged
+     - ``rtlcheck-01.rst``
 
 ECO runs
 --------
