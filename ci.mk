@@ -46,7 +46,7 @@ check-selftest: place
 
 .PHONY: check-floorplan check-slvt check-selftest
 
-# the README's floorplan picture and the integration notes' pin order, both
+# release 1.0's floorplan picture and the integration notes' pin order, both
 # from the routed DEF; RUN_NAME names the run that made it
 .PHONY: unit_picture pin_table
 unit_picture: $(FLOW_DIR)/final/im2c.def flow/unit_picture.py
