@@ -191,8 +191,13 @@ port's buffer beside its pin (the ECO 1.1 document in ``eco/``, run
 ``eco-01``). ``make eco`` builds it from the patches in ``eco/`` into
 ``build/eco/flow/final``, ``make eco-views`` writes its hand-off views into
 ``build/eco/flow/views``, and ``make eco-signoff`` runs
-``signoff/im2c_eco.toml`` and the project's own checks on it. The
-integration notes (section "Release 1.1") give what the chip sees change.
+``signoff/im2c_eco.toml`` and ``make eco-checks`` on it. The own checks of
+``make eco-checks`` run on the ECO layout and the patched sources, each with
+its negative: the clock and clock-gate reports, the X check, the floorplan
+and scan check, SLVT, scan shift at the new chain lengths, NLMS latency, LEF
+pins, the timing models, the switch simulation, equivalence with the
+patched RTL and the pin order. The integration notes (section "Release
+1.1") give what the chip sees change.
 
 A fresh clone of 85374f8 with an empty build folder ran, one after the
 other, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (release 1.0, run
@@ -323,7 +328,10 @@ design document, section "Derivative 2.0"). ``make compact`` builds it from
 release 1.1's patched sources into ``build/compact`` with the settings of
 ``flow/compact.tcl``, ``make compact-signoff`` runs
 ``signoff/im2c_compact.toml`` and ``make compact-checks`` on it, and ``make
-compact-views`` writes its hand-off views. The integration notes (section
+compact-views`` writes its hand-off views into ``build/compact/views/``.
+``make compact-checks`` runs the project's own checks of release 1.1 on the
+derivative's layout, with its outline and regions in the floorplan check
+and the pin coordinates against release 1.0's, each with its negative. The integration notes (section
 "Release 2.0") give what the chip sees change.
 
 A fresh clone of commit b832070 with an empty build folder rebuilt the
