@@ -124,6 +124,57 @@ dict for {name neighbours} $sram_clocks {
 }
 detailed_placement
 
+# Shift balance
+# In shift both trees run on scan_clk. The tree builder gives scan_clk a small
+# tree of its own and hangs the two test multiplexers at different depths of
+# it, which clocked the APB registers behind the core's crossing registers.
+# With shift_balance set, both scan inputs go on the net of the core's, the
+# buffers left without a load go, and the cells of shift_apb_delay are
+# chained ahead of the APB multiplexer's scan input.
+if {[flow_setting shift_balance 0]} {
+    set core_scan [[$block findInst u_clk_mux.u_core_test_mux.u_path1] findITerm A]
+    set apb_scan [[$block findInst u_clk_mux.u_pclk_test_mux.u_path1] findITerm A]
+    set scan_root [$core_scan getNet]
+    set old_net [$apb_scan getNet]
+    set apb_mux [$apb_scan getInst]
+    set kept [$apb_mux isDoNotTouch]
+    $apb_mux setDoNotTouch 0
+    $apb_scan disconnect
+    $apb_scan connect $scan_root
+    set removed 0
+    while {$old_net ne "NULL" && $old_net ne $scan_root && [llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        set buffer [$driver getInst]
+        if {![string match "BUF*" [[$buffer getMaster] getName]]} {
+            break
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        incr removed
+        set old_net $input_net
+    }
+    lassign [$apb_mux getLocation] apb_x apb_y
+    set chain_net $scan_root
+    set index 0
+    foreach cell [flow_setting shift_apb_delay {}] {
+        set delay [odb::dbInst_create $block [$db findMaster $cell] "clkdly_shift_apb_$index"]
+        set net [odb::dbNet_create $block "clknet_shift_apb_$index"]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect $chain_net
+        [$delay findITerm Y] connect $net
+        $delay setLocation $apb_x $apb_y
+        $delay setPlacementStatus PLACED
+        set chain_net $net
+        incr index
+    }
+    $apb_scan disconnect
+    $apb_scan connect $chain_net
+    $apb_mux setDoNotTouch $kept
+    detailed_placement
+    puts "clock tree: shift balance, APB scan input on [$scan_root getName] with $index delay cells, $removed scan_clk buffers removed"
+}
+
 # new tree and repair cells on the clock path stay SLVT
 source flow/clock_cells.tcl
 
