@@ -2,7 +2,7 @@
 # usage: compact_lp_lockstep.sh FILES_F OUT_DIR all|until-fail
 # Runs the lockstep bench of release 2.1 against release 1.1 in the
 # simulator: once from zeros with a power-up state outside the idle rules,
-# and twice from a random start. The verdict goes to OUT_DIR/verdict: pass,
+# twice from a random start, and once in test mode from zeros. The verdict goes to OUT_DIR/verdict: pass,
 # fail RUNS, caught RUN, survived or error. A run that crashes, hangs or
 # prints no verdict is an error, never a pass or a catch.
 set -u
@@ -27,7 +27,7 @@ while read -r name; do
 done < "$files"
 
 failed=""
-for run in "zero 1" "random 2" "random 3"; do
+for run in "zero 1" "random 2" "random 3" "test 4"; do
 	set -- $run
 	start=$1
 	seed=$2
@@ -35,6 +35,9 @@ for run in "zero 1" "random 2" "random 3"; do
 	if [ "$start" = zero ]; then
 		options="--two-state=0"
 		plusargs="+zero_start"
+	elif [ "$start" = test ]; then
+		options="--two-state=0"
+		plusargs="+test_mode"
 	else
 		options="--two-state=random:$seed"
 		plusargs=""
