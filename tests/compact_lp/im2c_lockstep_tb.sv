@@ -5,7 +5,9 @@
 // register bank that release 2.1 gates by hand must match in every clock
 // edge once both resets have acted. +seed=N picks the stimulus, +cycles=N the
 // length in pclk cycles, and +zero_start says that both copies start from
-// zeros, so that data outputs count while not valid too.
+// zeros, so that data outputs count while not valid too. +test_mode runs both
+// from zeros in test mode, where scan_clk clocks every register, no reset
+// acts and scan_en opens every gate now and then.
 module im2c_lockstep_tb;
 
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -36,6 +38,8 @@ module im2c_lockstep_tb;
   logic [31:0] apb_pwdata = '0;
   logic [3:0]  apb_pstrb = '0;
   logic [2:0]  apb_pprot = '0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
 
   logic [15:0] rx_out_i [2];
   logic [15:0] rx_out_q [2];
@@ -54,7 +58,7 @@ module im2c_lockstep_tb;
     .apb_paddr (apb_paddr), .apb_psel (apb_psel), .apb_penable (apb_penable), .apb_pwrite (apb_pwrite),
     .apb_pwdata (apb_pwdata), .apb_pstrb (apb_pstrb), .apb_pprot (apb_pprot),
     .apb_prdata (apb_prdata[0]), .apb_pready (apb_pready[0]), .apb_pslverr (apb_pslverr[0]),
-    .scan_en (1'b0), .test_mode (1'b0), .scan_in (16'd0), .scan_out (scan_out[0])
+    .scan_en (scan_en), .test_mode (test_mode), .scan_in (16'd0), .scan_out (scan_out[0])
   );
 
   r11_im2c reference (
@@ -66,7 +70,7 @@ module im2c_lockstep_tb;
     .apb_paddr (apb_paddr), .apb_psel (apb_psel), .apb_penable (apb_penable), .apb_pwrite (apb_pwrite),
     .apb_pwdata (apb_pwdata), .apb_pstrb (apb_pstrb), .apb_pprot (apb_pprot),
     .apb_prdata (apb_prdata[1]), .apb_pready (apb_pready[1]), .apb_pslverr (apb_pslverr[1]),
-    .scan_en (1'b0), .test_mode (1'b0), .scan_in (16'd0), .scan_out (scan_out[1])
+    .scan_en (scan_en), .test_mode (test_mode), .scan_in (16'd0), .scan_out (scan_out[1])
   );
 
   int unsigned seed = 1;
@@ -77,10 +81,17 @@ module im2c_lockstep_tb;
   bit zero_start = 1'b0;
   int loads [string];
 
-  // clocks: func_A and func_B periods, pclk at 100 MHz, scan_clk idle
-  always #0.4069 clk_a = ~clk_a;
-  always #0.508625 clk_b = ~clk_b;
+  // Clocks: func_A and func_B periods and pclk at 100 MHz, or scan_clk alone
+  // in test mode. scan_clk edges fall halfway between pclk edges, where the
+  // banks are compared.
+  always #0.4069 clk_a = ~clk_a & ~test_mode;
+  always #0.508625 clk_b = ~clk_b & ~test_mode;
   always #5 pclk = ~pclk;
+
+  initial begin
+    #2.5;
+    forever #5 scan_clk = ~scan_clk & test_mode;
+  end
 
   task automatic mismatch(input string what, input logic [511:0] value, input logic [511:0] expected);
     errors++;
@@ -150,7 +161,7 @@ module im2c_lockstep_tb;
   end
 
   // banks gated by hand, in the core
-  always @(negedge clk_a or negedge clk_b) begin
+  always @(negedge clk_a or negedge clk_b or negedge scan_clk) begin
     if (compare) begin
       if ({dut.u_status_cdc.tx_count, dut.u_status_cdc.rx_count}
           !== {reference.u_status_cdc.tx_count, reference.u_status_cdc.rx_count})
@@ -173,7 +184,7 @@ module im2c_lockstep_tb;
     end
   end
 
-  always @(posedge clk_a or posedge clk_b) begin
+  always @(posedge clk_a or posedge clk_b or posedge scan_clk) begin
     if (compare) begin
       if (reference.u_status_cdc.clear) loads["clear"]++;
       if (reference.u_status_cdc.tx_overrun) loads["tx drop"]++;
@@ -183,7 +194,7 @@ module im2c_lockstep_tb;
   end
 
   // streams, driven after each clk_core edge at random rates that overrun now and then
-  always @(posedge clk_a or posedge clk_b) begin
+  always @(posedge clk_a or posedge clk_b or posedge scan_clk) begin
     #0.1;
     tx_valid <= ($urandom_range(99) < 30);
     tx_i <= 16'($urandom());
@@ -284,16 +295,18 @@ module im2c_lockstep_tb;
 
   initial begin
     int unsigned apply;
+    string required [$];
     logic [15:0] address;
     logic [31:0] data;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
-    zero_start = $test$plusargs("zero_start");
+    test_mode = $test$plusargs("test_mode");
+    zero_start = $test$plusargs("zero_start") || test_mode;
     process::self().srandom(seed);
 
     // both resets, then adaptation on
     #0.05;
-    if (zero_start) power_up();
+    if (zero_start && !test_mode) power_up();
     #200;
     presetn = 1'b1;
     core_rst_n = 1'b1;
@@ -324,14 +337,27 @@ module im2c_lockstep_tb;
         apb_access($urandom_range(1), address, data, ($urandom_range(9) == 0) ? 4'($urandom()) : 4'hF);
       end
       repeat ($urandom_range(3)) @(negedge pclk);
+      if (test_mode) scan_en = ($urandom_range(9) == 0);
     end
 
     $display("LOCKSTEP end at %0.3f ns", $realtime);
+    // in test mode no branch is active, so the core refuses every request
     foreach (loads[name]) $display("LOCKSTEP %s: %0d", name, loads[name]);
-    if (errors == 0 && loads.size() == 8) begin
+    if (test_mode) begin
+      required = '{"registers", "answer", "tx drop", "rx drop"};
+    end else begin
+      required = '{"registers", "answer", "tx drop", "rx drop", "request", "wait state", "clear", "update frame"};
+    end
+    foreach (required[index]) begin
+      if (!loads.exists(required[index])) begin
+        $display("LOCKSTEP no load of kind '%s'", required[index]);
+        errors++;
+      end
+    end
+    if (errors == 0) begin
       $display("LOCKSTEP PASS %0d pclk cycles compared", cycles);
     end else begin
-      $display("LOCKSTEP FAIL %0d mismatches, %0d of 8 kinds of load seen", errors, loads.size());
+      $display("LOCKSTEP FAIL %0d mismatches or missing loads", errors);
     end
     $finish;
   end
