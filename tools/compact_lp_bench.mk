@@ -1,8 +1,9 @@
 # Simulator runs for release 2.1's hand-placed clock gates: the lockstep bench
 # against release 1.1 (tests/compact_lp/im2c_lockstep_tb.sv), and the mutants
 # of the gate enables (tests/compact_lp_mutants/), each run on release 1.1's
-# testbench and on the lockstep bench. compact_lp/source.mk writes the patched
-# copy, and eco/source.mk release 1.1's.
+# testbench and on the lockstep bench, and the gate activity in the workload
+# run. compact_lp/source.mk writes the patched copy, and eco/source.mk release
+# 1.1's.
 
 COMPACT_LP_BENCH_DESIGN ?= compact_lp/design.json
 COMPACT_LP_LOCKSTEP_DIR ?= $(COMPACT_LP_DIR)/lockstep
@@ -73,3 +74,25 @@ $(COMPACT_LP_MUTANT_DIR)/%/verdict: tests/compact_lp_mutants/%.json
 		tools/compact_lp_lockstep.sh $(@D)/lockstep.f $(@D)/lockstep until-fail > /dev/null; \
 		echo "bench: $$(cat $(@D)/bench/verdict); lockstep: $$(cat $(@D)/lockstep/verdict)" > $@; \
 	else echo "error the edit does not apply, see $(@D)/edit.log" > $@; fi
+
+# How often each gate of release 2.1 opens in the bench's workload run, inside
+# the sign-off's power window: rising edges at each gate's output against
+# those of its clock.
+COMPACT_LP_ACTIVITY_DIR ?= $(COMPACT_LP_DIR)/activity
+COMPACT_LP_ACTIVITY_WINDOW ?= +from_ns=190 +to_ns=6990
+
+.PHONY: compact-lp-gate-activity
+compact-lp-gate-activity: compact-lp-source
+	rm -rf $(COMPACT_LP_ACTIVITY_DIR)
+	mkdir -p $(COMPACT_LP_ACTIVITY_DIR)
+	python3 -c "import json; d = json.load(open('$(COMPACT_LP_BENCH_DESIGN)')); \
+		print('\n'.join(d['files'] + d['bench']['files']))" > $(COMPACT_LP_ACTIVITY_DIR)/files.f
+	ls $(COMPACT_LP_SRC)/tb/models/* >> $(COMPACT_LP_ACTIVITY_DIR)/files.f
+	echo tests/compact_lp/im2c_gate_activity.sv >> $(COMPACT_LP_ACTIVITY_DIR)/files.f
+	poppy sim -f $(COMPACT_LP_ACTIVITY_DIR)/files.f --top im2c_tb --top im2c_gate_activity --threads 1 \
+		+test=workload +period_ns=$(shell python3 -c "import json; print(json.load(open('$(COMPACT_LP_BENCH_DESIGN)'))['clocks'][0]['period_ns'])") \
+		$(COMPACT_LP_ACTIVITY_WINDOW) > $(COMPACT_LP_ACTIVITY_DIR)/workload.log 2>&1 \
+		|| { tail -20 $(COMPACT_LP_ACTIVITY_DIR)/workload.log; false; }
+	grep -q '^BENCH PASS$$' $(COMPACT_LP_ACTIVITY_DIR)/workload.log
+	grep '^FIGURE workload_\|^ACTIVITY' $(COMPACT_LP_ACTIVITY_DIR)/workload.log
+	test $$(grep -c '^ACTIVITY' $(COMPACT_LP_ACTIVITY_DIR)/workload.log) -eq 9

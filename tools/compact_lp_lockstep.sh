@@ -11,7 +11,7 @@ files=$1
 out_dir=$2
 mode=$3
 run_limit_s=${LOCKSTEP_RUN_LIMIT_S:-300}
-cycles=${LOCKSTEP_CYCLES:-4000}
+accesses=${LOCKSTEP_ACCESSES:-500}
 
 verdict() {
 	echo "$*" > "$out_dir/verdict"
@@ -44,7 +44,7 @@ for run in "zero 1" "random 2" "random 3" "test 4"; do
 	fi
 	timeout "$run_limit_s" poppy sim -f "$files" --timescale 1ns/1ps --top im2c_lockstep_tb --threads 1 \
 		--seed "$seed" $options --two-state-module im2c --two-state-module r11_im2c \
-		+seed="$seed" +cycles="$cycles" $plusargs > "$log" 2>&1
+		+seed="$seed" +accesses="$accesses" $plusargs > "$log" 2>&1
 	status=$?
 	if [ $status -eq 124 ]; then
 		result="hang"
