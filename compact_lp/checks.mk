@@ -18,7 +18,8 @@ compact_lp_make_flags = --no-print-directory -k -j 1
 .PHONY: compact-lp-source-checks compact-lp-xcheck compact-lp-nlms-latency
 
 compact-lp-source-checks:
-	$(MAKE) -k --no-print-directory compact-lp-xcheck compact-lp-nlms-latency compact-lp-lockstep compact-lp-mutants
+	$(MAKE) -k --no-print-directory compact-lp-xcheck compact-lp-nlms-latency compact-lp-lockstep compact-lp-mutants \
+		compact-lp-gate-activity
 
 compact-lp-xcheck: compact-lp-source
 	$(MAKE) $(compact_lp_make_flags) XCHECK_DIR=$(COMPACT_LP_CHECK_DIR)/xcheck $(compact_lp_sources) xcheck xcheck-negative

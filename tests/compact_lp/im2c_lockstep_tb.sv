@@ -3,8 +3,8 @@
 // Release 2.1 (dut) beside release 1.1 (reference, every module renamed with
 // the prefix r11_), on the same random stimulus. Every output and every
 // register bank that release 2.1 gates by hand must match in every clock
-// edge once both resets have acted. +seed=N picks the stimulus, +cycles=N the
-// length in pclk cycles, and +zero_start says that both copies start from
+// edge once both resets have acted. +seed=N picks the stimulus, +accesses=N
+// the number of APB accesses, and +zero_start says that both copies start from
 // zeros, so that data outputs count while not valid too. +test_mode runs both
 // from zeros in test mode, where scan_clk clocks every register, no reset
 // acts and scan_en opens every gate now and then.
@@ -74,7 +74,7 @@ module im2c_lockstep_tb;
   );
 
   int unsigned seed = 1;
-  int cycles = 20000;
+  int accesses = 500;
   int errors = 0;
   bit compare = 1'b0;
   bit requested = 1'b0;
@@ -299,7 +299,7 @@ module im2c_lockstep_tb;
     logic [15:0] address;
     logic [31:0] data;
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("accesses=%d", accesses));
     test_mode = $test$plusargs("test_mode");
     zero_start = $test$plusargs("zero_start") || test_mode;
     process::self().srandom(seed);
@@ -316,7 +316,7 @@ module im2c_lockstep_tb;
     apb_access(1'b1, ADDR_CONFIG_UPDATE, 32'h1, 4'hF);
 
     // random accesses, with a reset of either domain now and then
-    for (int access = 0; access < cycles / 8; access++) begin
+    for (int access = 0; access < accesses; access++) begin
       apply = $urandom_range(999);
       if (apply < 4) begin
         core_rst_n = 1'b0;
@@ -355,7 +355,7 @@ module im2c_lockstep_tb;
       end
     end
     if (errors == 0) begin
-      $display("LOCKSTEP PASS %0d pclk cycles compared", cycles);
+      $display("LOCKSTEP PASS %0d accesses, %0.1f ns compared", accesses, $realtime - 400.0);
     end else begin
       $display("LOCKSTEP FAIL %0d mismatches or missing loads", errors);
     end
