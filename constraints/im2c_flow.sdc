@@ -33,3 +33,13 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_a clk_b}]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks {clk_a clk_b}] -to [get_clocks scan_clk]
 # no hold between unrelated clocks, branches to CLK_STATUS
 set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks scan_clk]
+
+# With the trees balanced for shift (the flow setting shift_balance), the core
+# is clocked here through the clock switch, about 45 ps at SS later than
+# scan_clk reaches it in shift, and repair would pad every path from the APB
+# registers into the core by that much. Hold between the two trees is then
+# repaired after routing in the shift constraints alone.
+if {[info exists ::shift_balance] && $::shift_balance} {
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
+}

@@ -127,10 +127,89 @@ detailed_placement
 # Shift balance
 # In shift both trees run on scan_clk. The tree builder gives scan_clk a small
 # tree of its own and hangs the two test multiplexers at different depths of
-# it, which clocked the APB registers behind the core's crossing registers.
-# With shift_balance set, both scan inputs go on the net of the core's, the
-# buffers left without a load go, and the cells of shift_apb_delay are
-# chained ahead of the APB multiplexer's scan input.
+# it, so the APB registers and the core's were clocked tens of ps apart. With
+# shift_balance set, both scan inputs go on the net of the core's, the
+# buffers left without a load go, and delay cells from shift_apb_cells are
+# chained ahead of the APB multiplexer's scan input, one at a time while each
+# brings down the latest capture after its launch over the register pairs
+# between the two trees (a register and one in the fan-in of its D or SI
+# pin, either way), in nominal shift arrivals on the placed tree at SS. The
+# means of the two trees are no guide, because the pclk-side registers of the
+# crossings sit behind clock gates that the tree builder hangs late.
+proc shift_pairs {} {
+    set_propagated_clock [all_clocks]
+    set_case_analysis 1 [get_ports test_mode]
+    set core_names {}
+    foreach pin [get_pins [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] \
+            -filter "name == CLK"] {
+        dict set core_names [get_full_name $pin] 1
+    }
+    set pairs {}
+    foreach pin [get_pins [all_registers -clock scan_clk -rise_clock scan_clk -edge_triggered -clock_pins] \
+            -filter "name == CLK"] {
+        set name [get_full_name $pin]
+        if {[dict exists $core_names $name]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        foreach data [get_pins -quiet -of_objects $cell -filter "name == D || name == SI"] {
+            foreach start [get_fanin -to $data -flat -startpoints_only] {
+                if {$start eq "" || [get_property $start is_port]} {
+                    continue
+                }
+                set launch [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+                if {$launch ne "" && [dict exists $core_names [set launch [get_full_name $launch]]]} {
+                    dict set pairs [list $name $launch] 1
+                }
+            }
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            foreach end [get_fanout -from $output -flat -endpoints_only] {
+                if {$end eq "" || [get_property $end is_port]} {
+                    continue
+                }
+                set capture [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+                if {$capture ne "" && [dict exists $core_names [set capture [get_full_name $capture]]]} {
+                    dict set pairs [list $capture $name] 1
+                }
+            }
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    if {[dict size $pairs] == 0} {
+        error "clock tree: shift balance found no path between the core's registers and the APB registers"
+    }
+    return [list [dict keys $pairs] $core_names]
+}
+
+# the latest capture after its launch, in ps; clk_core is defined at the
+# core multiplexer's output, so scan_clk's way to it is added to the core's
+# arrivals: up to the scan side's gate, and its last gate as long as the
+# APB multiplexer's
+proc shift_latest {pairs core_names} {
+    set_propagated_clock [all_clocks]
+    set_case_analysis 1 [get_ports test_mode]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    estimate_parasitics -placement
+    set arrival {pin {get_property [get_pins $pin] arrival_max_rise}}
+    set core_offset [expr {[apply $arrival u_clk_mux.u_core_test_mux.u_path1/Y]
+        + [apply $arrival u_clk_mux.u_pclk_test_mux.u_cell/Y] - [apply $arrival u_clk_mux.u_pclk_test_mux.u_path1/Y]}]
+    set latest ""
+    foreach pair $pairs {
+        set times {}
+        foreach pin $pair {
+            lappend times [expr {[apply $arrival $pin] + ([dict exists $core_names $pin] ? $core_offset : 0.0)}]
+        }
+        set difference [expr {[lindex $times 0] - [lindex $times 1]}]
+        if {$latest eq "" || $difference > $latest} {
+            set latest $difference
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    return $latest
+}
+
 if {[flow_setting shift_balance 0]} {
     set core_scan [[$block findInst u_clk_mux.u_core_test_mux.u_path1] findITerm A]
     set apb_scan [[$block findInst u_clk_mux.u_pclk_test_mux.u_path1] findITerm A]
@@ -154,25 +233,46 @@ if {[flow_setting shift_balance 0]} {
         incr removed
         set old_net $input_net
     }
+
     lassign [$apb_mux getLocation] apb_x apb_y
+    lassign [shift_pairs] pairs core_names
+    set latest [shift_latest $pairs $core_names]
+    puts [format "clock tree: shift balance, %d register pairs, latest capture %.1f ps after its launch with both scan inputs on %s" \
+        [llength $pairs] $latest [$scan_root getName]]
     set chain_net $scan_root
     set index 0
-    foreach cell [flow_setting shift_apb_delay {}] {
-        set delay [odb::dbInst_create $block [$db findMaster $cell] "clkdly_shift_apb_$index"]
-        set net [odb::dbNet_create $block "clknet_shift_apb_$index"]
-        $net setSigType CLOCK
-        [$delay findITerm A] connect $chain_net
-        [$delay findITerm Y] connect $net
-        $delay setLocation $apb_x $apb_y
-        $delay setPlacementStatus PLACED
-        set chain_net $net
-        incr index
+    set improved 1
+    while {$improved} {
+        set improved 0
+        foreach cell [flow_setting shift_apb_cells {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}] {
+            set delay [odb::dbInst_create $block [$db findMaster $cell] "clkdly_shift_apb_$index"]
+            set net [odb::dbNet_create $block "clknet_shift_apb_$index"]
+            $net setSigType CLOCK
+            [$delay findITerm A] connect $chain_net
+            [$delay findITerm Y] connect $net
+            $delay setLocation $apb_x $apb_y
+            $delay setPlacementStatus PLACED
+            $apb_scan disconnect
+            $apb_scan connect $net
+            set new_latest [shift_latest $pairs $core_names]
+            if {$new_latest < $latest} {
+                puts [format "clock tree: shift balance, %s added, latest %.1f ps" $cell $new_latest]
+                set latest $new_latest
+                set chain_net $net
+                incr index
+                set improved 1
+                break
+            }
+            $apb_scan disconnect
+            $apb_scan connect $chain_net
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+        }
     }
-    $apb_scan disconnect
-    $apb_scan connect $chain_net
     $apb_mux setDoNotTouch $kept
     detailed_placement
-    puts "clock tree: shift balance, APB scan input on [$scan_root getName] with $index delay cells, $removed scan_clk buffers removed"
+    puts [format "clock tree: shift balance, %d delay cells, %d scan_clk buffers removed, latest %.1f ps" \
+        $index $removed $latest]
 }
 
 # new tree and repair cells on the clock path stay SLVT

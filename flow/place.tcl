@@ -5,8 +5,33 @@ read_sdc constraints/im2c_flow.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The clock switch is the root of every tree. Left to the placer, it follows
+# its small nets, and once the APB registers sat behind a gate of their own
+# the pclk test multiplexer drew it 50 um north of the die's centre, which cost
+# the core tree 65 ps. With clock_switch_at set, the cells of its clock path
+# are held there through global placement.
+set switch_at [flow_setting clock_switch_at {}]
+set switch_cells {}
+if {$switch_at ne ""} {
+    set block [ord::get_db_block]
+    lassign $switch_at switch_x switch_y
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match "u_clk_mux.*" [$inst getName]]
+                && (![$master isSequential] || [string match "ICG*" [$master getName]])} {
+            $inst setLocation [ord::microns_to_dbu $switch_x] [ord::microns_to_dbu $switch_y]
+            $inst setPlacementStatus FIRM
+            lappend switch_cells $inst
+        }
+    }
+    puts "placement: [llength $switch_cells] clock switch cells held at $switch_x $switch_y um"
+}
+
 # first placement, then the chains by location
 global_placement -timing_driven -routability_driven -density [flow_setting placement_density 0.62]
+foreach inst $switch_cells {
+    $inst setPlacementStatus PLACED
+}
 source flow/scan_stitch.tcl
 
 # a buffer at every port that switches, as the block's pins need
