@@ -109,7 +109,7 @@ def read_table(path):
     for section, pins in table.items():
         if not pins:
             raise ValueError(f"{path} has no {section} pins")
-    return run.group(1), table
+    return run.group(1), (width, height), table
 
 
 def edge_distance(pin, die, edge):
@@ -127,7 +127,10 @@ def stray_faults(edge, names, pins, die):
 
 
 def check_released(edge, rows, pins, die, run):
-    # west and east: the released y and distance from the edge, pin by pin
+    # the released position along the edge and distance from it, pin by
+    # pin: y on the west and east edges, x on the north and south ones
+    axis = "y" if edge in ("west", "east") else "x"
+    origin = die[1] if axis == "y" else die[0]
     faults = []
     worst = 0.0
     for row in rows:
@@ -136,19 +139,19 @@ def check_released(edge, rows, pins, die, run):
             faults.append(f"{name} missing")
             continue
         pin = pins[name]
-        y = pin["y"] - die[1]
+        along = pin[axis] - origin
         distance = edge_distance(pin, die, edge)
-        worst = max(worst, abs(y - row["y"]))
-        if edge_of(pin, die) != edge or pin["layer"] != row["layer"] or abs(y - row["y"]) > TOLERANCE \
+        worst = max(worst, abs(along - row[axis]))
+        if edge_of(pin, die) != edge or pin["layer"] != row["layer"] or abs(along - row[axis]) > TOLERANCE \
                 or abs(distance - row["distance"]) > TOLERANCE:
-            faults.append(f"``{name}`` on {pin['layer']} at y {y:.3f} um, {distance:.3f} um from the "
-                          f"{edge_of(pin, die)} edge; released on {row['layer']} at y {row['y']:.3f} um, "
+            faults.append(f"``{name}`` on {pin['layer']} at {axis} {along:.3f} um, {distance:.3f} um from the "
+                          f"{edge_of(pin, die)} edge; released on {row['layer']} at {axis} {row[axis]:.3f} um, "
                           f"{row['distance']:.3f} um from the {edge} edge")
     faults += stray_faults(edge, {row["name"] for row in rows}, pins, die)
     figure(f"{edge}_offset_um", f"{worst:.3f}")
-    ys = [row["y"] for row in rows]
+    values = [row[axis] for row in rows]
     report(not faults, f"{edge}_coordinates", head(faults) if faults else
-           f"{len(rows)} pins at the coordinates of run {run} (y {min(ys):.3f} to {max(ys):.3f} um, "
+           f"{len(rows)} pins at the coordinates of run {run} ({axis} {min(values):.3f} to {max(values):.3f} um, "
            f"{rows[0]['distance']:.3f} um from the edge)")
 
 
@@ -186,10 +189,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("table", help="committed pin table of the released layout")
+    parser.add_argument("--all-edges", action="store_true",
+                        help="hold the north and south pins to the table's coordinates too, on a die of its size")
     arguments = parser.parse_args()
 
     try:
-        run, table = read_table(arguments.table)
+        run, size, table = read_table(arguments.table)
     except (OSError, ValueError) as error:
         report(False, "read", f"pin table: {error}")
         summary()
@@ -202,10 +207,18 @@ def main():
     report(True, "read", f"{arguments.def_file} ({len(pins)} signal pins, die {die[2] - die[0]:g} x {die[3] - die[1]:g} um) "
            f"against {arguments.table} (run {run}: {counts})")
 
-    check_released("west", table["west"], pins, die, run)
-    check_released("east", table["east"], pins, die, run)
-    check_spread("north", table["north"], pins, die, EDGE_PITCH, run)
-    check_spread("south", table["south"], pins, die, CLOCK_PITCH, run)
+    if arguments.all_edges:
+        width, height = die[2] - die[0], die[3] - die[1]
+        same = abs(width - size[0]) <= TOLERANCE and abs(height - size[1]) <= TOLERANCE
+        report(same, "die", f"{width:g} x {height:g} um, " + ("as" if same else "not the") +
+               f" {size[0]:g} x {size[1]:g} um of run {run}")
+        for edge in ("west", "east", "north", "south"):
+            check_released(edge, table[edge], pins, die, run)
+    else:
+        check_released("west", table["west"], pins, die, run)
+        check_released("east", table["east"], pins, die, run)
+        check_spread("north", table["north"], pins, die, EDGE_PITCH, run)
+        check_spread("south", table["south"], pins, die, CLOCK_PITCH, run)
     listed = {row["name"] for rows in table.values() for row in rows}
     unlisted = sorted(set(pins) - listed)
     report(not unlisted, "ports_listed", f"not in the table: {head(unlisted)}" if unlisted else
