@@ -4,6 +4,8 @@
 # depends on a stage of a flow, so that no check rebuilds a layout. A run on
 # another copy of the derivative's stages names it with
 # COMPACT_CHECK_FLOW=FOLDER, and its views then go to COMPACT_VIEWS_DIR.
+# A later release on the same outline runs them with its own sources,
+# settings and pin table named by the variables below.
 
 COMPACT_CHECK_FLOW ?= $(COMPACT_DIR)
 COMPACT_CHECK_DIR ?= $(COMPACT_DIR)/checks
@@ -13,6 +15,14 @@ COMPACT_SYNTH_DIR ?= $(COMPACT_CHECK_FLOW)/synth
 # stages of that run guide the proof when the copy holds none.
 COMPACT_SYNTH_STAGES ?= $(or $(wildcard $(COMPACT_SYNTH_DIR)/stages),$(ECO_FLOW)/synth/stages)
 COMPACT_FLOW_SCRIPTS ?= flow
+COMPACT_CHECK_VARIANT ?= $(COMPACT_VARIANT)
+# the patched sources, the target that makes them, and their description
+COMPACT_SOURCE ?= eco-source
+COMPACT_SRC ?= $(ECO_SRC)
+COMPACT_DESIGN ?= eco/design.json
+# the pin table that the routed pins are held to, and the check's options
+COMPACT_PIN_TABLE ?= doc/pin_order.rst
+COMPACT_PIN_OPTIONS ?=
 COMPACT_STITCH_LOG ?= $(COMPACT_CHECK_FLOW)/place/place.log
 # the DEF that the floorplan and SLVT checks judge, and the one that their
 # self-tests derive faults from
@@ -31,7 +41,7 @@ compact_done = test -n "$(wildcard $(COMPACT_CHECK_FLOW)/$(1)/key.*)" \
 # the released targets, on the derivative's layout with its flow settings;
 # -o final keeps the release flow out, and -j 1 keeps each check's own steps
 # in order, since a negative reads what its check wrote
-compact_make_flags = --no-print-directory -k -j 1 -o final FLOW_VARIANT=$(COMPACT_VARIANT)
+compact_make_flags = --no-print-directory -k -j 1 -o final FLOW_VARIANT=$(COMPACT_CHECK_VARIANT)
 
 .PHONY: compact-checks compact-views compact-report-links compact-clock-report compact-clock-report-negative \
 	compact-clock-gate-report compact-xcheck compact-check-floorplan compact-check-slvt compact-check-selftest \
@@ -86,13 +96,13 @@ compact-clock-report-negative: compact-report-links
 	echo "compact-clock-report-negative: the report failed on insertion, skew and port registers, as it must"
 
 # the patched sources of release 1.1 in place of rtl/ and tb/
-compact_sources = XCHECK_DESIGN=eco/design.json XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_BENCH=$(ECO_SRC)/tb \
-	NLMS_LATENCY_DESIGN=eco/design.json NLMS_LATENCY_RTL=$(ECO_SRC)/rtl NLMS_LATENCY_BENCH=$(ECO_SRC)/tb
+compact_sources = XCHECK_DESIGN=$(COMPACT_DESIGN) XCHECK_RTL=$(COMPACT_SRC)/rtl XCHECK_BENCH=$(COMPACT_SRC)/tb \
+	NLMS_LATENCY_DESIGN=$(COMPACT_DESIGN) NLMS_LATENCY_RTL=$(COMPACT_SRC)/rtl NLMS_LATENCY_BENCH=$(COMPACT_SRC)/tb
 
-compact-xcheck: eco-source
+compact-xcheck: $(COMPACT_SOURCE)
 	$(MAKE) $(compact_make_flags) XCHECK_DIR=$(COMPACT_CHECK_DIR)/xcheck $(compact_sources) xcheck xcheck-negative
 
-compact-nlms-latency: eco-source
+compact-nlms-latency: $(COMPACT_SOURCE)
 	$(MAKE) $(compact_make_flags) NLMS_LATENCY_DIR=$(COMPACT_CHECK_DIR)/nlms-latency $(compact_sources) \
 		nlms-latency nlms-latency-negative
 
@@ -130,12 +140,12 @@ compact_stitch_lengths = $(COMPACT_CHECK_DIR)/scan/stitch_lengths.txt
 compact_stitch_lines = grep '^scan chain ' $(1) > $(2) && test "$$(wc -l < $(2))" -eq 16 \
 	|| { echo "compact checks: $(1) does not hold 16 stitching lines"; exit 1; }
 
-compact-scan-shift: eco-source
+compact-scan-shift: $(COMPACT_SOURCE)
 	@$(call compact_done,final)
 	mkdir -p $(COMPACT_CHECK_DIR)/scan
 	$(call compact_stitch_lines,$(COMPACT_STITCH_LOG),$(compact_stitch_lengths))
 	$(MAKE) $(compact_make_flags) SCAN_NETLIST=$(compact_final)/im2c.v SCAN_DIR=$(COMPACT_CHECK_DIR)/scan \
-		SCAN_STITCH_LOG=$(compact_stitch_lengths) SCAN_BENCH=$(ECO_SRC)/tb scan_shift scan_shift-negative
+		SCAN_STITCH_LOG=$(compact_stitch_lengths) SCAN_BENCH=$(COMPACT_SRC)/tb scan_shift scan_shift-negative
 
 # Lengths with chain 6 one flop longer must fail the trace on that chain
 # alone, and lengths without chain 15 must fail it too.
@@ -144,10 +154,10 @@ compact_stitch_negative = $(COMPACT_CHECK_DIR)/scan/stitch-negative
 # $(call compact_stitch_trace,LENGTHS,NAME): the scan shift with LENGTHS, which must fail, in its own folder
 compact_stitch_trace = rm -rf $(compact_stitch_negative)/$(2) && mkdir -p $(compact_stitch_negative)/$(2) && \
 	if $(MAKE) $(compact_make_flags) SCAN_NETLIST=$(compact_final)/im2c.v SCAN_DIR=$(compact_stitch_negative)/$(2) \
-		SCAN_STITCH_LOG=$(1) SCAN_BENCH=$(ECO_SRC)/tb scan_shift > $(compact_stitch_negative)/$(2).log 2>&1; then \
+		SCAN_STITCH_LOG=$(1) SCAN_BENCH=$(COMPACT_SRC)/tb scan_shift > $(compact_stitch_negative)/$(2).log 2>&1; then \
 		echo "compact-stitch-negative: the $(2) lengths passed"; exit 1; fi
 
-compact-stitch-negative: eco-source
+compact-stitch-negative: $(COMPACT_SOURCE)
 	@$(call compact_done,final)
 	mkdir -p $(compact_stitch_negative)
 	$(call compact_stitch_lines,$(COMPACT_STITCH_LOG),$(compact_stitch_negative)/lengths.txt)
@@ -169,9 +179,9 @@ compact-views-checks:
 
 compact_switch_inputs = SWITCH_DIR=$(COMPACT_CHECK_DIR)/switchsim SWITCH_NETLIST=$(compact_final)/im2c.v \
 	SWITCH_DEF=$(compact_final)/im2c.def SWITCH_SPEF=$(compact_final)/im2c.spef SWITCH_SPEF_DEF=$(compact_final)/im2c.def \
-	SWITCH_BENCH=$(ECO_SRC)/tb
+	SWITCH_BENCH=$(COMPACT_SRC)/tb
 
-compact-switch-sim: eco-source
+compact-switch-sim: $(COMPACT_SOURCE)
 	@$(call compact_done,final)
 	$(MAKE) $(compact_make_flags) $(compact_switch_inputs) switch_sim switch_sim-negative clock_stages
 
@@ -180,24 +190,26 @@ compact-switch-sim: eco-source
 # its negative. The derivative is laid out from that netlist, as release
 # 1.0 is from its own. The stages must come from the run that wrote that
 # netlist.
-compact-equiv: eco-source
+compact-equiv: $(COMPACT_SOURCE)
 	@$(call compact_done,final)
 	cmp $(COMPACT_SYNTH_DIR)/im2c.v $(COMPACT_SYNTH_STAGES)/../im2c.v \
 		|| { echo "compact-equiv: $(COMPACT_SYNTH_STAGES) is not of the netlist $(COMPACT_SYNTH_DIR)/im2c.v"; exit 1; }
 	$(MAKE) $(compact_make_flags) EQUIV_DIR=$(COMPACT_CHECK_DIR)/equiv EQUIV_DEF=$(compact_final)/im2c.def \
 		EQUIV_SYNTH=$(COMPACT_SYNTH_DIR)/im2c.v EQUIV_STAGES=$(COMPACT_SYNTH_STAGES) \
-		EQUIV_DESIGN=eco/design.json $(compact_equiv_settings) \
+		EQUIV_DESIGN=$(COMPACT_DESIGN) $(compact_equiv_settings) \
 		equiv-layout-rtl equiv equiv-layout-rtl-negative equiv-negative
 
 # The west and east pins of the routed DEF at release 1.0's coordinates,
 # as the committed pin table gives them (the east ones from the die edge),
 # the north pins in its order at 1.44 um and the clock pins at 4.32 um, each
-# group centred on its edge.
+# group centred on its edge. With --all-edges in COMPACT_PIN_OPTIONS every
+# pin is held to the table's coordinates, on a die of the table's size.
 compact_pin_dir = $(COMPACT_CHECK_DIR)/pins
+compact_pin_reference = $(COMPACT_PIN_TABLE)$(if $(COMPACT_PIN_OPTIONS), $(COMPACT_PIN_OPTIONS))
 
 compact-pin-coordinates:
 	@$(call compact_done,final)
-	python3 scripts/check_pin_coordinates.py $(compact_final)/im2c.def doc/pin_order.rst
+	python3 scripts/check_pin_coordinates.py $(compact_final)/im2c.def $(compact_pin_reference)
 
 # A copy of the routed DEF with tx_i[9] moved 36 nm along the west edge must
 # fail on the west pins alone, naming that pin.
@@ -208,7 +220,7 @@ compact-pin-coordinates-negative:
 		pin && match($$0, /\+ FIXED \( -?[0-9]+ -?[0-9]+ \)/) { split(substr($$0, RSTART, RLENGTH), f, " "); \
 			$$0 = substr($$0, 1, RSTART - 1) "+ FIXED ( " f[4] " " (f[5] - 36) " )" substr($$0, RSTART + RLENGTH); pin = 0; done = 1 } \
 		{ print } END { exit !done }' $(compact_final)/im2c.def > $(compact_pin_dir)/moved.def
-	if python3 scripts/check_pin_coordinates.py $(compact_pin_dir)/moved.def doc/pin_order.rst > $(compact_pin_dir)/moved.log; then \
+	if python3 scripts/check_pin_coordinates.py $(compact_pin_dir)/moved.def $(compact_pin_reference) > $(compact_pin_dir)/moved.log; then \
 		echo "compact-pin-coordinates-negative: the moved pin passed"; exit 1; fi
 	grep -F 'FAIL west_coordinates: ``tx_i[9]``' $(compact_pin_dir)/moved.log
 	test "$$(grep -c '^FAIL' $(compact_pin_dir)/moved.log)" -eq 1
