@@ -36,6 +36,32 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 read_def $stage_dir/im2c.def
 
+# SRAM_CLOCK_GATES=1 adds the SRAM gate item below. For its negative,
+# SRAM_CLOCK_GATE_BYPASS names a macro whose clock pin is moved from its
+# gate's output to the gate's input before timing.
+set sram_gates_checked [expr {[info exists ::env(SRAM_CLOCK_GATES)] && $::env(SRAM_CLOCK_GATES) eq "1"}]
+if {[info exists ::env(SRAM_CLOCK_GATE_BYPASS)] && $::env(SRAM_CLOCK_GATE_BYPASS) ne ""} {
+    set bypassed ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $::env(SRAM_CLOCK_GATE_BYPASS)} {
+            set bypassed $inst
+        }
+    }
+    if {$bypassed eq ""} {
+        error "clock report: no macro $::env(SRAM_CLOCK_GATE_BYPASS) to bypass"
+    }
+    set macro_clock [$bypassed findITerm clk]
+    set gate_input ""
+    foreach iterm [[$macro_clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate_input [[[$iterm getInst] findITerm CLK] getNet]
+        }
+    }
+    $macro_clock disconnect
+    $macro_clock connect $gate_input
+    puts "clock report: $::env(SRAM_CLOCK_GATE_BYPASS)/clk moved to [$gate_input getName], ahead of its gate"
+}
+
 # The port budgets in the constraints refer to the mean arrival, which needs
 # the parasitics; the SPEF is read again after the loads that the
 # constraints set.
@@ -162,6 +188,148 @@ figure pclk_insertion_mean_ps [expr {[tcl::mathop::+ {*}$pclk_late] / [llength $
 figure pclk_skew_ps [expr {[lindex $pclk_sorted end] - [lindex $pclk_sorted 0]}]
 
 set missed {}
+
+# Each SRAM clock pin must be driven by a clock gate of its own wrapper that
+# drives nothing else, and the gate's clock input must be a net that feeds
+# register leaves, so the pin sits at the depth of those leaves' registers.
+# Depth counts the cells from the clk_core root.
+proc net_driver {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc clock_input {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] in {A CLK}} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+set clock_roots [lmap pin [get_property [get_clocks clk_core] sources] {get_full_name $pin}]
+set net_depth {}
+proc clock_depth {pin} {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $::net_depth $name]} {
+        return [dict get $::net_depth $name]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        set depth -1
+    } elseif {[get_full_name $driver] in $::clock_roots} {
+        set depth 0
+    } else {
+        set input [clock_input [$driver instance]]
+        set depth [expr {$input eq "" ? -1 : [clock_depth $input]}]
+        if {$depth >= 0} {
+            incr depth
+        }
+    }
+    dict set ::net_depth $name $depth
+    return $depth
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+if {$sram_gates_checked} {
+    set register_names {}
+    foreach pin $register_pins {
+        dict set register_names [get_full_name $pin] 1
+    }
+    set gate_misses {}
+    set gates_used {}
+    set gated 0
+    set offsets {}
+    foreach pin $sram_pins {
+        set macro [plain [get_full_name [$pin instance]]]
+        set net [get_nets -of_objects $pin]
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            lappend gate_misses "$macro/clk has no driver"
+            continue
+        }
+        set gate [$driver instance]
+        set gate_name [plain [get_full_name $gate]]
+        set master [get_property $gate ref_name]
+        if {![string match "ICG*" $master]} {
+            lappend gate_misses "$macro/clk is driven by $gate_name ($master), not a clock gate"
+            continue
+        }
+        set others [expr {[llength [get_pins -of_objects $net]] - 2}]
+        set wrapper [regsub {\.u_macro$} $macro ""]
+        if {$others != 0} {
+            lappend gate_misses "$macro/clk shares its gate $gate_name with $others other pins"
+            continue
+        }
+        if {[string first "$wrapper." $gate_name] != 0 || [dict exists $gates_used $gate_name]} {
+            lappend gate_misses "$macro/clk is behind $gate_name, not the gate of its own wrapper"
+            continue
+        }
+        dict set gates_used $gate_name 1
+        set input_net [get_nets -of_objects [clock_input $gate]]
+        set leaves 0
+        set leaf_registers {}
+        foreach load [get_pins -of_objects $input_net] {
+            if {[get_property $load direction] ne "input" || [$load instance] eq $gate} {
+                continue
+            }
+            set registers {}
+            foreach output [get_pins -of_objects [$load instance] -filter "direction == output"] {
+                foreach sink [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output]] {
+                    if {[dict exists $register_names [get_full_name $sink]]} {
+                        lappend registers $sink
+                    }
+                }
+            }
+            if {[llength $registers] > 0} {
+                incr leaves
+                lappend leaf_registers {*}$registers
+            }
+        }
+        set input_name [plain [get_full_name $input_net]]
+        if {$leaves == 0} {
+            lappend gate_misses "$macro/clk: gate $gate_name takes its clock from $input_name, which feeds no register leaf"
+            continue
+        }
+        set depth [clock_depth $pin]
+        set leaf_depths [lsort -unique -integer [lmap register $leaf_registers {clock_depth $register}]]
+        set late [lindex [dict get $late_by_pin [get_full_name $pin]] 1]
+        set leaf_late [lmap register $leaf_registers {lindex [dict get $late_by_pin [get_full_name $register]] 1}]
+        set offset [expr {$late - [mean $leaf_late]}]
+        puts [format "sram gate: %s/clk behind %s (%s), clock from %s, depth %d; arrival %.1f ps, %d registers on its %d sibling leaves %.1f to %.1f ps (depth %s), %+.1f ps from their mean" \
+            $macro $gate_name $master $input_name $depth $late [llength $leaf_registers] $leaves \
+            [tcl::mathfunc::min {*}$leaf_late] [tcl::mathfunc::max {*}$leaf_late] [join $leaf_depths ,] $offset]
+        if {$depth < 0 || $leaf_depths ne [list $depth]} {
+            lappend gate_misses "$macro/clk at depth $depth, its sibling leaves' registers at [join $leaf_depths ,]"
+            continue
+        }
+        lappend offsets [expr {abs($offset)}]
+        incr gated
+    }
+    figure sram_gated_pins $gated
+    if {[llength $offsets] > 0} {
+        figure sram_gate_offset_max_ps [tcl::mathfunc::max {*}$offsets]
+    }
+    if {[llength $gate_misses] > 0} {
+        foreach miss $gate_misses {
+            puts "sram gate miss: $miss"
+        }
+        lappend missed "[llength $gate_misses] of 16 SRAM clock pins not behind their own gate at leaf depth"
+    }
+}
+
 if {$insertion_max > $insertion_limit} {
     lappend missed [format "insertion %.1f ps over %s ps" $insertion_max $insertion_limit]
 }
@@ -175,3 +343,6 @@ if {[llength $missed] > 0} {
     error "clock report: $mode $corner misses: [join $missed {; }]"
 }
 puts "clock report: $mode $corner meets insertion $insertion_limit ps, skew $skew_limit ps, port spread $port_limit ps"
+if {$sram_gates_checked} {
+    puts "clock report: $mode $corner has each of the 16 SRAM clock pins behind its own gate at leaf depth"
+}
