@@ -206,6 +206,7 @@ include eco/checks.mk
 include compact/layout.mk
 include compact/checks.mk
 include compact_lp/source.mk
+include compact_lp/checks.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's
 # SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)
