@@ -921,12 +921,21 @@ names)::
 west edge in a copy of that DEF and fails unless the check fails on
 ``west_coordinates`` alone, naming that pin.
 
+With ``--all-edges`` the check holds a layout on release 2.0's outline to
+release 2.0's own table (``doc/pin_order_compact.rst``) on every edge. A
+``die`` item compares the die size with the table's, and ``north_coordinates``
+and ``south_coordinates`` replace the order items, with the same rule as the
+west pins (x along the edge, within 0.5 nm, and the distance from it)::
+
+    python3 scripts/check_pin_coordinates.py build/compact_lp/final/im2c.def doc/pin_order_compact.rst --all-edges
+
 Limits of this check:
 
 - Pins are taken at their placement point, as the pin table gives them, and
   by their one shape.
-- The north and clock pins are held to their order, pitch and centring, not
-  to coordinates, since the derivative spreads them on its shorter edges.
+- Without ``--all-edges`` the north and clock pins are held to their order,
+  pitch and centring, not to coordinates, since the derivative spreads them
+  on its shorter edges.
 
 Checks of the derivative
 ------------------------
@@ -984,8 +993,90 @@ holds no key.
        wrote it (``COMPACT_SYNTH_STAGES``), patched RTL
    * - ``compact-pin-coordinates``, ``compact-pin-coordinates-negative``
      - the pin coordinate check above and its negative
-     - routed DEF, ``doc/pin_order.rst``
+     - routed DEF, ``COMPACT_PIN_TABLE`` (``doc/pin_order.rst``)
 
 ``make compact-pin-table RUN_NAME=RUN`` writes the derivative's own pin table,
 ``doc/pin_order_compact.rst``, from its routed DEF with
 ``scripts/pin_table.py``.
+
+Checks of release 2.1
+---------------------
+
+Release 2.1 (``im2c_compact_lp``) runs every check of the derivative on its
+own layout. ``compact_lp/checks.mk`` calls the derivative's targets with
+release 2.1's values of their variables, so the recipes are the same ones.
+``make compact-lp-X`` runs ``compact-X`` in that way, and ``make
+compact-lp-checks`` runs ``compact-checks`` and then the three negatives
+below, and fails if one of them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable of ``compact/checks.mk``
+     - Release 2.0
+     - Release 2.1
+   * - ``COMPACT_CHECK_FLOW``, ``COMPACT_CHECK_DIR``, ``COMPACT_VIEWS_DIR``
+     - ``build/compact``, ``build/compact/checks``, ``build/compact/views``
+     - ``COMPACT_LP_CHECK_FLOW`` (``build/compact_lp``), ``COMPACT_LP_CHECK_DIR``
+       (``build/compact_lp/checks``), ``COMPACT_LP_VIEWS_DIR``
+       (``build/compact_lp/views``)
+   * - ``COMPACT_CHECK_VARIANT``
+     - ``flow/compact.tcl``
+     - ``COMPACT_LP_VARIANT`` (``flow/compact_lp.tcl``)
+   * - ``COMPACT_SOURCE``, ``COMPACT_SRC``, ``COMPACT_DESIGN``
+     - ``eco-source``, ``build/eco/src``, ``eco/design.json``
+     - ``compact-lp-source``, ``build/compact_lp/src``, ``compact_lp/design.json``
+   * - ``COMPACT_SYNTH_STAGES``
+     - the stages of the copied synthesis run
+     - ``synth/stages`` of release 2.1's own synthesis, with no fallback
+   * - ``COMPACT_PIN_TABLE``, ``COMPACT_PIN_OPTIONS``
+     - ``doc/pin_order.rst``, none
+     - ``doc/pin_order_compact.rst``, ``--all-edges``
+
+The clock reports of release 2.1 run with ``SRAM_CLOCK_GATES=1``, which adds
+one item to each. ``scripts/clock_report.tcl`` then follows each of the 16
+SRAM clock pins to its driver. The pin passes when that driver is a clock
+gate of the macro's own wrapper that drives nothing else, and when the net
+on the gate's clock input also feeds register leaves (cells whose outputs
+clock registers) whose registers lie at the pin's depth, counted in cells
+from the ``clk_core`` root. For each pin the report prints the gate, its
+master, its clock input net, the pin's arrival and the range of the
+registers on the sibling leaves. ``flow/clock_gate_report.tcl`` lists each
+SRAM gate with its enable net and the setup and hold slack of its enable.
+It traces the enable and the macro's ``ce_in`` back through buffers and
+inverters, and fails unless they meet at one source, the test enable comes from
+``scan_en``, and both slacks are timed and not negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Must fail on
+   * - ``compact-lp-pin-edges-negative``
+     - a copy of the routed DEF with ``apb_paddr[3]`` moved 36 nm along the
+       north edge, and one with ``clk_b`` moved 36 nm along the south edge,
+       each on that pin alone
+   * - ``compact-lp-sram-gates-negative``
+     - release 2.1's layout with the clock pin of
+       ``COMPACT_LP_BYPASSED_SRAM`` (``u_capture.banks[3].u_sram.u_macro``)
+       moved onto its gate's clock input before timing, in func_A at SS, on
+       that pin alone
+   * - ``compact-lp-ungated-negative``
+     - release 2.0's layout (``COMPACT_LP_UNGATED_FLOW``, ``build/compact``),
+       whose SRAM clock pins hang on leaf buffers, in both reports in func_A
+       at SS, on all 16 pins
+
+Release 2.0's negative of the pin check (``tx_i[9]`` moved on the west edge)
+also runs with ``--all-edges`` and must fail on that pin alone.
+
+Limits of the SRAM gate items:
+
+- The enable is compared with ``ce_in`` by structure (one source through
+  buffers and inverters, in the same polarity), not by a proof. The
+  equivalence check covers the function.
+- Neither item checks where the gate is placed, and the SRAM pins' offset
+  from the registers of their sibling leaves is printed (with its largest
+  value as ``sram_gate_offset_max_ps``) but held only to the insertion and
+  skew limits of the whole tree.
+- Both run in func_A and func_B. In shift the gates pass every edge, since
+  their test enable is held high.
