@@ -1,10 +1,7 @@
-# Own checks of release 2.1 (im2c_compact_lp). Every check of release 2.0
-# runs through compact/checks.mk on release 2.1's layout, with the twice
-# patched sources, release 2.1's settings, and every pin held to release
-# 2.0's pin table. The clock reports add the SRAM gate item, and the targets
-# here add the negatives of what is new. A run on another copy of the
-# layout names it with COMPACT_LP_CHECK_FLOW=FOLDER and writes its views to
-# COMPACT_LP_VIEWS_DIR.
+# Release 2.1 runs release 2.0's own checks through compact/checks.mk on its
+# own layout, sources and settings, with every pin held to release 2.0's pin
+# table. The negatives below cover what is new. A run on another copy of the
+# layout names it with COMPACT_LP_CHECK_FLOW=FOLDER.
 
 COMPACT_LP_CHECK_FLOW ?= $(COMPACT_LP_DIR)
 COMPACT_LP_CHECK_DIR ?= $(COMPACT_LP_DIR)/checks
