@@ -13,13 +13,32 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the flops. They are taken off before the tree and hung on leaves of
 # the register tree after it.
+#
+# With sram_clock_gates set, each macro is clocked through a clock gate of
+# its own in the RTL. The gate's clock input is taken off instead, and the
+# gate stands in for the leaf buffer below.
 set block [ord::get_db_block]
+set sram_clock_gates [flow_setting sram_clock_gates 0]
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set pin [$inst findITerm clk]
+    if {$sram_clock_gates} {
+        set gate ""
+        foreach driver [[$pin getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "clock tree: no clock gate drives [$inst getName]/clk"
+        }
+        dict set sram_gates [$inst getName] [$gate getName]
+        set pin [$gate findITerm CLK]
+    }
     set root [$pin getNet]
     set neighbours {}
     foreach load [$root getITerms] {
@@ -31,7 +50,11 @@ foreach inst [$block getInsts] {
     dict set sram_clocks [$inst getName] $neighbours
     $pin disconnect
 }
-puts "clock tree: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+if {$sram_clock_gates} {
+    puts "clock tree: [dict size $sram_clocks] SRAM clock gates taken off the tree"
+} else {
+    puts "clock tree: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+}
 
 # one tree for each clock root, SLVT buffers only
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -73,6 +96,20 @@ dict for {name neighbours} $sram_clocks {
         error "clock tree: no register leaf found for $name"
     }
     set parent [[$best findITerm A] getNet]
+    if {$sram_clock_gates} {
+        set gate [$block findInst [dict get $sram_gates $name]]
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $gate swapMaster [$db findMaster [flow_setting sram_gate_cell ICGx4_ASAP7_75t_SL]]
+        $gate setDoNotTouch $kept
+        [$gate findITerm CLK] connect $parent
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        puts [format "clock tree: %s behind %s (%s) from %s, beside %s (%.1f um)" \
+            $name [$gate getName] [[$gate getMaster] getName] [$parent getName] [$best getName] \
+            [ord::dbu_to_microns $best_distance]]
+        continue
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
     set leaf [odb::dbNet_create $block "clknet_sram_$index"]
     $leaf setSigType CLOCK
@@ -86,6 +123,57 @@ dict for {name neighbours} $sram_clocks {
     incr index
 }
 detailed_placement
+
+# Shift balance
+# In shift both trees run on scan_clk. The tree builder gives scan_clk a small
+# tree of its own and hangs the two test multiplexers at different depths of
+# it, which clocked the APB registers behind the core's crossing registers.
+# With shift_balance set, both scan inputs go on the net of the core's, the
+# buffers left without a load go, and the cells of shift_apb_delay are
+# chained ahead of the APB multiplexer's scan input.
+if {[flow_setting shift_balance 0]} {
+    set core_scan [[$block findInst u_clk_mux.u_core_test_mux.u_path1] findITerm A]
+    set apb_scan [[$block findInst u_clk_mux.u_pclk_test_mux.u_path1] findITerm A]
+    set scan_root [$core_scan getNet]
+    set old_net [$apb_scan getNet]
+    set apb_mux [$apb_scan getInst]
+    set kept [$apb_mux isDoNotTouch]
+    $apb_mux setDoNotTouch 0
+    $apb_scan disconnect
+    $apb_scan connect $scan_root
+    set removed 0
+    while {$old_net ne "NULL" && $old_net ne $scan_root && [llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        set buffer [$driver getInst]
+        if {![string match "BUF*" [[$buffer getMaster] getName]]} {
+            break
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        incr removed
+        set old_net $input_net
+    }
+    lassign [$apb_mux getLocation] apb_x apb_y
+    set chain_net $scan_root
+    set index 0
+    foreach cell [flow_setting shift_apb_delay {}] {
+        set delay [odb::dbInst_create $block [$db findMaster $cell] "clkdly_shift_apb_$index"]
+        set net [odb::dbNet_create $block "clknet_shift_apb_$index"]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect $chain_net
+        [$delay findITerm Y] connect $net
+        $delay setLocation $apb_x $apb_y
+        $delay setPlacementStatus PLACED
+        set chain_net $net
+        incr index
+    }
+    $apb_scan disconnect
+    $apb_scan connect $chain_net
+    $apb_mux setDoNotTouch $kept
+    detailed_placement
+    puts "clock tree: shift balance, APB scan input on [$scan_root getName] with $index delay cells, $removed scan_clk buffers removed"
+}
 
 # new tree and repair cells on the clock path stay SLVT
 source flow/clock_cells.tcl
