@@ -43,3 +43,9 @@ compact-lp-signoff: compact-lp
 	status=0; signoff run signoff/im2c_compact_lp.toml -D flow=$(COMPACT_LP_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-lp-checks || status=1; \
 	exit $$status
+
+# the README's picture: release 2.1's routed layout as flow/picture.tcl draws
+# it, in 32 colours to stay small
+.PHONY: compact-lp-picture
+compact-lp-picture: compact-lp
+	convert $(COMPACT_LP_DIR)/final/im2c.png -colors 32 doc/im2c_compact_lp_routed.png
