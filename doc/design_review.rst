@@ -10,7 +10,10 @@ worked through in the same way but not by a separate review. A review of the
 plan for release 1.1 (the overrun clear and the port buffers beside their
 pins) added the cases E1 to E4, and a review of the plan for the derivative
 ``im2c_compact`` (release 2.0, the same function in 80% of the die area)
-added D1 to D5. The last column names the testbench run (``+test=NAME``)
+added D1 to D5. A review of the plan for release 2.1 (the SRAM clocks gated
+by their own enables, more register gating and the shift trees balanced, on
+release 2.0's outline) added P1 to P3. The last column names the testbench
+run (``+test=NAME``)
 or the layout run that covers the case. A run that is not yet in place says
 so.
 
@@ -322,3 +325,45 @@ so.
        INVx8 in place of INVx4, worst pin 3.7 ps in place of 4.5 ps) and
        the switch simulation on the routed derivative
        (``make compact-switch-sim``, run ``signoff-12``: 405 ps, pending)
+   * - P1
+     - Tree stage. The released stage takes each macro's clock pin off
+       ``clk_core`` and hangs it on a copy of the nearest register leaf,
+       found among the flops on that net. Behind a gate in the wrapper the
+       macro's net is the gate's output, with no flop on it, so the stage
+       would stop, and hanging the pin on a leaf would bypass the gate.
+     - high
+     - A flow setting, off by default (``sram_clock_gates``): the stage
+       takes each SRAM gate's clock input off ``clk_core``, drives it after
+       the tree from the parent net of the nearest register leaf, and places
+       the gate beside the macro's clock pin.
+     - Clock report with the SRAM gate item (``make compact-lp-clock-report``:
+       16 of 16 pins behind their own gates, at most 12.0 ps from their
+       sibling registers at SS, run ``compact-lp-01``); equivalence of the
+       routed netlist with the twice-patched RTL (``make compact-lp-equiv``);
+       the released DEFs rebuilt byte for byte from a clean checkout (run
+       ``release-05``)
+   * - P2
+     - Gate size. An ICGx2 at the macro's 30 fF rises about 18 ps later than
+       the released leaf, which would move the macros, already the latest
+       sinks, later still, cost the SRAM inputs hold and shorten the phase at
+       the macro pins.
+     - medium
+     - The gate is sized on the first tree (``sram_gate_cell``), and the
+       phase floor is measured again on release 2.1's tree.
+     - Gate sizes swapped on the first tree (run ``compact-lp-01``: ICGx8DC,
+       7 ps behind the registers' mean at SS against 28 ps for an ICGx4);
+       clock report; sign-off hold at FF; switch simulation
+       (``make compact-lp-switch-sim``)
+   * - P3
+     - Shift target. Release 2.0's 127 and 166 ps are the FF hold check's
+       derated launch and capture; nominal they are 133.7 and 158.1 ps. The
+       trees share only the way from the ``scan_clk`` pin to the test
+       multiplexers, so even balanced trees differ by the derate.
+     - low
+     - The target is the nominal arrival at FF (within about 2 ps), at least
+       12 ps of shift hold on those endpoints at FF before the repair after
+       routing, and at most 100 hold buffers added by that repair.
+     - ``scripts/shift_balance.tcl`` and the flow's hold report before and
+       after the last repair (run ``compact-lp-01``: the trees' means 1.4 ps
+       apart at FF on one layout, but -0.5 ps before the repair and 634
+       buffers on release 2.1's, pending)

@@ -915,3 +915,95 @@ nets again. In run ``compact-03`` it found 53 endpoints (the status and
 core-access crossings into the APB registers) and inserted 961 hold
 buffers; setup in func_A at SS went from +26.4 to +18.7 ps in the flow's
 extraction.
+
+Release 2.1 (``im2c_compact_lp``)
+---------------------------------
+
+Release 2.1 keeps release 2.0's die, pins, SRAM places and orientations and
+power grid, and gates the SRAM clocks and the rest of the register banks
+that load in at most half of the cycles. Its sources are release 1.1's with
+a second RTL patch (Release 2.1 sources, in ``compact_lp/``), synthesized by
+the released script and laid out by ``make compact-lp`` into
+``build/compact_lp`` with release 2.0's settings and those of
+``flow/compact_lp.tcl``. Every new setting defaults to the released
+behaviour, so ``make final``, ``make eco`` and ``make compact`` still give
+their DEFs byte for byte. The first layouts are recorded in run
+``compact-lp-01``.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock with the macro's ``ce``, with
+``scan_en`` on the test enable. The gate stands in for the leaf buffer that
+release 2.0's tree stage gives each macro: with ``sram_clock_gates`` set, the
+stage takes the gate's clock input off ``clk_core`` before the tree, drives
+it afterwards from the parent net of the register leaf nearest to the
+macro's clock pin, and places the gate beside that pin. The gate is then one
+stage below the register leaves' parents, like the leaves themselves.
+
+The gate is sized for the macro's clock pin on the first tree. An ICGx4
+clocked the macros 28 ps behind the registers' mean at SS, against 13 ps for
+release 2.0's leaves, and shortened the high phase at the macro pins by
+3 ps. The ICGx8DC clocks them 7 ps behind at SS and 3 ps at FF, with a
+405.7 ps high phase, and release 2.1 takes it (``sram_gate_cell``). In the
+routed layout every macro pin sits behind its own gate at most 12.0 ps from
+its sibling registers (clock report).
+
+Register gates
+~~~~~~~~~~~~~~
+
+Six gates placed in the RTL put 530 more bits behind a gate: the APB
+registers, the APB transfer bank, the core access's request and answer
+banks, both overrun counts and ``frame_update`` (the taps' real-part update
+enables), which synthesis leaves ungated. Register bits behind a gate rise
+from 6,110 to 6,640 of 8,294. The Farrow's ``factor`` keeps its clock, since
+its enable would stay open while samples arrive. The patch notes give each
+gate's enable, its loads per cycle and the banks left ungated with their
+reasons.
+
+Clock switch
+~~~~~~~~~~~~
+
+The timing-driven placer puts the clock switch where its small nets pull it.
+Once the APB registers sat behind a gate of their own, it went 50 um north
+of release 2.0's place, and insertion at SS rose to 422 ps. Release 2.1
+holds the switch's 15 cells of the clock path, its two gates included, at
+release 2.0's place (100.0, 73.0 um) through global placement
+(``clock_switch_at``), and legalizes them with the rest.
+
+Shift trees
+~~~~~~~~~~~
+
+In shift both trees run on ``scan_clk``. The tree builder gives ``scan_clk``
+a small tree of its own and hangs the APB test multiplexer two to six
+buffers deeper than the core's, which is where release 2.0's 24 ps between
+the crossing registers came from. With ``shift_balance`` set, the tree stage
+puts both multiplexers' scan inputs on the core's net, removes the buffers
+left without a load, and chains buffers of ``shift_apb_cells`` ahead of the
+APB multiplexer's scan input while each one lowers the latest capture after
+its launch over the register pairs between the two trees, either way. These
+are nominal shift arrivals on the placed tree at SS. On release 2.1's tree
+the stage found 516 pairs and stopped at four BUFx4 with 19.1 ps.
+
+The two trees' means are no guide. With them 1.4 ps apart at FF, the
+pclk-side registers of the crossings, which sit behind clock gates that the
+tree builder hangs late, were still clocked 14 ps after the core's launching
+registers. One delay on one tree's scan path moves every pair in one
+direction alike, so it cannot take out the spread between gated and ungated
+branches of both trees.
+
+The flow's constraints clock the core through the switch, about 45 ps later
+at SS than ``scan_clk`` reaches it in shift. With the trees balanced, the
+hold repair of the tree and route stages would pad every path from the APB
+registers into the core for a skew that shift does not have, which cost
+about 170 um2 of hold buffers. With ``shift_balance`` set, the flow's
+constraints leave hold between the trees to the repair after routing in the
+shift constraints, which aims at the route stage's 10 ps
+(``shift_hold_margin``).
+
+Before that repair, shift hold at FF reads -0.5 ps in the flow's
+extraction with 66 endpoints under 10 ps, and the repair adds 634 hold
+buffers, against +2.9 ps and 960 buffers in release 2.0. The plan's 12 ps
+before the repair and at most 100 buffers are missed (``signoff/pending``).
+The repair inserts hold buffers on many more endpoints than it reports under
+its aim: at 12 ps it added 775 buffers for one endpoint at 11.8 ps.

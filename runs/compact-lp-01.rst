@@ -57,6 +57,14 @@ The ICGx8DC has the same area as the ICGx5p33DC and the lowest offset and
 the longest high phase, so release 2.1 takes it (``sram_gate_cell``). Its
 clock pin is 5.94 fF against 2.20 fF for the ICGx4.
 
+The table was read by the steps that ``scripts/sram_gate_sizes.tcl`` now
+holds, before the script was committed, on the first tree (its DEF was
+overwritten by the next layout). The committed script on release 2.1's own
+tree (``build/compact_lp/cts``) reads the mean offset as +17.1 ps for an
+ICGx4, +14.3 ps for an ICGx5 and +3.8 ps for the ICGx8DC at SS, and +7.3,
++6.4 and +0.7 ps at FF, with high phases of 403.6, 404.9 and 406.5 ps at
+SS.
+
 Clock switch
 ------------
 
