@@ -35,6 +35,24 @@ im2c_compact,setup_slack_ns,0.027412
 im2c_compact,synth_cells,47624
 im2c_compact,timed_endpoints,54322
 im2c_compact,wire_length_um,324187
+im2c_compact_lp,bench_cycles_per_ref_sample,4
+im2c_compact_lp,bench_cycles_per_rx_sample,8
+im2c_compact_lp,bench_rx_latency_cycles,2
+im2c_compact_lp,bench_workload_end_ns,6990
+im2c_compact_lp,bench_workload_start_ns,190
+im2c_compact_lp,cell_area_um2,8096.42
+im2c_compact_lp,core_area_um2,24383
+im2c_compact_lp,die_area_um2,25770.8
+im2c_compact_lp,excepted_endpoints,2242
+im2c_compact_lp,exceptions,24
+im2c_compact_lp,hold_slack_ns,0.013639
+im2c_compact_lp,max_delays_ns,0.8138
+im2c_compact_lp,period_ns,0.8138
+im2c_compact_lp,power_mw,45.6156
+im2c_compact_lp,setup_slack_ns,0.036455
+im2c_compact_lp,synth_cells,47635
+im2c_compact_lp,timed_endpoints,54388
+im2c_compact_lp,wire_length_um,320238
 im2c_eco,bench_cycles_per_ref_sample,4
 im2c_eco,bench_cycles_per_rx_sample,8
 im2c_eco,bench_rx_latency_cycles,2
