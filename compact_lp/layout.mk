@@ -49,3 +49,26 @@ compact-lp-signoff: compact-lp
 .PHONY: compact-lp-picture
 compact-lp-picture: compact-lp
 	convert $(COMPACT_LP_DIR)/final/im2c.png -colors 32 doc/im2c_compact_lp_routed.png
+
+include tools/compact_lp_reports.mk
+
+# Nominal shift arrivals of both trees and of the registers at the ends of
+# the paths between them, at FF on the routed layout (STAGE=cts: the placed
+# tree); and the SRAM clock pins against the registers for each gate size
+# on the placed tree, at SS and FF.
+COMPACT_LP_REPORT_STAGE ?= final
+COMPACT_LP_GATE_CELLS ?= ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+
+.PHONY: compact-lp-shift-balance compact-lp-gate-sizes
+compact-lp-shift-balance:
+	mkdir -p $(COMPACT_LP_DIR)/reports
+	FLOW_DIR=$(COMPACT_LP_DIR) STAGE=$(COMPACT_LP_REPORT_STAGE) CORNER=FF \
+		$(call compact_lp_report,scripts/shift_balance.tcl,$(COMPACT_LP_DIR)/reports/shift_balance_$(COMPACT_LP_REPORT_STAGE).log)
+	grep '^FIGURE' $(COMPACT_LP_DIR)/reports/shift_balance_$(COMPACT_LP_REPORT_STAGE).log
+
+compact-lp-gate-sizes:
+	mkdir -p $(COMPACT_LP_DIR)/reports
+	for corner in SS FF; do \
+		DEF=$(COMPACT_LP_DIR)/cts/im2c.def CORNER=$$corner CELLS="$(COMPACT_LP_GATE_CELLS)" \
+		$(call compact_lp_report,scripts/sram_gate_sizes.tcl,$(COMPACT_LP_DIR)/reports/gate_sizes_$$corner.log) || exit 1; \
+		grep '^registers\|^FIGURE' $(COMPACT_LP_DIR)/reports/gate_sizes_$$corner.log; done

@@ -363,7 +363,7 @@ so.
      - The target is the nominal arrival at FF (within about 2 ps), at least
        12 ps of shift hold on those endpoints at FF before the repair after
        routing, and at most 100 hold buffers added by that repair.
-     - ``scripts/shift_balance.tcl`` and the flow's hold report before and
-       after the last repair (run ``compact-lp-01``: the trees' means 1.4 ps
-       apart at FF on one layout, but -0.5 ps before the repair and 634
-       buffers on release 2.1's, pending)
+     - ``make compact-lp-shift-balance`` and the flow's hold report before
+       and after the last repair (run ``compact-lp-01``: on release 2.1's
+       layout the trees' means 5.6 ps apart at FF, -0.5 ps before the repair
+       and 634 buffers added, all three pending)

@@ -1001,9 +1001,12 @@ constraints leave hold between the trees to the repair after routing in the
 shift constraints, which aims at the route stage's 10 ps
 (``shift_hold_margin``).
 
-Before that repair, shift hold at FF reads -0.5 ps in the flow's
-extraction with 66 endpoints under 10 ps, and the repair adds 634 hold
-buffers, against +2.9 ps and 960 buffers in release 2.0. The plan's 12 ps
-before the repair and at most 100 buffers are missed (``signoff/pending``).
+On the routed layout the two trees' mean nominal arrivals in shift lie
+5.6 ps apart at FF (``make compact-lp-shift-balance``), the APB tree's
+later, against the plan's 2 ps. Before the repair after routing, shift hold
+at FF reads -0.5 ps in the flow's extraction with 66 endpoints under 10 ps,
+and the repair adds 634 hold buffers, against +2.9 ps and 960 buffers in
+release 2.0. The plan's 12 ps before the repair and at most 100 buffers are
+missed as well (``signoff/pending``).
 The repair inserts hold buffers on many more endpoints than it reports under
 its aim: at 12 ps it added 775 buffers for one endpoint at 11.8 ps.

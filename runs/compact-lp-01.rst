@@ -179,6 +179,11 @@ The last layout, committed at 7c7d696, is release 2.1's::
      - +15.0
      - 16,667
 
+``make compact-lp-shift-balance`` on the routed layout read the two
+trees' mean nominal arrivals in shift at FF 5.6 ps apart (core 173.3 ps,
+APB 178.9 ps), +5.6 ps from the core's launching registers to the APB
+registers that capture from them, and -6.8 ps the other way.
+
 The clock report of the routed layout read 354.6 ps of insertion, 40.0 ps of
 skew and 24.9 ps of port register spread in func_A at SS, with every SRAM
 pin behind its own gate, at most 12.0 ps from its sibling registers. The
