@@ -97,7 +97,8 @@ compact-lp-sram-gates-negative:
 # fail the SRAM gate item of both reports on all sixteen pins.
 compact_lp_ungated_dir = $(COMPACT_LP_CHECK_DIR)/ungated
 
-compact-lp-ungated-negative:
+# release 2.0's layout is built first where the check reads its own folder
+compact-lp-ungated-negative: $(if $(filter $(COMPACT_DIR),$(COMPACT_LP_UNGATED_FLOW)),compact)
 	@$(call compact_lp_done,$(COMPACT_LP_UNGATED_FLOW))
 	$(call compact_lp_links,$(COMPACT_LP_UNGATED_FLOW),$(compact_lp_ungated_dir))
 	if $(MAKE) $(compact_lp_report_flags) FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_DIR=$(compact_lp_ungated_dir) \
