@@ -12,6 +12,65 @@ the layout of run ``final-07`` and the sign-off run ``signoff-05``, which
 built it again from a clean checkout of commit e725318 and signed it off,
 unless a table names another run.
 
+Release 2.1 (``im2c_compact_lp``)
+---------------------------------
+
+Release 2.1 is release 1.1's function on release 2.0's layout plan, with the
+SRAM clocks gated by the SRAMs' own enables and more register banks gated
+(the physical design document, section "Release 2.1"). The die, every pin's
+coordinates, the supply pins and the scan ports are release 2.0's, so the
+block drops into release 2.0's place unchanged. Its figures come from the
+layout of run ``compact-lp-01``, rebuilt in a fresh clone of the release
+commit, and from the sign-off run ``signoff-13`` and the project's own checks
+in that clone (``make compact-lp-signoff``).
+
+.. list-table:: What release 2.1 changes for the chip
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 2.1
+   * - outline, pins, supply pins
+     - release 2.0's; every pin at release 2.0's coordinates on all four
+       edges (``make compact-lp-pin-coordinates``)
+   * - power in the func_A workload at SS
+     - 45.62 mW against release 2.0's 98.23 mW (sign-off ``power``, run
+       ``signoff-13``); by part, the SRAMs 28.85 mW (80.60), the clock
+       network 4.39 mW (5.02), the registers 5.31 mW (5.23), the logic
+       7.06 mW (7.38) and leakage 2.79 mW (2.83). The workload starts no
+       capture, so a capture adds the capture banks' clock edges while it
+       runs (at most 1 in 64 cycles per bank, about 3.3 mW for each bank
+       whose clock ran in every cycle).
+   * - SRAM clocks
+     - each SRAM's clock runs only in the cycles that access it: a
+       delay-line bank in about 2 of 32 cycles while reference samples
+       arrive, a capture bank only while a capture or a firmware read of the
+       capture memory runs. In shift (``scan_en`` high) every SRAM clock
+       runs. An SRAM's read data holds between accesses where release 2.0's
+       model gave an unknown word; no reader uses it.
+   * - scan chains
+     - 8,265 scan flops in 16 chains, as in release 2.0, from release 2.1's
+       own placement (``make compact-lp-scan-shift``)
+   * - clock insertion and skew
+     - ``clk_core`` 354.6 ps latest at SS and 222.1 ps at FF in func_A, skew
+       40.0 and 25.1 ps, port registers within 24.9 ps (SS) and 13.3 ps
+       (FF) of their mean, against release 2.0's 328.4, 203.3, 42.6, 24.1,
+       7.9 and 5.1 ps (``make compact-lp-clock-report``)
+   * - timing models
+     - every judged group of every mode within 2.6 ps of flat timing at SS
+       and FF (``make compact-lp-views-checks``); the models are written from
+       release 2.1's own layout, so its port timing follows its tree, and
+       the chip's timing must read them in place of release 2.0's
+   * - clock phase after a switch
+     - 404 ps low at a register clock pin at SS and 405 ps low at FF
+       (``make compact-lp-switch-sim``), under the 407 ps floor as in every
+       release
+   * - hand-off views
+     - ``make compact-lp-views`` into ``build/compact_lp/views``: abstract
+       LEF, Liberty of each mode at SS and FF, netlist and the SDC of each
+       mode; the GDS, netlist and SPEF of the routed layout are in
+       ``build/compact_lp/final``
+
 Release 2.0 (derivative ``im2c_compact``)
 -----------------------------------------
 
