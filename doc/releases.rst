@@ -2,8 +2,9 @@ Releases
 ========
 
 The block ``im2c`` is one flat hardened level on ASAP7. Release 1.0 is its
-first layout, release 1.1 an ECO on that layout, and release 2.0 the same
-function as 1.1 laid out anew on a smaller outline. Each release is built by
+first layout, release 1.1 an ECO on that layout, release 2.0 the same
+function as 1.1 laid out anew on a smaller outline, and release 2.1 release
+2.0 with its SRAM clocks and more registers gated. Each release is built by
 its own make target from one checkout and judged by its own sign-off
 configuration.
 
@@ -35,11 +36,11 @@ configuration.
      - ``signoff/im2c_compact.toml``
      - ``signoff-12``, ``release-04``
    * - 2.1 (``im2c_compact_lp``)
-     - in progress
-     - -
-     - -
+     - 7c7d696
+     - ``compact-lp-01`` on release 2.0's die
+     - ``make compact-lp``, ``make compact-lp-signoff``
      - ``signoff/im2c_compact_lp.toml``
-     - -
+     - ``signoff-13``, ``release-05``
 
 No release is signed off. The sign-off command passed every release, and
 each misses at least one of the project's own checks (see Open items).
@@ -449,16 +450,189 @@ names another run, and the last column gives release 1.0's for comparison.
 Release 2.1 (``im2c_compact_lp``)
 ---------------------------------
 
-Release 2.1 is in progress.
+Release 2.1 is commit 7c7d696: release 1.1's function on release 2.0's
+outline, pins, SRAM places and power grid, with every SRAM clock behind a
+gate on the SRAM's own enable, six more register gates placed in the RTL,
+the clock switch held at the die's centre and the two trees balanced for
+shift (the physical design document, section "Release 2.1"; the patch
+notes, Release 2.1 sources). ``make compact-lp`` builds it from the
+twice-patched sources into ``build/compact_lp`` with the settings of
+``flow/compact_lp.tcl``, ``make compact-lp-signoff`` runs
+``signoff/im2c_compact_lp.toml`` and ``make compact-lp-checks`` on it, and
+``make compact-lp-views`` writes its hand-off views. ``make
+compact-lp-checks`` runs every own check of release 2.0 on release 2.1's
+layout with the twice-patched sources, holds every pin on all four edges to
+release 2.0's pin table, and adds the SRAM gate items of the clock report
+and the clock gate report, each with its negative. ``make
+compact-lp-source-checks`` runs the X check, the NLMS latency check, the
+lockstep bench against release 1.1 and the mutants of the new gate enables
+on the patched sources. The integration notes (section "Release 2.1") give
+what the chip sees change. Release 2.1's placement is not in CI, which
+already takes about 50 minutes.
+
+A fresh clone of commit 7c7d696 with an empty build folder rebuilt the
+layout of run ``compact-lp-01`` byte for byte (sha256 2ffa677a...) and ran
+``make compact-lp-signoff THREADS=8 SIGNOFF_FLAGS=--record`` (sign-off run
+``signoff-13``). The sign-off command gave SIGNOFF PASS (28 passed,
+recorded), with 45.62 mW of workload power against the goal of 55.0 mW and
+8,096.4 um2 of cell area against 8,141.7 um2. The recorded figures were
+committed (27131d9), and a fresh clone of that commit rebuilt the layout and
+ran ``signoff run signoff/im2c_compact_lp.toml --release`` (``release-05``)
+and gave SIGNOFF PASS with the same figures (29 passed, the record among
+them). Every own check passed except the switch simulation on the phase
+floor, so release 2.1 is not signed off, and the shift trees miss the plan's
+target before the last repair (Open items).
+
+.. figure:: im2c_compact_lp_routed.png
+
+   Release 2.1 routed (run ``compact-lp-01``), drawn by
+   ``flow/picture.tcl`` and reduced to 32 colours by ``make
+   compact-lp-picture``.
+
+The figures below come from ``signoff-13`` and the own checks of the same
+make, unless a row names another run, and the last column gives release
+2.0's for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1 (``compact-lp-01``)
+     - Release 2.0
+   * - Die area; cell area
+     - <= 25,774.6 um2; <= 8,141.7 um2 (goals)
+     - 25,770.8 um2; 8,096.4 um2
+     - 25,770.8 um2; 8,141.7 um2
+   * - Power, func_A workload at SS
+     - <= 55.0 mW (goal)
+     - 45.62 mW
+     - 98.23 mW
+   * - Setup, every mode, SS and FF
+     - slack >= 0
+     - +36.5 ps (func_A, SS)
+     - +27.4 ps
+   * - Hold, every mode, SS and FF
+     - slack >= 0
+     - +13.6 ps (shift, FF); +14.5 ps func_A and func_B at FF
+     - +7.7 ps
+   * - clk_core insertion
+     - <= 380 ps
+     - 354.6 ps func_A, 352.0 ps func_B (SS); 222.1 and 220.4 ps (FF)
+     - 328.4 ps
+   * - Clock skew
+     - <= 80 ps
+     - 40.0 ps (SS), 25.1 ps (FF)
+     - 42.6 ps
+   * - Port registers about their own mean
+     - <= 30 ps
+     - 24.9 ps (SS), 13.3 ps (FF)
+     - 7.9 ps, 5.1 ps
+   * - SRAM clock pins
+     - each behind its own gate, at leaf depth
+     - 16 of 16, at most 12.0 ps from their sibling registers (SS)
+     - no gates
+   * - Clock gates, SRAM gates included
+     - enables met at SS and FF
+     - every gate's enable met in func_A and func_B at SS and FF, the
+       sixteen SRAM gates listed with their enables
+     - -
+   * - Static IR drop per rail
+     - <= 2%
+     - 0.70% (4.4 mV) VDD, 0.57% (3.6 mV) VSS
+     - 0.97%, 0.73%
+   * - SLVT share of instances
+     - <= 32%
+     - 8.79% (4,686 of 53,287)
+     - 10.97%
+   * - Instances
+     - about 50,000
+     - 53,287 (53,271 cells, 16 SRAMs)
+     - 54,261
+   * - Pins
+     - release 2.0's coordinates on all four edges
+     - equal (``make compact-lp-pin-coordinates``); a pin moved on the
+       west, north or clock edge fails on that pin
+     - -
+   * - Timing models against flat timing
+     - within 5 ps
+     - every judged group within 2.6 ps
+     - within 2.6 ps
+   * - Cycles per reference sample, per RX sample; RX in to RX out
+     - <= 4, <= 8; <= 4 cycles
+     - 4, 8; 2 edges (sign-off ``bench``)
+     - 4, 8; 2 edges
+   * - Error to last tap update
+     - <= 16 cycles
+     - 9 edges over the 12 bench runs
+     - 9 edges
+   * - Output valid after a switch
+     - <= 64 cycles
+     - 5 to 12 cycles after the CLK_SEL write
+     - 5 to 12 cycles
+   * - Clock phase after a switch
+     - >= 407 ps
+     - **404 ps** low at a register pin at SS, 405 ps low at FF (pending)
+     - 405 ps (pending)
+   * - Shift hold before the last repair at FF; hold buffers it adds
+     - >= 12 ps; <= 100 (plan)
+     - **-0.5 ps; 634** (pending)
+     - +2.9 ps; 960
+   * - Equivalence with the twice-patched RTL
+     - proved
+     - routed netlist proved; its negative names the changed gate
+     - -
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - pass (sign-off ``drc``, ``lvs``)
+     - pass
+
+.. list-table:: Power by part, func_A workload at SS (sign-off ``power``, mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.1 (``signoff-13``)
+     - Release 2.0 (``signoff-12``)
+   * - SRAMs
+     - 28.85
+     - 80.60
+   * - clock network
+     - 4.39
+     - 5.02
+   * - registers
+     - 5.31
+     - 5.23
+   * - logic
+     - 7.06
+     - 7.38
+   * - leakage (in the parts above)
+     - 2.79
+     - 2.83
+   * - total
+     - 45.62
+     - 98.23
+
+The parts are the sign-off's ``macro_power_mw``, ``clock_power_mw``,
+``sequential_power_mw`` and ``combinational_power_mw``, which add up to the
+total; leakage is its ``leakage_power_mw``, which each part already holds.
+The plan's estimate was about 47 mW: 98.2 mW less 52.9 mW of macro clock
+power, plus about 1.7 mW for the delay-line banks' remaining edges and the
+gates. The workload starts no capture, so the capture banks' term is not in
+either figure.
 
 Rebuilding the earlier releases
 -------------------------------
 
 Release 1.0 is still built and checked by ``make signoff`` from the same
-checkout. The released ``rtl/``, ``tb/`` and ``constraints/`` are never
-edited, and the ECO works on copies in ``build/eco``. The layout scripts in
-``flow/`` take the derivative's settings as variables whose defaults are
-release 1.0's. In a second fresh clone of b832070, ``make signoff THREADS=8
+checkout. The released ``rtl/`` and ``tb/`` are never edited, and the ECO
+and release 2.1 work on patched copies in ``build/eco`` and
+``build/compact_lp``. The layout scripts in ``flow/`` take the later
+releases' settings as variables whose defaults are release 1.0's, and the
+flow's constraints drop hold between the two trees only when release 2.1's
+``shift_balance`` is set. A third fresh clone of 7c7d696, with an empty
+build folder, ran ``make final``, ``make eco`` and ``make compact`` at four
+threads, and the three DEFs came out byte for byte as released (sha256
+1beb2376..., 7c94d6ad... and 12ea2afa...). In a second fresh clone of b832070, ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` (``signoff-11``) and ``make eco`` gave release
 1.0's and 1.1's DEFs byte for byte (sha256 1beb2376... and 7c94d6...),
 SIGNOFF PASS with release 1.0's figures, and the same two open items.
@@ -543,8 +717,11 @@ fallback finds no full match either.
 This is a fault of the command, not of the configurations, which keep
 ``patience = 2``. No pending row is kept for it, since the check passed
 when the release run was made alone, and a row under which nothing fails
-is not allowed. The RTL is not changed for it, and the release run is
-started alone on the machine.
+is not allowed. The RTL is not changed for it. Release 2.1's release run
+(``release-05``) shared the machine with the own checks of ``signoff-13``
+for about its first hour and passed the check in 5,008 s, against 3,717 s in
+``signoff-13``, so the exposure remains and is not understood beyond the
+budget above.
 
 Release 1.1: the negative of the routed netlist's proof against the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

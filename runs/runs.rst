@@ -392,3 +392,21 @@ Derivative runs
        unchanged; every own check of the derivative passed except the switch
        simulation (405 ps); release 1.0's two pending items as before
      - ``release-04.rst``
+   * - ``compact-lp-01``
+     - release 2.1's first layouts: SRAM gates, clock switch held, shift
+       trees balanced four ways
+     - SS insertion 422.3 ps with the switch free, 354.6 ps held; shift
+       hold before the last repair -1.2 to +11.8 ps, 357 to 783 buffers;
+       the release layout +29.9 ps setup (flow), -0.5 ps and 634 buffers,
+       16,667 um2
+     - ``compact-lp-01.rst``
+   * - ``signoff-13``, ``release-05``
+     - fresh clones of 7c7d696 (release 2.1, ``make compact-lp-signoff``)
+       and of 27131d9 (``--release``); a third of 7c7d696 rebuilt releases
+       1.0, 1.1 and 2.0
+     - the layout byte-identical to ``compact-lp-01``; SIGNOFF PASS
+       (28 passed, recorded): setup +36.5 ps, hold +13.6 ps, 45.62 mW,
+       8,096.4 um2 of cells; ``release-05`` SIGNOFF PASS with ``--release`` (29 passed); every own
+       check but the switch simulation (404 ps) passed; the three earlier DEFs byte
+       for byte
+     - ``release-05.rst``

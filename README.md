@@ -11,12 +11,13 @@ func_B (983.04 MHz) and scan shift on one layout. Release 1.0 is laid out on a 2
 release 1.1 is an ECO on that layout (a firmware clear of the overrun counts,
 and each port buffer beside its pin), and release 2.0 (`im2c_compact`) lays
 release 1.1 out anew on a 189.8 x 135.8 um die. Release 2.1
-(`im2c_compact_lp`), which gates the SRAM clocks on release 2.0's outline, is
-in progress.
+(`im2c_compact_lp`) keeps release 2.0's outline, pins and SRAM places and
+gates each SRAM's clock with its own enable, with six more register gates
+and the scan-shift trees balanced.
 
-![routed layout of release 2.0](doc/im2c_compact_routed.png)
+![routed layout of release 2.1](doc/im2c_compact_lp_routed.png)
 
-Release 2.0 routed (run `compact-03`): the capture SRAMs in the north row,
+Release 2.1 routed (run `compact-lp-01`): the capture SRAMs in the north row,
 the delay-line SRAMs below them at the west, and the pins on all four edges.
 
 ## Targets and results
@@ -24,46 +25,56 @@ the delay-line SRAMs below them at the west, and the pins on all four edges.
 Each column comes from a fresh clone of the release's commit with an empty
 build folder: release 1.0 from `signoff-06`, release 1.1 from `release-02`
 with its own checks from `eco-02` on the same layout, and release 2.0 from
-`signoff-12` and `release-04`. `doc/releases.rst` gives every figure with its run and source.
+`signoff-12` and `release-04`, and release 2.1 (commit 7c7d696) from
+`signoff-13` and `release-05` with its own checks from `compact-lp-01` on the
+same layout. `doc/releases.rst` gives every figure with its run and source.
 No release is signed off, although the sign-off command passed each one
 (see the open items).
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 |
 | --- | --- | --- | --- | --- | --- |
-| Setup, every mode, SS and FF, 5% OCV | slack >= 0 | +28.2 ps | +28.2 ps | +27.4 ps | pending |
-| Hold, every mode, SS and FF | slack >= 0 | +4.4 ps | +5.3 ps | +7.7 ps | pending |
-| clk_core insertion, SS / FF | <= 380 ps | 317.8 / 197.4 ps | 317.7 / 197.5 ps | 328.4 / 203.3 ps | pending |
-| Clock skew, SS / FF | <= 80 ps | 35.0 / 22.5 ps | 33.7 / 22.6 ps | 42.6 / 24.1 ps | pending |
-| Port registers about their mean, SS / FF | <= 30 ps | 8.2 / 3.8 ps | 7.9 / 3.7 ps | 7.9 / 5.1 ps | pending |
-| SLVT share of instances | <= 32% | 8.4% | 8.44% | 10.97% | pending |
-| Static IR drop, VDD / VSS | <= 2% | 1.26% / 1.79% | 1.26% / 1.79% | 0.97% / 0.73% | pending |
-| Cycles per reference / RX sample | <= 4 / <= 8 | 4 / 8 | 4 / 8 | 4 / 8 | pending |
-| Error to last tap update | <= 16 cycles | 9 edges | 9 edges | 9 edges | pending |
-| clk_core phase after A-to-B-to-A switches | >= 407 ps | **405 ps** (open) | **405 ps** (open) | **405 ps** (open) | pending |
-| Output valid after a switch | <= 64 cycles | 5 to 12 | 5 to 12 | 5 to 12 | pending |
-| Timing models against flat timing | within 5 ps | **5.3 ps** RX in hold, SS (open) | within 2.0 ps | within 2.6 ps | pending |
-| Workload power, func_A | goal of 2.0 <= 103.6 mW, of 2.1 <= 55.0 mW | 98.65 mW | 98.68 mW | 98.23 mW | pending |
-| Die area | goal of 2.0 and 2.1 <= 25,774.6 um2 | 32,218.2 um2 | as 1.0 (outline frozen) | 25,770.8 um2 | pending |
-| Instances with the SRAMs, routed | about 50,000 plus 16 SRAMs | 54,731 | 54,904 | 54,261 | pending |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pending |
-| Sign-off command | SIGNOFF PASS | PASS (`signoff-06`, `release-01`) | PASS (`eco-03`, `release-02`) | PASS (`signoff-12`, `release-04`) | pending |
+| Setup, every mode, SS and FF, 5% OCV | slack >= 0 | +28.2 ps | +28.2 ps | +27.4 ps | +36.5 ps |
+| Hold, every mode, SS and FF | slack >= 0 | +4.4 ps | +5.3 ps | +7.7 ps | +13.6 ps |
+| clk_core insertion, SS / FF | <= 380 ps | 317.8 / 197.4 ps | 317.7 / 197.5 ps | 328.4 / 203.3 ps | 354.6 / 222.1 ps |
+| Clock skew, SS / FF | <= 80 ps | 35.0 / 22.5 ps | 33.7 / 22.6 ps | 42.6 / 24.1 ps | 40.0 / 25.1 ps |
+| Port registers about their mean, SS / FF | <= 30 ps | 8.2 / 3.8 ps | 7.9 / 3.7 ps | 7.9 / 5.1 ps | 24.9 / 13.3 ps |
+| SLVT share of instances | <= 32% | 8.4% | 8.44% | 10.97% | 8.79% |
+| Static IR drop, VDD / VSS | <= 2% | 1.26% / 1.79% | 1.26% / 1.79% | 0.97% / 0.73% | 0.70% / 0.57% |
+| Cycles per reference / RX sample | <= 4 / <= 8 | 4 / 8 | 4 / 8 | 4 / 8 | 4 / 8 |
+| Error to last tap update | <= 16 cycles | 9 edges | 9 edges | 9 edges | 9 edges |
+| clk_core phase after A-to-B-to-A switches | >= 407 ps | **405 ps** (open) | **405 ps** (open) | **405 ps** (open) | **404 ps** (open) |
+| Output valid after a switch | <= 64 cycles | 5 to 12 | 5 to 12 | 5 to 12 | 5 to 12 |
+| Timing models against flat timing | within 5 ps | **5.3 ps** RX in hold, SS (open) | within 2.0 ps | within 2.6 ps | within 2.6 ps |
+| Workload power, func_A | goal of 2.0 <= 103.6 mW, of 2.1 <= 55.0 mW | 98.65 mW | 98.68 mW | 98.23 mW | 45.62 mW |
+| Die area | goal of 2.0 and 2.1 <= 25,774.6 um2 | 32,218.2 um2 | as 1.0 (outline frozen) | 25,770.8 um2 | 25,770.8 um2 |
+| Cell area, sign-off | goal of 2.1 <= 8,141.7 um2 | - | - | 8,141.7 um2 | 8,096.4 um2 |
+| SRAM clock pins behind their own gate | 16 of 16 (2.1) | - | - | - | 16, at most 12.0 ps from the registers |
+| Shift hold before the last repair at FF; buffers it adds | plan of 2.1: >= 12 ps; <= 100 | - | - | +2.9 ps; 960 | **-0.5 ps; 634** (open) |
+| Instances with the SRAMs, routed | about 50,000 plus 16 SRAMs | 54,731 | 54,904 | 54,261 | 53,287 |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
+| Sign-off command | SIGNOFF PASS | PASS (`signoff-06`, `release-01`) | PASS (`eco-03`, `release-02`) | PASS (`signoff-12`, `release-04`) | PASS (`signoff-13`, `release-05`) |
 
 ## Open items
 
-The first two stand in `signoff/pending` with their figures, and
+The first three stand in `signoff/pending` with their figures, and
 `doc/releases.rst` (section "Open items") gives the history of each.
 
-- **Clock phase floor after a switch**, releases 1.0, 1.1 and 2.0
-  (`switch_sim_phase_floor`): 405 ps against 407 ps, which equals `clk_a`'s
-  own phase, after three attempts on the clock path (`clock-01` to
-  `clock-03`).
+- **Clock phase floor after a switch**, every release
+  (`switch_sim_phase_floor`): 405 ps (404 ps on release 2.1) against
+  407 ps, which equals `clk_a`'s own phase, after three attempts on the clock
+  path (`clock-01` to `clock-03`).
+- **Shift trees of release 2.1** (`shift_hold_repair`): -0.5 ps of shift
+  hold before the last repair and 634 hold buffers added by it, against the
+  plan's 12 ps and 100 buffers; the crossing registers behind clock gates
+  spread more than one delay on one tree can take out (`compact-lp-01`).
 - **Timing models, RX in hold at SS**, release 1.0 only
   (`compare_views_rx_in_hold`): 5.3 ps (5.5 ps in shift) against a 5 ps
   tolerance, from 17 ps of wire on `rx_in_i[1]`; release 1.1 meets it.
 - **Sign-off command, `rtl` check on a loaded machine**: its search for
   register partners has a fixed time that `patience` does not scale, and in
   the first `release-04` attempt it left `square_partial` unpaired and
-  failed (`rtlcheck-01`); release runs are started alone.
+  failed (`rtlcheck-01`). `release-05` passed it in 5,008 s while sharing
+  the machine for its first hour.
 
 Mutant 98 is equivalent (proved by `make tll-load-proof`). SRAM timing,
 power and IR drop are estimates from typical-only views. What is not
@@ -94,6 +105,8 @@ The test command is `make ci`.
 | `make eco-mutants`, `make eco-frozen`, `make eco-frozen-check` | the bench on each mutant in `tests/eco_mutants/`; the `[frozen]` table of the ECO's sign-off, and its comparison with the committed one |
 | `make compact`, `make compact-signoff` | release 2.0 into `build/compact/final/`, then its views, the sign-off of `signoff/im2c_compact.toml` and `make compact-checks` |
 | `make compact-checks`, `make compact-views`, `make compact-drop` | the own checks on release 2.0's layout, with its outline, regions and pin coordinates; its views into `build/compact/views/`; the drop estimate on its placed database |
+| `make compact-lp`, `make compact-lp-signoff` | release 2.1 into `build/compact_lp/final/`, then its views, the sign-off of `signoff/im2c_compact_lp.toml` and `make compact-lp-checks` |
+| `make compact-lp-checks`, `make compact-lp-views`, `make compact-lp-source-checks` | the own checks on release 2.1's layout, with every pin against release 2.0's table and the SRAM gate items; its views into `build/compact_lp/views/`; the X check, NLMS latency, lockstep bench and enable mutants on its patched sources |
 
 `build/` may be a link to a cache folder. Each stage restarts only when the
 content of its inputs changes.
@@ -111,7 +124,7 @@ content of its inputs changes.
 | `tools/` | the layer that names the synthesis, layout, simulation and equivalence tools; `tools/README.rst` gives their versions and steps |
 | `eco/` | release 1.1: the RTL and testbench patches, the ECO stage's Tcl and make files, and its own checks (`eco/README.rst`); `tests/eco_mutants/` holds the mutants of the new logic |
 | `compact/` | release 2.0: the make files of its layout and own checks; its flow settings are in `flow/compact.tcl` |
-| `compact_lp/` | release 2.1: its second RTL patch and its source make file |
+| `compact_lp/` | release 2.1: its second RTL patch with its notes (`compact_lp/README.rst`), and the make files of its sources, layout and own checks; its flow settings are in `flow/compact_lp.tcl`, and `tests/compact_lp/` and `tests/compact_lp_mutants/` hold its lockstep bench and enable mutants |
 | `signoff/` | the sign-off configurations of releases 1.0 (`im2c.toml`), 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table), 2.0 (`im2c_compact.toml`) and 2.1 (`im2c_compact_lp.toml`), the locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `runs/` | the table of runs and a record of each run that decided something |
