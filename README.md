@@ -26,8 +26,8 @@ Each column comes from a fresh clone of the release's commit with an empty
 build folder: release 1.0 from `signoff-06`, release 1.1 from `release-02`
 with its own checks from `eco-02` on the same layout, and release 2.0 from
 `signoff-12` and `release-04`, and release 2.1 (commit 7c7d696) from
-`signoff-13` and `release-05` with its own checks from `compact-lp-01` on the
-same layout. `doc/releases.rst` gives every figure with its run and source.
+`signoff-13` and `release-05`, its own checks from the make of
+`signoff-13`. `doc/releases.rst` gives every figure with its run and source.
 No release is signed off, although the sign-off command passed each one
 (see the open items).
 
