@@ -1,4 +1,7 @@
-lassign $argv out_dir platform threads
+lassign $argv out_dir platform threads flow_sdc
+if {$flow_sdc eq ""} {
+    set flow_sdc constraints/im2c_flow.sdc
+}
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -41,7 +44,7 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
 
 read_rtl -top im2c {*}[lsort [glob rtl/*.sv]]
-read_sdc -read_dir /opt/signoff constraints/im2c_flow.sdc
+read_sdc -read_dir /opt/signoff $flow_sdc
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/im2c.v
