@@ -1,6 +1,7 @@
-# Crossings between the APB domain and clk_core, in the functional modes. In
-# shift both domains run on scan_clk and are timed as one clock.
-set crossing_bound 813.8
+# Crossings between the APB domain and clk_core, in the functional modes,
+# bounded to one clk_a period as in the other crossings. In shift both domains
+# run on scan_clk and are timed as one clock.
+set crossing_bound $::clk_a_period
 
 # APB and clk_core
 # configuration bundles and access requests into the core

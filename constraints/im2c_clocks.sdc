@@ -1,5 +1,9 @@
 # source clocks at the south pins
-create_clock -name clk_a -period 813.8 [get_ports clk_a]
+# The 1474.56 MHz grade sets clk_a_period before this file is read.
+if {![info exists ::clk_a_period]} {
+    set ::clk_a_period 813.8
+}
+create_clock -name clk_a -period $::clk_a_period [get_ports clk_a]
 create_clock -name clk_b -period 1017.25 [get_ports clk_b]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -16,6 +20,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} elseif {[info exists ::gate_clock_lead]} {
+    # With ideal clocks a gate's enable would gain the lead that the built
+    # tree gives the gate's clock pin over its registers. A layout that sets
+    # gate_clock_lead (ps) takes that much from every clock gate behind the
+    # clock switch.
+    set gate_clock_pins {}
+    foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+        if {![string match u_clk_mux.* [get_full_name $cell]]} {
+            lappend gate_clock_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        }
+    }
+    set_clock_latency [expr {-$::gate_clock_lead}] $gate_clock_pins
 }
 
 # on-chip variation

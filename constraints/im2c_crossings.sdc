@@ -1,7 +1,8 @@
-# Crossings are bounded to one clk_a period of data path delay, clock latency
-# left out, so every bit of a held bundle settles within one cycle of the
-# receiving clock. Hold has no meaning between unrelated clocks.
-set crossing_bound 813.8
+# Crossings are bounded to one period of clk_a, the fastest clock at either
+# grade, of data path delay with clock latency left out, so every bit of a
+# held bundle settles within one cycle of any receiving clock. Hold has no
+# meaning between unrelated clocks.
+set crossing_bound $::clk_a_period
 
 # clock switch
 # CLK_SEL into the branch A synchronizer

@@ -1,0 +1,3 @@
+# the 1474.56 MHz grade
+source constraints/im2c_fast.sdc
+source constraints/im2c_shift.sdc
