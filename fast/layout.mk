@@ -1,0 +1,28 @@
+# Release 3.0, im2c_fast: release 2.1's twice-patched sources synthesized at
+# the grade's clock and laid out by the release flow with release 2.1's
+# settings and those of flow/fast.tcl, into a build folder of its own.
+
+FAST_VARIANT := flow/fast.tcl
+fast_make = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) FLOW_VARIANT=$(FAST_VARIANT) \
+	FLOW_COMMON="flow/setup.tcl $(TOOL_FILES) $(COMPACT_VARIANT) $(COMPACT_LP_VARIANT) $(FAST_VARIANT)" \
+	FINAL_FROM=route_eco -o synth
+
+fast_synth_key = $(call content_key,$(ECO_RELEASED) $(ECO_PATCHES) $(COMPACT_LP_PATCHES) $(FAST_PATCHES) \
+	$(ECO_TOOL_FILES) $(TOOL_FILES))
+
+.PHONY: fast fast-synth fast-place
+
+fast-synth: fast-source
+	@$(MAKE) --no-print-directory $(FAST_DIR)/synth/key.$(fast_synth_key)
+
+$(FAST_DIR)/synth/key.%:
+	rm -rf $(FAST_DIR)/synth
+	mkdir -p $(FAST_DIR)/synth
+	$(call eco_synthesize,$(FAST_SRC),$(FAST_DIR)/synth,constraints/im2c_fast_flow.sdc)
+	touch $@
+
+fast-place: fast-synth
+	$(fast_make) place
+
+# through placement until the grade's tree and routing are set
+fast: fast-place
