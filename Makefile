@@ -138,6 +138,21 @@ clock_gate_report: final
 		|| { tail -n 5 $(FLOW_DIR)/final/clock_gate_report_$${mode}_$${corner}.log; exit 1; }; \
 		grep '^FIGURE' $(FLOW_DIR)/final/clock_gate_report_$${mode}_$${corner}.log; done; done
 
+# setup endpoints of one stage by unit and kind, under ENDPOINT_SLACK ps of
+# slack (135.6 at 813.8 ps reads roughly what 678.2 ps would fail); the stage
+# is read as it stands and never rebuilt
+ENDPOINT_STAGE ?= place
+ENDPOINT_MODE ?= func_A
+ENDPOINT_CORNER ?= SS
+ENDPOINT_SLACK ?= 0
+endpoint_log = $(FLOW_DIR)/$(ENDPOINT_STAGE)/endpoint_report_$(ENDPOINT_MODE)_$(ENDPOINT_CORNER).log
+.PHONY: endpoint_report
+endpoint_report:
+	@test -f $(FLOW_DIR)/$(ENDPOINT_STAGE)/im2c.odb || { echo "endpoint report: no database in $(FLOW_DIR)/$(ENDPOINT_STAGE)"; exit 1; }
+	ENDPOINT_SLACK=$(ENDPOINT_SLACK) $(call layout,endpoint_report,$(FLOW_DIR)/$(ENDPOINT_STAGE),$(ENDPOINT_MODE),$(ENDPOINT_CORNER)) \
+		|| { tail -n 5 $(endpoint_log); exit 1; }
+	grep '^FIGURE' $(endpoint_log)
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

@@ -31,6 +31,12 @@ compact-lp-route: compact-lp-synth
 compact-lp: compact-lp-synth
 	$(compact_lp_make) final
 
+# release 2.1's setup endpoints by unit and kind, as endpoint_report takes
+# them (ENDPOINT_STAGE, ENDPOINT_SLACK)
+.PHONY: compact-lp-endpoint-report
+compact-lp-endpoint-report:
+	$(compact_lp_make) endpoint_report
+
 # the global routes alone, judged before any detailed route
 compact-lp-global-route: compact-lp-cts
 	$(compact_lp_make) layout-global-route
