@@ -23,8 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } elseif {[info exists ::gate_clock_lead]} {
     # With ideal clocks a gate's enable would gain the lead that the built
     # tree gives the gate's clock pin over its registers. A layout that sets
-    # gate_clock_lead (ps) takes that much from every clock gate behind the
-    # clock switch.
+    # gate_clock_lead (ps) takes that much from every clock gate outside the
+    # clock switch. A latency on a gate's clock pin reaches the registers
+    # behind it too, so those are held at the ideal arrival first.
+    set_clock_latency 0 [all_registers -clock_pins]
     set gate_clock_pins {}
     foreach cell [get_cells -filter "ref_name =~ ICG*"] {
         if {![string match u_clk_mux.* [get_full_name $cell]]} {
