@@ -8,10 +8,14 @@
 # differences, and exits 1 on a difference or on any run that fails.
 set -u
 reference=$1
-out=$2
+out=$(realpath -m "$2")
 jobs=$3
 shift 3
-defs=("$@")
+defs=()
+for def in "$@"; do
+	[ -f "$def" ] || { echo "sdc compare: missing $def"; exit 1; }
+	defs+=("$(realpath "$def")")
+done
 root=$(pwd)
 
 rm -rf "$out"
@@ -22,9 +26,6 @@ else
 	git archive "$reference" constraints | tar -x -C "$out/reference" || { echo "sdc compare: no constraints at $reference"; exit 1; }
 fi
 [ ${#defs[@]} -gt 0 ] || { echo "sdc compare: no DEF given"; exit 1; }
-for def in "${defs[@]}"; do
-	[ -f "$def" ] || { echo "sdc compare: missing $def"; exit 1; }
-done
 
 # one line a run: side, DEF index, file, clock_tree_built, shift_balance
 for side in reference tree; do
@@ -45,7 +46,7 @@ run() {
 	[ $side = reference ] && dir=$out/reference
 	balance_env=()
 	[ $balance = 1 ] && balance_env=(SDC_SHIFT_BALANCE=1)
-	(cd "$dir" && env "${balance_env[@]}" DEF=$(realpath "${defs[$index]}") SDC=constraints/$file.sdc \
+	(cd "$dir" && env "${balance_env[@]}" DEF=${defs[$index]} SDC=constraints/$file.sdc \
 		SDC_CLOCK_TREE_BUILT=$built OUT=$name.sdc openroad -exit -no_splash "$root/scripts/resolved_sdc.tcl" \
 		> "$name.log" 2>&1) && [ -s "$name.sdc" ] || echo "failed $name"
 }
