@@ -235,6 +235,20 @@ dict for {end record} $worst {
     lappend worst_rows [list [incr rank] $end $launch $data $net $flavours $points]
 }
 
+# An endpoint goes by its worst path, so an SRAM read into a register that
+# a worse path also reaches is counted there. The worst path from the SRAMs'
+# outputs is read apart.
+set sram_cells [get_cells -filter "ref_name =~ fakeram*"]
+if {[llength $sram_cells] != 16} {
+    error "endpoint report: [llength $sram_cells] SRAMs found, 16 expected"
+}
+set sram_read [lindex [find_timing_paths -path_delay max -from $sram_cells -group_path_count 1 -endpoint_path_count 1] 0]
+if {$sram_read eq ""} {
+    error "endpoint report: no timed path from the SRAM outputs"
+}
+set sram_read_row [list [get_property $sram_read slack] [get_full_name [get_property $sram_read startpoint]] \
+    [get_full_name [get_property $sram_read endpoint]]]
+
 # totals over a set of endpoint slacks
 proc totals {slacks} {
     set under 0
@@ -398,6 +412,8 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 set utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
 set slvt_share [expr {100.0 * [dict get $counts SL] / $instances}]
+puts [format "FIGURE sram_read_worst slack_ps %.1f start %s end %s" {*}$sram_read_row]
+puts $report [format "Worst path from an SRAM output: %.1f ps, %s to %s" {*}$sram_read_row]
 puts [format "FIGURE slvt_share_pct %.2f instances %d R %d L %d SL %d other %d" $slvt_share $instances \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL] [dict get $counts other]]
 puts [format "FIGURE cell_area_um2 %.1f physical_area_um2 %.1f macro_area_um2 %.1f core_area_um2 %.1f utilization_pct %.1f" \
