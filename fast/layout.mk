@@ -40,3 +40,10 @@ fast-global-route: fast-cts
 .PHONY: fast-endpoint-report
 fast-endpoint-report:
 	$(fast_make) endpoint_report
+
+# insertion, skew and port registers on the grade's first tree
+# (FAST_CLOCK_STAGE=final once it is routed)
+FAST_CLOCK_STAGE ?= cts
+.PHONY: fast-clock-report
+fast-clock-report:
+	$(fast_make) SRAM_CLOCK_GATES=1 CLOCK_STAGE=$(FAST_CLOCK_STAGE) clock_report

@@ -12,11 +12,14 @@ if {![string is double -strict $threshold]} {
 set started [clock milliseconds]
 read_db $::env(STAGE_DIR)/im2c.odb
 source flow/setup.tcl
-set ::clock_tree_built [expr {$stage in {cts route route_eco final}}]
+set ::clock_tree_built [expr {$stage in {cts global_route route route_eco final}}]
 read_sdc constraints/im2c_$mode.sdc
 source $platform/setRC.tcl
 if {$stage in {route route_eco final}} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {$stage eq "global_route"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -global_routing
 } else {
     if {$::clock_tree_built} {
         set_wire_rc -clock -layer M5
@@ -320,7 +323,7 @@ proc table {title label figure groups {order {}}} {
 set prefix $stage_dir/$mode.$corners.endpoints_[format %.1f $threshold]
 set report [open $prefix.rpt w]
 set clock_mode [expr {$::clock_tree_built ? "propagated" : "ideal"}]
-set wire_mode [expr {$stage in {route route_eco final} ? "extracted" : "estimated"}]
+set wire_mode [expr {$stage in {route route_eco final} ? "extracted" : ($stage eq "global_route" ? "global routes" : "estimated")}]
 puts "FIGURE endpoint_report stage $stage mode $mode corner $corners threshold_ps [format %.1f $threshold] clocks $clock_mode wires $wire_mode"
 puts $report "Setup endpoints of $stage in $mode at $corners under [format %.1f $threshold] ps of slack, $clock_mode clocks, $wire_mode wires."
 puts $report "Units are the instances of $top_source. Each endpoint is counted once, with the kind of its worst path;"

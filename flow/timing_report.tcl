@@ -6,11 +6,15 @@ set corners [expr {$::env(CORNER) eq "" ? "SS" : $::env(CORNER)}]
 set stage [file tail $::env(STAGE_DIR)]
 read_db $::env(STAGE_DIR)/im2c.odb
 source flow/setup.tcl
-set ::clock_tree_built [expr {$stage in {cts route route_eco final}}]
+set ::clock_tree_built [expr {$stage in {cts global_route route route_eco final}}]
 read_sdc constraints/im2c_$mode.sdc
 source $platform/setRC.tcl
 if {$stage in {route route_eco final}} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {$stage eq "global_route"} {
+    # a run that stops after global routing keeps its routes in the database
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -global_routing
 } else {
     if {$::clock_tree_built} {
         set_wire_rc -clock -layer M5
