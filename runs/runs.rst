@@ -410,3 +410,11 @@ Derivative runs
        check but the switch simulation (404 ps) passed; the three earlier DEFs byte
        for byte
      - ``release-05.rst``
+   * - ``fast-01``
+     - release 3.0's first placement at 678.2 ps, then its first tree and
+       global routes
+     - placed setup +1.9 ps, TNS 0 (release 2.1's placement would miss on
+       1,319 endpoints); SLVT 12.4%, 7,856.1 um2 of cells; after the tree
+       -4.7 ps (TNS -9.6 ps), insertion 364.0 ps; no global-route overflow,
+       -2.4 ps on the global routes
+     - ``fast-01.rst``
