@@ -47,3 +47,9 @@ FAST_CLOCK_STAGE ?= cts
 .PHONY: fast-clock-report
 fast-clock-report:
 	$(fast_make) SRAM_CLOCK_GATES=1 CLOCK_STAGE=$(FAST_CLOCK_STAGE) clock_report
+
+# the committed picture of the grade's first placement, as flow/picture.tcl
+# draws it, in 32 colours to stay small
+.PHONY: fast-picture
+fast-picture: fast-place
+	convert $(FAST_DIR)/place/im2c.png -colors 32 doc/im2c_fast_placed.png

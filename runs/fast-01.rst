@@ -60,6 +60,9 @@ figures are the ones below::
      - 66.8%
      - 67.4%
 
+The placed layout is ``doc/im2c_fast_placed.png`` (``make fast-picture``),
+with release 2.1's SRAM rows and the logic around them.
+
 The endpoints by unit and kind, and the plan that follows from them, are in
 the physical design document (release 3.0, first placement). The worst path
 runs in the timing loop's multiplier, from ``operand_b[13]`` to
