@@ -10,7 +10,7 @@ fast_make = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) FLOW_VARIANT=$(FAS
 fast_synth_key = $(call content_key,$(ECO_RELEASED) $(ECO_PATCHES) $(COMPACT_LP_PATCHES) $(FAST_PATCHES) \
 	$(ECO_TOOL_FILES) $(TOOL_FILES))
 
-.PHONY: fast fast-synth fast-place fast-cts fast-global-route
+.PHONY: fast fast-synth fast-place fast-cts fast-global-route fast-route
 
 fast-synth: fast-source
 	@$(MAKE) --no-print-directory $(FAST_DIR)/synth/key.$(fast_synth_key)
@@ -34,6 +34,9 @@ fast-cts: fast-synth
 
 fast-global-route: fast-cts
 	$(fast_make) layout-global-route
+
+fast-route: fast-cts
+	$(fast_make) route
 
 # the grade's setup endpoints by unit and kind, as endpoint_report takes
 # them (ENDPOINT_STAGE, ENDPOINT_SLACK)

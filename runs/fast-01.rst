@@ -112,10 +112,51 @@ the ``scan_en`` tree, against 280 ps at 813.8 ps. In every sign-off mode
 ``scan_en`` is constant, so the closure gives these paths a bound of their
 own in the flow's constraints.
 
+First route
+-----------
+
+With no overflow and -2.4 ps on the global routes, the route stage was run
+once as it stands (``make fast-route``, about one minute from the tree). On
+the extracted routes the flow's reports read, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS, SS
+     - Setup WNS, FF
+     - Hold WNS, SS
+     - Hold WNS, FF
+   * - func_A
+     - +3.4
+     - +124.3
+     - +34.2
+     - +12.5
+   * - func_B
+     - +183.8
+     - +386.7
+     - +34.2
+     - +12.5
+   * - shift
+     - +183.8
+     - +386.7
+     - +31.5
+     - +1.7
+
+The router reported no DRC violation. The stage's repair on the global
+routes inserted 2,342 buffers, removed 1,953, changed the flavour of 4,979
+cells and added 827 hold buffers; SLVT rose to 21.7% of the logic cells and
+the design area to 17,060 um2 (about 8,633 um2 of cells, against the goal
+of 8,906 um2). Its setup repair ended on the ``scan_en`` paths above
+(-96.0 ps in the flow's constraints), so part of that work served paths
+that no sign-off mode has. Shift hold at FF (+1.7 ps) is before the last
+repair in shift, which this run did not reach.
+
 Not run
 -------
 
-Detailed routing, the route stage's repair, the sign-off and the own checks
-of the grade's layout were not run; they belong to the closure. The flow's
+The last repair on the routed database, the final stage, the sign-off and
+the own checks of the grade's layout were not run; they belong to the
+closure. The flow's
 timing reports of the tree stage in the other modes were read only for
 their worst slacks.

@@ -416,5 +416,6 @@ Derivative runs
      - placed setup +1.9 ps, TNS 0 (release 2.1's placement would miss on
        1,319 endpoints); SLVT 12.4%, 7,856.1 um2 of cells; after the tree
        -4.7 ps (TNS -9.6 ps), insertion 364.0 ps; no global-route overflow,
-       -2.4 ps on the global routes
+       -2.4 ps on the global routes; routed once, +3.4 ps setup and +1.7 ps
+       hold in the flow's extraction, no DRC
      - ``fast-01.rst``
