@@ -27,7 +27,7 @@ layout as a stand-in for the grade's first placement, in 1 min 59 s::
       SYNC_RTL=build/compact_lp/src/rtl SDC_ROOT=build/sync/grade \
       PRELUDE_SDC=build/sync/grade/prelude.sdc SYNC_REPORT_DIR=build/sync/grade_678.2/place
 
-The same prelude with the project's own constraints gave 813.8 ps, as
+The same prelude with the project's own constraints gave 813.8 ps in func_A, as
 expected until the grade's constraints land.
 
 Results
