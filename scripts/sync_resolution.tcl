@@ -285,6 +285,7 @@ close $paths_channel
 set clock_kind [expr {$stage eq "final" ? "propagated" : "ideal"}]
 set table [open $report_dir/sync_resolution_$mode.rpt w]
 puts $table "synchronizer resolution time, $mode, SS, $stage layout ([file tail $::env(FLOW_DIR)]), clocks $clock_kind"
+puts $table "constraints: [file join $sdc_root constraints im2c_$mode.sdc], prelude: [expr {[llength $prelude] > 0 ? [join $prelude { }] : "none"}]"
 puts $table "resolution = period - clock-to-Q - wire - cells - setup; skew (capture minus launch, with CRPR) is outside it"
 puts $table "slack = resolution + skew - setup uncertainty, as timed"
 puts $table ""
