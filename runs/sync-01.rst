@@ -13,7 +13,7 @@ release 2.1's patched RTL::
   make sync-resolution FLOW_DIR=build/compact_lp SYNC_STAGE=final \
       SYNC_RTL=build/compact_lp/src/rtl SYNC_REPORT_DIR=build/sync/release_2.1/final
 
-The runs took 1 min 42 s (placed) and 4 min 4 s (routed) for both modes.
+The runs took 1 min 56 s (placed) and 3 min 51 s (routed) for both modes.
 
 The grade's constraints are not written yet, and today's
 ``constraints/im2c_clocks.sdc`` creates ``clk_a`` at 813.8 ps whatever is set
@@ -21,14 +21,14 @@ before it. The 678.2 ps run therefore read a copy of the constraints in the
 build folder, in which ``create_clock`` for ``clk_a`` takes the global
 ``::clk_a_period`` (813.8 ps when unset), and a prelude file that sets it to
 678.2. Nothing else in the copy differs. It ran on release 2.1's placed
-layout as a stand-in for the grade's first placement, in 1 min 59 s::
+layout as a stand-in for the grade's first placement, in 1 min 52 s::
 
   make sync-resolution FLOW_DIR=build/compact_lp SYNC_STAGE=place \
       SYNC_RTL=build/compact_lp/src/rtl SDC_ROOT=build/sync/grade \
       PRELUDE_SDC=build/sync/grade/prelude.sdc SYNC_REPORT_DIR=build/sync/grade_678.2/place
 
-The same prelude with the project's own constraints gave 813.8 ps in func_A, as
-expected until the grade's constraints land.
+The same prelude with the project's own constraints gave 813.8 ps in
+func_A, as expected until the grade's constraints land.
 
 Results
 -------
