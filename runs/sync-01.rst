@@ -132,17 +132,18 @@ Results
      - 9865.3 / 9865.3
      - 9864.6 / 9864.6
 
-On ``clk_a``, ``clk_b`` and ``clk_core`` the routed figures lie within
--3.5 and +5.3 ps of the placed ones. With the propagated clock's slew the
-setup of the clock switch's DFFHQNx1 pairs fell from about 29 to 17 ps and
-their clock-to-Q rose by about 7 ps. The repair after routing upsized six of
-the pclk pairs (two of them to LVT), whose figures rose by up to 46.7 ps. At 678.2 ps the ``clk_a`` rows, and the ``clk_core``
-rows in func_A, lose exactly 135.6 ps, since no delay of the pair depends on
-the period. The shortest time is ``u_status_cdc.u_ack_sync`` on ``clk_core``
-(663.1 ps routed at 813.8 ps, 529.5 ps placed at 678.2 ps). Its two flops hang
-on different leaves in the routed tree, 6.7 ps apart against the capture,
-which the setup slack (631.4 ps) carries and the resolution time does not.
-The other 20 pairs are within 0.5 ps.
+On ``clk_a``, ``clk_b`` and ``clk_core`` the routed figures lie within -3.5
+and +5.3 ps of the placed ones. With the propagated clock's slew the setup of
+the clock switch's DFFHQNx1 pairs fell from about 29 to 17 ps and their
+clock-to-Q rose by about 7 ps. The repair after routing upsized six of the
+pclk pairs (three of them with LVT flops), whose figures rose by up to 46.7
+ps. At 678.2 ps the ``clk_a`` rows, and the ``clk_core`` rows in func_A, lose
+exactly 135.6 ps, since no delay of the pair depends on the period. The
+shortest time is ``u_status_cdc.u_ack_sync`` on ``clk_core`` (663.1 ps routed
+at 813.8 ps, 529.5 ps placed at 678.2 ps). Its two flops hang on different
+leaves in the routed tree, 6.7 ps apart against the capture, which the setup
+slack (631.4 ps) carries and the resolution time does not. The other 20 pairs
+are within 0.5 ps.
 
 The negative (``make sync-resolution-negative``, same settings, placed
 stage) renamed ``u_clk_mux.u_select_sync_a`` in a copy of the placed DEF and
