@@ -47,3 +47,15 @@ sync-resolution-negative:
 		echo "sync-resolution-negative: the routed stage without its SPEF passed"; exit 1; fi
 	grep 'im2c.spef not found' $(sync_negative_dir)/no_spef/sync_resolution_func_A.log
 	echo "sync-resolution-negative: the renamed synchronizer and the missing SPEF each failed, as they must"
+
+# both grades: release 2.1's routed layout at 813.8 ps, and the grade's
+# placed layout (routed once its final stage exists) at 678.2 ps
+FAST_SYNC_STAGE ?= place
+.PHONY: fast-sync-resolution compact-lp-sync-resolution
+fast-sync-resolution:
+	$(MAKE) --no-print-directory sync-resolution FLOW_DIR=$(FAST_DIR) SYNC_STAGE=$(FAST_SYNC_STAGE) \
+		SYNC_RTL=$(FAST_SRC)/rtl PRELUDE_SDC=constraints/im2c_fast.sdc
+
+compact-lp-sync-resolution:
+	$(MAKE) --no-print-directory sync-resolution FLOW_DIR=$(COMPACT_LP_DIR) SYNC_STAGE=final \
+		SYNC_RTL=$(COMPACT_LP_SRC)/rtl

@@ -419,3 +419,10 @@ Derivative runs
        -2.4 ps on the global routes; routed once, +3.4 ps setup and +1.7 ps
        hold in the flow's extraction, no DRC
      - ``fast-01.rst``
+   * - ``sync-01``
+     - synchronizer resolution time at SS: release 2.1 placed and routed at
+       813.8 ps, then the grade's first placement at 678.2 ps
+     - shortest 663.1 ps routed at 813.8 ps (``u_status_cdc.u_ack_sync``);
+       395.6 ps on the grade's placement, where the configuration update's
+       pair was split 51 um; no MTBF (no documented time constant)
+     - ``sync-01.rst``

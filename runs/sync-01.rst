@@ -164,3 +164,31 @@ flop netlists could give them and has not been run. The grade's own
 placement, its routed layout and its own constraints have not been run, and
 shift mode, where the synchronizers shift on ``scan_clk``, is not reported.
 Only the SS corner was timed.
+
+The grade's own placement
+-------------------------
+
+Once the grade's constraints set ``::clk_a_period`` ahead of the shared
+files, the same script ran on the grade's first placement (run ``fast-01``)
+with ``constraints/im2c_fast.sdc`` as the prelude, and on release 2.1's
+routed layout with the project's own constraints::
+
+  make fast-sync-resolution          # build/fast/place, 678.2 ps
+  make compact-lp-sync-resolution    # build/compact_lp/final, 813.8 ps
+
+They gave the stand-in's figures on release 2.1 (663.1 ps at worst on
+``clk_core``) and, on the grade's placement::
+
+  FIGURE func_A SS resolution_min_ps.clk_core 395.6
+  FIGURE func_A SS resolution_min_ps.clk_a 542.7
+  FIGURE func_A SS resolution_min_ps.pclk 9734.7
+
+The worst pair is ``u_config_cdc.u_update_sync``, whose two flops the
+placer put 51 um apart (first flop at y = 121.2 um beside the APB
+registers, second at 69.9 um among its loads)::
+
+  u_config_cdc.u_update_sync  data  clk_core  678.20  142.7  11.2  66.8  61.9  +0.0  395.6  370.6
+
+Its acknowledge (``u_update_ack_sync``) is split alike. Every other pair
+lost the 135.6 ps of the period and no more. The physical design document
+(release 3.0, synchronizers) gives the table at both grades.
