@@ -620,6 +620,20 @@ power, plus about 1.7 mW for the delay-line banks' remaining edges and the
 gates. The workload starts no capture, so the capture banks' term is not in
 either figure.
 
+Release 3.0 (``im2c_fast``), in progress
+----------------------------------------
+
+Release 3.0 is release 2.1 with ``clk_a``, and ``clk_core`` in func_A, at
+1474.56 MHz (678.1 ps in its constraints), on release 2.1's outline, pins and SRAM places. Its
+configuration is ``signoff/im2c_fast.toml``, which includes the locked
+limits of the grade, with its own goals set before the first layout: die
+area at most 25,774.6 um2, cell area at most 8,906 um2 and func_A workload
+power at most 63.0 mW. So far the grade has its testbench patch, its
+constraints and a first placement (run ``fast-01``); it has no routed
+release and is not signed off. The physical design document (release 3.0)
+gives the budgets, the constraints, the synchronizers and the plan by
+unit.
+
 Rebuilding the earlier releases
 -------------------------------
 
@@ -636,6 +650,12 @@ threads, and the three DEFs came out byte for byte as released (sha256
 SIGNOFF_FLAGS=--record`` (``signoff-11``) and ``make eco`` gave release
 1.0's and 1.1's DEFs byte for byte (sha256 1beb2376... and 7c94d6...),
 SIGNOFF PASS with release 1.0's figures, and the same two open items.
+Once ``clk_a``'s period became a setting of the constraints, a fresh clone
+of f6dd4c1 ran ``make final``, ``make eco``, ``make compact`` and ``make
+compact-lp`` at eight threads, about six minutes each, and the four DEFs
+came out byte for byte as released (sha256 1beb2376..., 7c94d6ad...,
+12ea2afa... and 2ffa677a...); ``make fast-sdc-unchanged`` compares the
+constraints themselves.
 
 Open items
 ----------

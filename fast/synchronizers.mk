@@ -49,7 +49,7 @@ sync-resolution-negative:
 	echo "sync-resolution-negative: the renamed synchronizer and the missing SPEF each failed, as they must"
 
 # both grades: release 2.1's routed layout at 813.8 ps, and the grade's
-# placed layout (routed once its final stage exists) at 678.2 ps
+# placed layout (routed once its final stage exists) at 678.1 ps
 FAST_SYNC_STAGE ?= place
 .PHONY: fast-sync-resolution compact-lp-sync-resolution
 fast-sync-resolution:

@@ -411,18 +411,20 @@ Derivative runs
        for byte
      - ``release-05.rst``
    * - ``fast-01``
-     - release 3.0's first placement at 678.2 ps, then its first tree and
-       global routes
-     - placed setup +1.9 ps, TNS 0 (release 2.1's placement would miss on
-       1,319 endpoints); SLVT 12.4%, 7,856.1 um2 of cells; after the tree
-       -4.7 ps (TNS -9.6 ps), insertion 364.0 ps; no global-route overflow,
-       -2.4 ps on the global routes; routed once, +3.4 ps setup and +1.7 ps
-       hold in the flow's extraction, no DRC
+     - release 3.0's first placement (first at 678.2 ps, which the early
+       sign-off failed against 0.6781 ns, then at 678.1 ps), its first tree,
+       global routes and one route
+     - placed setup -2.0 ps on one endpoint (release 2.1's placement would
+       miss on 1,319); SLVT 14.4%, 7,864.6 um2 of cells; early sign-off
+       passed; after the tree +7.1 ps but insertion 390.6 ps over 380 ps;
+       one M4 gcell over in global route, +1.5 ps; routed once, +4.4 ps
+       setup and +3.4 ps shift hold in the flow's extraction, no DRC
      - ``fast-01.rst``
    * - ``sync-01``
      - synchronizer resolution time at SS: release 2.1 placed and routed at
-       813.8 ps, then the grade's first placement at 678.2 ps
+       813.8 ps, then the grade's first placements
      - shortest 663.1 ps routed at 813.8 ps (``u_status_cdc.u_ack_sync``);
-       395.6 ps on the grade's placement, where the configuration update's
-       pair was split 51 um; no MTBF (no documented time constant)
+       395.6 ps on the grade's 678.2 ps placement, where the configuration
+       update's pair was split 51 um, and 516.2 ps at 678.1 ps; no MTBF
+       (no documented time constant)
      - ``sync-01.rst``

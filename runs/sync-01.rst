@@ -173,22 +173,30 @@ files, the same script ran on the grade's first placement (run ``fast-01``)
 with ``constraints/im2c_fast.sdc`` as the prelude, and on release 2.1's
 routed layout with the project's own constraints::
 
-  make fast-sync-resolution          # build/fast/place, 678.2 ps
+  make fast-sync-resolution          # build/fast/place
   make compact-lp-sync-resolution    # build/compact_lp/final, 813.8 ps
 
-They gave the stand-in's figures on release 2.1 (663.1 ps at worst on
-``clk_core``) and, on the grade's placement::
+Release 2.1's figures were those above (663.1 ps at worst on
+``clk_core``). The grade's first placement at 678.2 ps gave::
 
   FIGURE func_A SS resolution_min_ps.clk_core 395.6
   FIGURE func_A SS resolution_min_ps.clk_a 542.7
   FIGURE func_A SS resolution_min_ps.pclk 9734.7
 
-The worst pair is ``u_config_cdc.u_update_sync``, whose two flops the
-placer put 51 um apart (first flop at y = 121.2 um beside the APB
+Its worst pair was ``u_config_cdc.u_update_sync``, whose two flops the
+placer had put 51 um apart (first flop at y = 121.2 um beside the APB
 registers, second at 69.9 um among its loads)::
 
   u_config_cdc.u_update_sync  data  clk_core  678.20  142.7  11.2  66.8  61.9  +0.0  395.6  370.6
 
-Its acknowledge (``u_update_ack_sync``) is split alike. Every other pair
-lost the 135.6 ps of the period and no more. The physical design document
-(release 3.0, synchronizers) gives the table at both grades.
+Its acknowledge (``u_update_ack_sync``) was split alike. Once the grade's
+period was set to 678.1 ps (run ``fast-01``, the period), the placement of
+the new synthesis gave::
+
+  FIGURE func_A SS resolution_min_ps.clk_core 516.2
+  FIGURE func_A SS resolution_min_ps.clk_a 542.2
+  FIGURE func_A SS resolution_min_ps.pclk 9754.0
+
+with no pair split on ``clk_core``, and 13 ps of wire in ``u_active_b_sync``
+on ``pclk``. The physical design document (release 3.0, synchronizers)
+gives the table at both grades.
