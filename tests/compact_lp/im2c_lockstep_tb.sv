@@ -7,7 +7,8 @@
 // the number of APB accesses, and +zero_start says that both copies start from
 // zeros, so that data outputs count while not valid too. +test_mode runs both
 // from zeros in test mode, where scan_clk clocks every register, no reset
-// acts and scan_en opens every gate now and then.
+// acts and scan_en opens every gate now and then. +period_ns=N sets the clk_a
+// period (0.8138 ns, release 2.1's, when it is not given).
 module im2c_lockstep_tb;
 
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -80,11 +81,15 @@ module im2c_lockstep_tb;
   bit requested = 1'b0;
   bit zero_start = 1'b0;
   int loads [string];
+  real period_ns = 0.8138;
 
   // Clocks: func_A and func_B periods and pclk at 100 MHz, or scan_clk alone
   // in test mode. scan_clk edges fall halfway between pclk edges, where the
   // banks are compared.
-  always #0.4069 clk_a = ~clk_a & ~test_mode;
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) $display("LOCKSTEP clk_a period %0.4f ns", period_ns);
+    forever #(period_ns / 2) clk_a = ~clk_a & ~test_mode;
+  end
   always #0.508625 clk_b = ~clk_b & ~test_mode;
   always #5 pclk = ~pclk;
 
