@@ -2,9 +2,11 @@
 # usage: compact_lp_lockstep.sh FILES_F OUT_DIR all|until-fail
 # Runs the lockstep bench of release 2.1 against release 1.1 in the
 # simulator: once from zeros with a power-up state outside the idle rules,
-# twice from a random start, and once in test mode from zeros. The verdict goes to OUT_DIR/verdict: pass,
-# fail RUNS, caught RUN, survived or error. A run that crashes, hangs or
-# prints no verdict is an error, never a pass or a catch.
+# twice from a random start, and once in test mode from zeros, with clk_a at
+# LOCKSTEP_PERIOD_NS when it is set (the bench's default otherwise). The
+# verdict goes to OUT_DIR/verdict: pass, fail RUNS, caught RUN, survived or
+# error. A run that crashes, hangs or prints no verdict is an error, never a
+# pass or a catch.
 set -u
 
 files=$1
@@ -12,6 +14,8 @@ out_dir=$2
 mode=$3
 run_limit_s=${LOCKSTEP_RUN_LIMIT_S:-300}
 accesses=${LOCKSTEP_ACCESSES:-500}
+period_arg=""
+[ -z "${LOCKSTEP_PERIOD_NS:-}" ] || period_arg="+period_ns=$LOCKSTEP_PERIOD_NS"
 
 verdict() {
 	echo "$*" > "$out_dir/verdict"
@@ -44,7 +48,7 @@ for run in "zero 1" "random 2" "random 3" "test 4"; do
 	fi
 	timeout "$run_limit_s" poppy sim -f "$files" --timescale 1ns/1ps --top im2c_lockstep_tb --threads 1 \
 		--seed "$seed" $options --two-state-module im2c --two-state-module r11_im2c \
-		+seed="$seed" +accesses="$accesses" $plusargs > "$log" 2>&1
+		+seed="$seed" +accesses="$accesses" $plusargs $period_arg > "$log" 2>&1
 	status=$?
 	if [ $status -eq 124 ]; then
 		result="hang"

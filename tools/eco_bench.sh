@@ -1,8 +1,9 @@
 #!/bin/bash
 # usage: eco_bench.sh DESIGN RTL_DIR TB_DIR OUT_DIR all|until-fail
-# The verdict goes to OUT_DIR/verdict: pass, fail RUNS, caught RUN, survived
-# or error. A build that fails, a crash, a run without a verdict and a
-# missing file are errors, never a pass or a catch.
+# Each run gets +period_ns of the design's first clock, or ECO_BENCH_PERIOD_NS
+# when it is set. The verdict goes to OUT_DIR/verdict: pass, fail RUNS,
+# caught RUN, survived or error. A build that fails, a crash, a run without a
+# verdict and a missing file are errors, never a pass or a catch.
 set -u
 
 design=$1
@@ -41,7 +42,7 @@ python3 -c "import json, sys; d = json.load(open(sys.argv[1])); b = d['bench']; 
 	print(b['top']); print(d['clocks'][0]['period_ns']); print(b.get('timescale') or '1ns/1ps')" \
 	"$design" > "$out_dir/bench.txt" || verdict "error cannot read $design"
 top=$(sed -n 1p "$out_dir/bench.txt")
-period=$(sed -n 2p "$out_dir/bench.txt")
+period=${ECO_BENCH_PERIOD_NS:-$(sed -n 2p "$out_dir/bench.txt")}
 timescale=$(sed -n 3p "$out_dir/bench.txt")
 python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
 	"$design" > "$out_dir/runs.txt" || verdict "error cannot read $design"

@@ -17,6 +17,8 @@ SWITCH_THREADS ?= 2
 SWITCH_PLATFORM ?= $(PLATFORM_DIR)
 # bench folder; a patched copy of the sources names its own
 SWITCH_BENCH ?= tb
+# more plusargs of every run, such as +period_ns=N for another clk_a
+SWITCH_PLUSARGS ?=
 
 switch_sdc := $(wildcard constraints/*.sdc)
 
@@ -50,7 +52,7 @@ switch_run = poppy sim -f $(SWITCH_DIR)/cells/cells.f $(SWITCH_BENCH)/models/fak
 	$(SWITCH_BENCH)/models/fakeram_256x64.v $(1) $(SWITCH_BENCH)/im2c_switch_netlist_tb.sv --top im2c_switch_netlist_tb --timescale-override 1ps/1ps \
 	-sdf max:im2c_switch_netlist_tb.dut=$(SWITCH_DIR)/im2c_$$corner.sdf -sdf_macro fakeram7_256x32,fakeram_256x64 \
 	+no_notifier -tchk_report $${log%.log}.tchk --threads $(SWITCH_THREADS) --cache $(SWITCH_DIR)/cache \
-	+seed=$$seed +rounds=$(SWITCH_ROUNDS) > $$log 2>&1; code=$$?
+	+seed=$$seed +rounds=$(SWITCH_ROUNDS) $(SWITCH_PLUSARGS) > $$log 2>&1; code=$$?
 
 # A run counts only with every cell and wire of the SDF annotated, and with
 # timing-check violations on synchronizer first stages alone, where the
@@ -94,7 +96,7 @@ switch_judge = sound=1; \
 	grep '^SWITCH FIGURE seed [0-9]*:' $$log | sed "s/^/$$corner /"; \
 	echo "$$corner seed $$seed: $$verdict, exit $$code; timing-check violations: $$judged after the reset release, \
 	$$stray of them off the synchronizer first stages, $$excused more in switch windows with a phase cut short, \
-	$$early before the release; $$(grep -c 'under the 407 ps floor' $$log) floor lines, \
+	$$early before the release; $$(grep -c 'under the [0-9]* ps floor' $$log) floor lines, \
 	$$(grep -c 'during the switch' $$log) switch phase lines, \
 	$$(grep -c 'under two periods of the new clock' $$log) switch sequence lines"
 
