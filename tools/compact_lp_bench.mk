@@ -23,13 +23,14 @@ compact-lp-reference: eco-source
 		sed -E 's/\bim2c/r11_im2c/g' $$file > $(compact_lp_reference)/r11_$$(basename $$file) || exit 1; done
 	grep -q '^module r11_im2c ' $(compact_lp_reference)/r11_im2c.sv
 
-# $(call compact_lp_lockstep_files,RTL_DIR,LIST): release 2.1 from RTL_DIR,
-# release 1.1 renamed, the cell and SRAM models, and the lockstep bench
+# $(call compact_lp_lockstep_files,RTL_DIR,LIST[,BENCH_DIR]): release 2.1 from
+# RTL_DIR, release 1.1 renamed, the cell and SRAM models of BENCH_DIR
+# (release 2.1's by default), and the lockstep bench
 compact_lp_lockstep_files = python3 -c "import json, os; d = json.load(open('$(COMPACT_LP_BENCH_DESIGN)')); \
 	print('\n'.join(os.path.join('$(1)', os.path.basename(name)) for name in d['files']))" > $(2) && \
 	echo $(compact_lp_reference)/r11_im2c_pkg.sv >> $(2) && \
 	ls $(compact_lp_reference)/*.sv | grep -v '/r11_im2c_pkg.sv$$' >> $(2) && \
-	ls $(COMPACT_LP_SRC)/tb/models/* >> $(2) && \
+	ls $(or $(3),$(COMPACT_LP_SRC)/tb)/models/* >> $(2) && \
 	echo tests/compact_lp/im2c_lockstep_tb.sv >> $(2)
 
 .PHONY: compact-lp-lockstep
