@@ -209,6 +209,7 @@ include compact_lp/source.mk
 include compact_lp/function.mk
 include compact_lp/checks.mk
 include fast/source.mk
+include fast/function.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's
 # SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)
