@@ -224,6 +224,7 @@ include compact_lp/source.mk
 include compact_lp/function.mk
 include compact_lp/checks.mk
 include fast/source.mk
+include fast/function.mk
 include fast/layout.mk
 include fast/checks.mk
 include fast/synchronizers.mk
