@@ -56,3 +56,14 @@ fast-clock-report:
 .PHONY: fast-picture
 fast-picture: fast-place
 	convert $(FAST_DIR)/place/im2c.png -colors 32 doc/im2c_fast_placed.png
+
+# How far each clock gate leads its registers on release 2.1's routed tree
+# at SS, the measurement behind gate_clock_lead in flow/fast.tcl
+.PHONY: fast-gate-lead
+fast-gate-lead:
+	test -f $(COMPACT_LP_DIR)/final/im2c.spef || { echo "fast-gate-lead: release 2.1 is not routed in $(COMPACT_LP_DIR)"; exit 1; }
+	mkdir -p $(FAST_DIR)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS STAGE_DIR=$(COMPACT_LP_DIR)/final REPORT_DIR=$(FAST_DIR)/reports \
+		openroad -exit -no_splash scripts/gate_lead.tcl > $(FAST_DIR)/reports/gate_lead_SS.log 2>&1 \
+		|| { tail -n 5 $(FAST_DIR)/reports/gate_lead_SS.log; exit 1; }
+	grep '^FIGURE' $(FAST_DIR)/reports/gate_lead_SS.log
