@@ -1,16 +1,18 @@
 # Continuous integration: the function checks of the sign-off, on the released
 # sources and on the patched sources of release 1.1, the flow through
 # placement, equivalence of its netlist, the early sign-off on its database, the
-# project's own checks, and the derivative through placement with its
-# floorplan checks and early sign-off. Each sign-off run gets its own folder.
+# project's own checks, the derivative through placement with its
+# floorplan checks and early sign-off, and release 3.0's testbench at the
+# grade's period on release 2.1's sources. Each sign-off run gets its own
+# folder.
 
 CI_DIR ?= build/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-eco-function ci-early ci-own ci-compact
+.PHONY: ci ci-function ci-eco-function ci-early ci-own ci-compact ci-fast
 
-ci: ci-function ci-eco-function place equiv ci-early ci-own ci-compact
-	@echo "ci: 10 passed, 0 failed"
+ci: ci-function ci-eco-function place equiv ci-early ci-own ci-compact ci-fast
+	@echo "ci: 11 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/function
@@ -18,6 +20,10 @@ ci-function:
 # release 1.1: the lock, design and bench checks on the patched sources
 ci-eco-function: eco-source
 	signoff run signoff/im2c_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/eco-function
+
+# release 3.0: the sign-off's bench runs at the grade's period in the
+# simulator and Verilator, the valid width negative and the lockstep bench
+ci-fast: fast-bench fast-valid-negative fast-lockstep
 
 ci-early: place
 	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early

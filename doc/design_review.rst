@@ -12,7 +12,9 @@ pins) added the cases E1 to E4, and a review of the plan for the derivative
 ``im2c_compact`` (release 2.0, the same function in 80% of the die area)
 added D1 to D5. A review of the plan for release 2.1 (the SRAM clocks gated
 by their own enables, more register gating and the shift trees balanced, on
-release 2.0's outline) added P1 to P3. The last column names the testbench
+release 2.0's outline) added P1 to P3, and a review of the plan for
+release 3.0 (``im2c_fast``, release 2.1 at 1474.56 MHz) added F1 to F5. The
+last column names the testbench
 run (``+test=NAME``)
 or the layout run that covers the case. A run that is not yet in place says
 so.
@@ -367,3 +369,79 @@ so.
        and after the last repair (run ``compact-lp-01``: on release 2.1's
        layout the trees' means 5.6 ps apart at FF, -0.5 ps before the repair
        and 634 buffers added, all three pending)
+   * - F1
+     - Testbench at the new clock. The bench fails any ``rx_out_valid``
+       pulse shorter than two 407 ps phases (813.5 ps), so at the grade's period every
+       one-cycle output would fail the workload. The switch netlist bench
+       drives ``clk_a`` at 407/407 ps with no override, so a switch
+       simulation of the grade would prove nothing about 1474.56 MHz.
+     - high
+     - A testbench patch of the grade derives the valid width, the switch
+       bench's source halves and its floor from ``clk_a``'s period and
+       changes nothing else; at 813.8 ps it gives exactly release 1.1's
+       bench. It lands before any RTL or layout of the grade.
+     - ``make fast-bench`` (every sign-off run passes at 0.6781 ns on release
+       2.1's sources), ``make fast-bench-compare`` and ``make
+       fast-switch-compare`` (the logs equal the unpatched bench's at
+       813.8 ps), ``make fast-valid-negative``; the sign-off's bench check
+       on ``signoff/im2c_fast.toml`` failed the unpatched bench at the
+       grade's period
+   * - F2
+     - Phase floor. A first draft closed the 407 ps rows of releases 1.0 to
+       2.1 against a 48% duty-cycle floor (390.6 ps), which relaxed a
+       requirement, and its runt check compared each phase with the pin's
+       own steady phase only, which an overlap of the two branches can pass
+       (a cut-interlock run at 813.8 ps gave 368 ps), and left out both
+       resets together.
+     - high
+     - Withdrawn: releases 1.0 to 2.1 keep the 407 ps row pending with
+       their figures. The grade's floor is ``clk_a``'s own phase at its rate
+       by the same rule (339 ps), with the existing sequence checks.
+     - The patched switch bench's floor of 339 ps (F1); the switch
+       simulation of the grade's routed layout at SS and FF with its
+       cut-interlock negative is not yet in place (the grade has no routed
+       layout in this step)
+   * - F3
+     - NLMS retiming. The tap multipliers are loaded in all eight slots (E0
+       to E3 estimate, E4 to E7 update) and the first update load is at E4,
+       so one more stage moves the update into the next frame's estimate
+       slots, which the bit-exact rule forbids, and a further sample of
+       update delay would lower the stable step.
+     - medium
+     - The NLMS's error, step and accumulate paths close by cell choice and
+       placement; retiming only where a unit's schedule has a free cycle.
+     - First placement's endpoints by unit (run ``fast-01``: the taps
+       +7.4 ps, the NLMS step +8.3 ps and the NLMS +12.9 ps at placement, no
+       RTL change); the NLMS latency check on the grade's routed netlist is
+       not yet in place
+   * - F4
+     - Gate enables at placement. With ideal clocks a gate's enable reads
+       its slack plus the gate-to-register offset, so a unit can pass
+       placement and miss by about 9 ps after the tree.
+     - medium
+     - At placement the gates' clock pins carry release 2.1's measured lead
+       as clock latency (32 ps, ``gate_clock_lead``), with the registers'
+       clock pins held at the ideal arrival.
+     - ``scripts/gate_lead.tcl`` on release 2.1's routed tree (20.6 to
+       67.1 ps, nine in ten within 32 ps); run ``fast-01``: gate enables
+       +70.5 ps at placement and +59.9 ps on the first tree; the clock gate
+       report on the grade's routed tree is not yet in place
+   * - F5
+     - Crossing bounds and synchronizers. The crossings' and resets'
+       bounds are one ``clk_a`` period of 813.8 ps, whose reason (within one
+       cycle of the receiving clock) is false at the grade's period. The
+       plan's MTBF
+       had no method and no data.
+     - medium
+     - The grade's constraints set the bounds to 678.1 ps, from the period,
+       with the reason restated. Each synchronizer's resolution time is
+       reported at both grades, and an MTBF only with its constant, window
+       and their source.
+     - ``make fast-sdc-unchanged`` and its negative (releases 1.0 to 2.1
+       read exactly their constraints); resolution time at both grades
+       (``make compact-lp-sync-resolution``, run ``sync-01``; ``make
+       fast-sync-resolution`` on the first placements, run ``fast-01``:
+       516.2 ps at worst, and 395.6 ps from a pair split on the 678.2 ps
+       placement), with no MTBF for want of a documented constant; sign-
+       off ``timing`` and
+       ``crossings`` on the grade are not yet in place

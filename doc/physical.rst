@@ -1010,3 +1010,402 @@ release 2.0. The plan's 12 ps before the repair and at most 100 buffers are
 missed as well (``signoff/pending``).
 The repair inserts hold buffers on many more endpoints than it reports under
 its aim: at 12 ps it added 775 buffers for one endpoint at 11.8 ps.
+
+Release 3.0 (``im2c_fast``)
+---------------------------
+
+Release 3.0 is release 2.1 closed with ``clk_a``, and ``clk_core`` in
+func_A, at 1474.56 MHz, for the radio's 200 MHz
+instantaneous-bandwidth configuration. ``clk_b`` stays at 983.04 MHz and
+``pclk`` and ``scan_clk`` at 100 MHz. Function, ports, registers,
+throughput in cycles, die, pins, SRAM places and power grid are release
+2.1's, and its sign-off configuration is ``signoff/im2c_fast.toml``. Its
+sources are release 2.1's twice-patched sources with the grade's testbench
+patch (``fast/``), synthesized at the grade's clock and laid out with release 2.1's
+settings and those of ``flow/fast.tcl`` into ``build/fast``. ``make fast``
+runs through placement; the tree, routing and closure follow. Releases 1.0
+to 2.1 are unchanged and read exactly the constraints they read before.
+
+Budgets
+~~~~~~~
+
+At 813.8 ps release 2.1's worst register-to-register path in func_A at SS
+takes 752.3 ps, 777.3 ps with the 25 ps of setup uncertainty, and closes
+with +36.5 ps. Every path loses 135.7 ps at 678.1 ps, so that path would end
+near -99 ps and needs about 13% less delay. The port budgets keep their
+figures in ps, so less time is left inside the block. The port registers
+stay beside their pins as in release 2.1.
+
+.. list-table:: Port budgets in func_A at 678.1 ps (ps)
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left inside the block after 25 ps of uncertainty
+   * - ``tx_*`` (TX reference in)
+     - 370
+     - 283
+   * - ``rx_in_*``
+     - 360
+     - 293
+   * - ``rx_out_*``
+     - 410
+     - 243
+
+The figure inside the block is less the port registers' offset from their
+mean arrival, to which the budgets refer. ``clk_b``, ``pclk`` and
+``scan_clk`` keep their budgets.
+
+Phase floor
+~~~~~~~~~~~
+
+The floor of 407 ps is ``clk_a``'s own phase at 1228.8 MHz in whole ps,
+and releases 1.0 to 2.1 are held to it. No ``clk_core`` phase can reach
+407 ps at 1474.56 MHz, so the grade's floor follows the same rule at its own
+rate: half of its period in whole ps, 339 ps. The switch simulation checks it
+at the grade's source periods, with the existing sequence checks (the new
+branch rises at least two of its own periods after the old one last fell,
+and the old one never rises again). Like 407 ps at 1228.8 MHz, it leaves
+the switch and the tree no room for duty-cycle distortion.
+
+Testbench
+~~~~~~~~~
+
+The locked testbench holds four figures of the 1228.8 MHz clock: a
+one-cycle ``rx_out_valid`` must last two 407 ps phases, and the switch
+netlist bench drives ``clk_a`` 407 ps high and low, holds every phase to a
+407 ps floor, and drives the DFE inputs 560 ps after a rising edge. The
+grade's testbench patch (``fast/tb.patch``, applied after release 1.1's)
+derives all four from ``clk_a``'s period and changes nothing else: the
+phase is half the period in whole ps (407 ps at 813.8 ps, 339 ps at the
+grade's 0.6781 ns), the floor equals it, a one-cycle valid lasts two of
+them, and the inputs change 254 ps before the next ``clk_a`` edge. The
+patch notes (``fast/README.rst``) give the checks and their results. At
+813.8 ps the patched bench prints exactly what the unpatched one prints, in
+every sign-off run on release 2.1's sources, in the simulator and in
+Verilator, and in the switch simulation on release 2.1's routed netlist. At
+the grade's period every sign-off run passes on release 2.1's sources, a
+copy whose ``rx_out_valid`` lasts half a cycle fails the width check, and
+the unpatched bench fails intact release 2.1 there with its 407 ps rule,
+which is the review's case F1; the sign-off's own bench check, run on the
+grade's configuration before the patch, failed the same way. Release 2.1's
+lockstep bench and its enable mutants take the period too (``make
+fast-lockstep``, ``make fast-mutants``), and catch 19 of 19 mutants at both
+periods.
+
+Constraints
+~~~~~~~~~~~
+
+1474.56 MHz is 678.17 ps. The constraints round the period down to
+678.1 ps, as 813.80 ps is taken as 813.8 ps at 1228.8 MHz, so that the
+clock is never slower than the grade's; the specification's limit is
+0.6781 ns, and an early sign-off at 678.2 ps failed it. This document
+writes 678.1 ps for the grade's period. ``clk_a``'s period is the setting
+``clk_a_period`` of the shared constraints, 813.8 ps unless a file sets it
+first. The grade's mode files
+(``constraints/im2c_fast_func_A.sdc``, ``im2c_fast_func_B.sdc``,
+``im2c_fast_shift.sdc`` and the flow's ``im2c_fast_flow.sdc``) read
+``constraints/im2c_fast.sdc``, which sets 678.1 ps, and then the shared
+file of their mode. Every bound written from the period follows it. The
+crossings' and resets' ``set_max_delay -ignore_clock_latency`` bounds are
+one ``clk_a`` period of data path delay, 678.1 ps at this grade, because
+``clk_a`` is the fastest clock at either grade, so every bit of a held
+bundle settles within one cycle of any receiving clock, and a reset
+assertion reaches every synchronizer within that time.
+
+The shared files change only by settings whose defaults are the released
+values. ``make fast-sdc-unchanged`` writes every mode's constraints and the
+flow's back out as the timer holds them, from the last commit before the
+setting and from the tree, on release 1.0's and release 2.1's routed DEFs,
+with ideal and propagated clocks and with and without release 2.1's
+``shift_balance``, and finds them equal line for line. Its negative, against
+a copy whose default is 0.1 ps longer, finds the difference.
+
+Clock gates at placement. With ideal clocks a gate's enable would gain the
+lead that the built tree gives the gate's clock pin over the registers
+behind it. On release 2.1's routed tree at SS the 536 register gates on
+``clk_core`` lead their registers by 20.6 to 67.1 ps, with a median of
+30.0 ps and nine in ten within 32 ps (``scripts/gate_lead.tcl``). With
+``gate_clock_lead`` set (32 ps in ``flow/fast.tcl``), the constraints give
+every clock gate outside the clock switch that lead as clock latency before
+the tree, and hold the registers' clock pins at the ideal arrival, because
+the latency on a gate's clock pin otherwise reaches the registers behind it
+too.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Every crossing ends in a two-flop synchronizer (``im2c_sync``), and each
+reset is released through ``im2c_reset_sync``, whose first flop resolves the
+asynchronous release. The block has 21 of them: three on ``clk_a`` and three
+on ``clk_b`` in the clock switch, six on ``clk_core`` (the configuration,
+capture and access requests, the status acknowledge and both resets) and
+nine on ``pclk``. Those on ``clk_core`` run on ``clk_a`` in func_A and on
+``clk_b`` in func_B, so only they and the ``clk_a`` ones change with the
+grade. Shift is not reported.
+
+The resolution time is the time that the first flop's output has to settle
+before the second flop samples it: the receiving clock's period less the
+first flop's clock-to-Q, the path to the second flop's D and the second
+flop's setup, at SS. The kit's flops have a QN output only, so every pair's
+path holds one inverter besides its wire. Clock-to-Q, inverter and wire
+carry the constraints' 5% late derate, and setup is the Liberty value. The
+skew between the two flops' clocks and the setup uncertainty are left out
+of the figure, and the skew is reported beside it.
+``scripts/sync_resolution.tcl`` lists the synchronizers from the RTL, finds
+both flops of each in the DEF and fails on one that it cannot find or
+time. ``make compact-lp-sync-resolution`` times release 2.1's routed layout
+with its SPEF, and ``make fast-sync-resolution`` the grade's placement with
+the grade's constraints; ``make sync-resolution-negative`` shows it failing
+on a renamed synchronizer and on a missing SPEF.
+
+.. list-table:: Resolution time at SS, func_A / func_B (ps; runs ``sync-01`` and ``fast-01``)
+   :header-rows: 1
+
+   * - Synchronizer
+     - Receiving clock
+     - Release 2.1, routed, 813.8 ps
+     - Release 3.0, placed, 678.1 ps
+   * - ``u_clk_mux.u_interlock_sync_a``
+     - clk_a
+     - 702.5
+     - 560.9
+   * - ``u_clk_mux.u_reset_sync_a``
+     - clk_a
+     - 674.6
+     - 542.2
+   * - ``u_clk_mux.u_select_sync_a``
+     - clk_a
+     - 700.5
+     - 558.8
+   * - ``u_clk_mux.u_interlock_sync_b``
+     - clk_b
+     - 905.9
+     - 898.4
+   * - ``u_clk_mux.u_reset_sync_b``
+     - clk_b
+     - 883.0
+     - 881.9
+   * - ``u_clk_mux.u_select_sync_b``
+     - clk_b
+     - 905.0
+     - 900.2
+   * - ``u_apb_reset_sync_core``
+     - clk_core (clk_a / clk_b)
+     - 677.2 / 880.6
+     - 541.2 / 880.4
+   * - ``u_config_cdc.u_capture_sync``
+     - clk_core (clk_a / clk_b)
+     - 664.6 / 868.1
+     - 530.5 / 869.7
+   * - ``u_config_cdc.u_update_sync``
+     - clk_core (clk_a / clk_b)
+     - 665.8 / 869.3
+     - 516.2 / 855.4
+   * - ``u_core_access.u_request_sync``
+     - clk_core (clk_a / clk_b)
+     - 666.1 / 869.5
+     - 532.8 / 871.9
+   * - ``u_core_reset_sync``
+     - clk_core (clk_a / clk_b)
+     - 674.9 / 878.4
+     - 542.5 / 881.6
+   * - ``u_status_cdc.u_ack_sync``
+     - clk_core (clk_a / clk_b)
+     - 663.1 / 866.5
+     - 535.2 / 874.3
+   * - ``u_active_a_sync``
+     - pclk
+     - 9,851.1
+     - 9,848.9
+   * - ``u_active_b_sync``
+     - pclk
+     - 9,862.8
+     - 9,754.0
+   * - ``u_apb_reset_sync``
+     - pclk
+     - 9,862.6
+     - 9,863.9
+   * - ``u_config_cdc.u_capture_ack_sync``
+     - pclk
+     - 9,871.8
+     - 9,849.1
+   * - ``u_config_cdc.u_update_ack_sync``
+     - pclk
+     - 9,902.4
+     - 9,856.2
+   * - ``u_core_access.u_ack_sync``
+     - pclk
+     - 9,879.1
+     - 9,848.3
+   * - ``u_core_reset_sync_pclk``
+     - pclk
+     - 9,862.2
+     - 9,863.8
+   * - ``u_status_cdc.u_send_sync``
+     - pclk
+     - 9,894.0
+     - 9,851.6
+   * - ``u_switch_reset_sync_pclk``
+     - pclk
+     - 9,865.3
+     - 9,864.2
+
+On release 2.1's routed layout every pair but one lies within 0.5 ps of
+clock skew, and the shortest time is 663.1 ps (``u_status_cdc.u_ack_sync``,
+whose flops hang on different leaves, 6.7 ps apart). On the grade's
+placement the ``clk_a`` and func_A ``clk_core`` pairs lose the period's
+135.7 ps, give or take the difference between placed and routed delays,
+and the shortest is 516.2 ps (``u_config_cdc.u_update_sync``). On the
+grade's first placement at 678.2 ps the placer had put that pair's two
+flops 51 um apart, the first beside the APB registers and the second among
+its loads in the core, and its time fell to 395.6 ps (run ``fast-01``). On
+``pclk`` the ``u_active_b_sync`` pair has 13 ps of wire on this placement.
+Nothing in the flow holds a pair together, so the closure does.
+
+No MTBF is given. It needs each flop type's resolution time constant and
+metastability window, and neither the kit's Liberty, its design rule manual
+nor the specification states them.
+
+First placement
+~~~~~~~~~~~~~~~
+
+Synthesized at 678.1 ps, release 2.1's sources map to 48,898 cells
+(47,651 at 813.8 ps) with the same 8,294 registers and 539 inferred clock
+gates. Release 2.1's floorplan, scan, placement and placement repair then
+give -2.0 ps of setup in func_A at SS on one endpoint, with scan flops,
+clock gates (with their lead), OCV and uncertainty in (run ``fast-01``), well
+within the 5% of the period at which the plan judges a placement. Release
+2.1's own placement would miss the period on 1,319 endpoints, so the time
+comes from synthesis at the grade's clock and from the repair's cell
+choice: SLVT rises from 10.0% to 14.4% of instances, and cell area from
+7,721.2 to 7,864.6 um2 (utilization 67.4%).
+
+.. list-table:: Setup endpoints by unit, func_A at SS on the first placement (``fast-01``)
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Within 33.9 ps (5%)
+     - Worst slack (ps)
+   * - ``u_polyphase_decim``
+     - 3,872
+     - 85
+     - -2.0
+   * - ``u_farrow``
+     - 1,567
+     - 68
+     - +2.8
+   * - ``u_nlms.taps``
+     - 3,672
+     - 62
+     - +7.4
+   * - ``u_timing_loop``
+     - 707
+     - 36
+     - +8.0
+   * - ``u_nlms.u_step``
+     - 1,782
+     - 83
+     - +8.3
+   * - ``u_nco_mixer``
+     - 358
+     - 22
+     - +10.7
+   * - ``u_envelope``
+     - 353
+     - 12
+     - +11.4
+   * - ``u_nlms``
+     - 1,592
+     - 13
+     - +12.9
+   * - ``u_rx_path``
+     - 214
+     - 0
+     - +41.2
+   * - ``u_capture``
+     - 905
+     - 0
+     - +55.5
+   * - ``u_coarse_delay``
+     - 690
+     - 0
+     - +55.6
+
+Every other unit holds more than 120 ps. Every endpoint within 5% of the
+period is a register-to-register path. 332 of the 381 start in their own
+unit, and the rest come into the NLMS step from the NLMS and the RX path
+(26), into the NLMS from its taps (11), into the envelope from the delay
+line (11) and into the NCO mixer from the configuration (1).
+
+.. list-table:: Setup endpoints by kind on the first placement (``fast-01``)
+   :header-rows: 1
+
+   * - Kind
+     - Endpoints
+     - Worst slack (ps)
+   * - register to register
+     - 15,994
+     - -2.0
+   * - port
+     - 645
+     - +41.2
+   * - gate enable
+     - 559
+     - +70.5
+   * - SRAM input
+     - 928
+     - +81.3
+   * - SRAM output (worst path from an SRAM)
+     - 7
+     - +91.3
+
+The worst ten paths are multiply and add cones of the decimator and the
+Farrow, 17 to 24 cells deep, with 0.4 to 3.8% of their delay in wire. They
+mix the three flavours (the worst: 1 RVT, 8 LVT and 8 SLVT cells), so cell
+choice still has room under the 32% SLVT limit.
+
+The first tree, its global routes and one route were run as well, with
+release 2.1's settings. After the tree func_A at SS holds +7.1 ps, its worst
+endpoints RX in ports, but insertion at SS is 390.6 ps at an SRAM clock pin,
+over the 380 ps limit, with 50.1 ps of skew and the port registers within
+23.8 ps of their mean. Global routing leaves one M4 gcell one track over,
+and on the global routes func_A at SS holds +1.5 ps (a scan input and RX
+in). Routed as it stands, the flow's extraction reads +4.4 ps of setup in
+func_A at SS and +3.4 ps of shift hold at FF before the last repair, with
+no DRC violation.
+
+Plan by unit
+~~~~~~~~~~~~
+
+No unit needs retiming, and the RTL is unchanged in this step.
+
+* The NLMS (``u_nlms``, its step and taps): the error, step and accumulate
+  paths close by cell choice and placement, as planned. They hold +7.4 to
+  +12.9 ps at placement.
+* The decimator, the Farrow, the timing loop, the NCO mixer and the
+  envelope: cell choice in the repair, as on the first placement. Their
+  worst paths are adder chains with RVT and LVT cells left in them; the
+  decimator's worst also carries 23 ps of wire from one ``pair_sum`` bit,
+  which placement can shorten.
+* The ports: RX in and the scan inputs are the tightest after the tree
+  (+1.5 to +7.1 ps). The port registers stay beside their pins; the closure
+  takes their input cones to SLVT before anything else is moved.
+* Gate enables, SRAM inputs and SRAM reads keep more than 30 ps on the
+  global routes, and need no plan.
+* The clock tree: insertion was 364.0 ps on the tree of the 678.2 ps
+  placement and 390.6 ps on this one, against 354.6 ps in release 2.1, so
+  the closure takes the tree's latest branches (the SRAM gates) and the
+  trim stage, which the plan sizes again on the first tree, before the
+  routing.
+* The synchronizers: the closure holds each synchronizer's second flop
+  beside its first in the flow, and times them again.
+* The flow's constraints: with ``scan_en`` free, its input delay of 200 ps
+  counts from the core's mean arrival, and the paths from ``scan_en`` into
+  the APB-side registers and gates then fall under the 678.1 ps bound of
+  the core-to-APB crossing. They were the worst endpoints of the repair at
+  global route, and -124.9 ps after it. In every sign-off mode ``scan_en``
+  is constant, so these paths are the flow's alone. The closure gives them a
+  bound of their own in the flow's constraints, with its reason, ahead of
+  the tree.

@@ -13,7 +13,9 @@ and each port buffer beside its pin), and release 2.0 (`im2c_compact`) lays
 release 1.1 out anew on a 189.8 x 135.8 um die. Release 2.1
 (`im2c_compact_lp`) keeps release 2.0's outline, pins and SRAM places and
 gates each SRAM's clock with its own enable, with six more register gates
-and the scan-shift trees balanced.
+and the scan-shift trees balanced. Release 3.0 (`im2c_fast`), in progress,
+is release 2.1 with `clk_a`, and `clk_core` in func_A, at 1474.56 MHz
+(678.1 ps in the constraints) on the same outline.
 
 ![routed layout of release 2.1](doc/im2c_compact_lp_routed.png)
 
@@ -53,6 +55,40 @@ No release is signed off, although the sign-off command passed each one
 | Instances with the SRAMs, routed | about 50,000 plus 16 SRAMs | 54,731 | 54,904 | 54,261 | 53,287 |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
 | Sign-off command | SIGNOFF PASS | PASS (`signoff-06`, `release-01`) | PASS (`eco-03`, `release-02`) | PASS (`signoff-12`, `release-04`) | PASS (`signoff-13`, `release-05`) |
+
+## Release 3.0, in progress
+
+The grade has its testbench patch, constraints, configuration
+(`signoff/im2c_fast.toml`) and a first layout; it is not released and not
+signed off. Run `fast-01` (working build of commit 378aee3: `make fast`, then the first tree,
+global route and route) established where the time comes from:
+
+- 1474.56 MHz is 678.17 ps, and the constraints set 678.1 ps: an early
+  sign-off at 678.2 ps failed the limit of 0.6781 ns, and at 678.1 ps it
+  passes.
+- Synthesized at the grade's clock and placed with release 2.1's settings,
+  the placement misses setup in func_A at SS by 2.0 ps on one endpoint,
+  where release 2.1's own placement would miss on 1,319. SLVT is 14.4% of
+  instances and cell area 7,864.6 um2 (utilization 67.4%).
+- After the first tree +7.1 ps, but insertion at SS is 390.6 ps at an SRAM
+  clock pin, over the 380 ps limit (364.0 ps on an earlier tree). Global
+  routing leaves one M4 gcell one track over and +1.5 ps; routed once as it
+  stands, the flow's extraction reads +4.4 ps and no DRC violation.
+- No unit needs retiming. Besides the tree, the closure takes on the flow's
+  bound on `scan_en` into the APB-side registers (the crossing bound, in no
+  sign-off mode) and keeps each synchronizer's flops together (one pair
+  was split on an earlier placement, 395.6 ps of resolution time against
+  516.2 ps or more otherwise).
+- The grade's testbench patch (`fast/tb.patch`) derives the valid width,
+  the switch bench's `clk_a` phases, its 339 ps floor and its input drive
+  from the period. At 813.8 ps it prints exactly release 1.1's bench's
+  logs on release 2.1; at 0.6781 ns every sign-off run passes on release
+  2.1's sources, and a half-cycle valid fails (`make fast-source-checks`,
+  `fast/README.rst`). The switch simulation of the grade waits for its
+  routed layout.
+
+The physical design document (release 3.0) gives the budgets, the
+constraints, the synchronizers at both grades and the plan by unit.
 
 ## Open items
 
@@ -94,7 +130,7 @@ The test command is `make ci`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, the project's own checks, and the derivative through placement with its floorplan and SLVT checks and early sign-off |
+| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, the project's own checks, the derivative through placement with its floorplan and SLVT checks and early sign-off, and release 3.0's testbench at its period on release 2.1's sources with its width negative and lockstep bench |
 | `make final` | release 1.0: synthesis to routed DEF, GDS, netlist and SPEF in `build/flow/final/` |
 | `make signoff` | `make final`, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views from the routed database: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode |
@@ -107,6 +143,9 @@ The test command is `make ci`.
 | `make compact-checks`, `make compact-views`, `make compact-drop` | the own checks on release 2.0's layout, with its outline, regions and pin coordinates; its views into `build/compact/views/`; the drop estimate on its placed database |
 | `make compact-lp`, `make compact-lp-signoff` | release 2.1 into `build/compact_lp/final/`, then its views, the sign-off of `signoff/im2c_compact_lp.toml` and `make compact-lp-checks` |
 | `make compact-lp-checks`, `make compact-lp-views`, `make compact-lp-source-checks` | the own checks on release 2.1's layout, with every pin against release 2.0's table and the SRAM gate items; its views into `build/compact_lp/views/`; the X check, NLMS latency, lockstep bench and enable mutants on its patched sources |
+| `make fast`, `make fast-cts`, `make fast-global-route`, `make fast-route` | release 3.0 through placement into `build/fast/`, and its first tree, global routes and route |
+| `make fast-endpoint-report`, `make fast-clock-report`, `make fast-sync-resolution` | the grade's setup endpoints by unit and kind (`ENDPOINT_STAGE`, `ENDPOINT_SLACK`), insertion and skew on its tree, and the synchronizers' resolution time (`make compact-lp-sync-resolution` for release 2.1) |
+| `make fast-source-checks`, `make fast-sdc-unchanged` | the grade's testbench at 678.1 ps and its comparisons at 813.8 ps, lockstep bench and mutants; the constraints of releases 1.0 to 2.1 against those before the period setting |
 
 `build/` may be a link to a cache folder. Each stage restarts only when the
 content of its inputs changes.
@@ -125,6 +164,7 @@ content of its inputs changes.
 | `eco/` | release 1.1: the RTL and testbench patches, the ECO stage's Tcl and make files, and its own checks (`eco/README.rst`); `tests/eco_mutants/` holds the mutants of the new logic |
 | `compact/` | release 2.0: the make files of its layout and own checks; its flow settings are in `flow/compact.tcl` |
 | `compact_lp/` | release 2.1: its second RTL patch with its notes (`compact_lp/README.rst`), and the make files of its sources, layout and own checks; its flow settings are in `flow/compact_lp.tcl`, and `tests/compact_lp/` and `tests/compact_lp_mutants/` hold its lockstep bench and enable mutants |
-| `signoff/` | the sign-off configurations of releases 1.0 (`im2c.toml`), 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table), 2.0 (`im2c_compact.toml`) and 2.1 (`im2c_compact_lp.toml`), the locked limits and the pending list |
+| `fast/` | release 3.0: the grade's testbench patch with its notes (`fast/README.rst`), and the make files of its sources, layout, reports and checks; its flow settings are in `flow/fast.tcl` and its constraints in `constraints/im2c_fast*.sdc` |
+| `signoff/` | the sign-off configurations of releases 1.0 (`im2c.toml`), 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table), 2.0 (`im2c_compact.toml`), 2.1 (`im2c_compact_lp.toml`) and 3.0 (`im2c_fast.toml`), the locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `runs/` | the table of runs and a record of each run that decided something |
