@@ -196,7 +196,7 @@ Clocks and modes
      - Source
      - Use
    * - ``clk_a``
-     - 813.8 ps (1228.8 MHz)
+     - 813.8 ps (1228.8 MHz); 678.1 ps (1474.56 MHz) in release 3.0
      - port
      - clock switch, branch A
    * - ``clk_b``
@@ -353,6 +353,16 @@ Crossings
      - two-flop synchronizers in ``im2c_clk_mux``
    * - resets
      - ``im2c_reset_sync`` in each domain
+
+The resolution time of a synchronizer is the receiving clock's period less
+the first flop's clock-to-Q, the path from its output to the second flop's
+D (the inverter that the kit's QN-only flops need, and the placed or routed
+wire) and the second flop's setup, at SS with the late derate on the path.
+The skew between the two flops' clocks and the setup uncertainty are
+reported beside it and not counted in it. An MTBF is stated only with the
+flop's resolution time constant and metastability window and the source of
+both; the kit states neither, so none is given. The physical design
+document lists each synchronizer's time at both grades.
 
 Memories
 --------
