@@ -385,7 +385,7 @@ so.
        fast-switch-compare`` (the logs equal the unpatched bench's at
        813.8 ps), ``make fast-valid-negative``; the sign-off's bench check
        on ``signoff/im2c_fast.toml`` failed the unpatched bench at the
-       grade's period
+       grade's period and passes the patched one (run ``fast-bench-01``)
    * - F2
      - Phase floor. A first draft closed the 407 ps rows of releases 1.0 to
        2.1 against a 48% duty-cycle floor (390.6 ps), which relaxed a

@@ -1087,8 +1087,9 @@ Verilator, and in the switch simulation on release 2.1's routed netlist. At
 the grade's period every sign-off run passes on release 2.1's sources, a
 copy whose ``rx_out_valid`` lasts half a cycle fails the width check, and
 the unpatched bench fails intact release 2.1 there with its 407 ps rule,
-which is the review's case F1; the sign-off's own bench check, run on the
-grade's configuration before the patch, failed the same way. Release 2.1's
+which is the review's case F1. The sign-off's own bench check on the
+grade's configuration failed the same way before the patch and passes 18
+of 18 items with it (run ``fast-bench-01``). Release 2.1's
 lockstep bench and its enable mutants take the period too (``make
 fast-lockstep``, ``make fast-mutants``), and catch 19 of 19 mutants at both
 periods.
@@ -1125,7 +1126,7 @@ Clock gates at placement. With ideal clocks a gate's enable would gain the
 lead that the built tree gives the gate's clock pin over the registers
 behind it. On release 2.1's routed tree at SS the 536 register gates on
 ``clk_core`` lead their registers by 20.6 to 67.1 ps, with a median of
-30.0 ps and nine in ten within 32 ps (``scripts/gate_lead.tcl``). With
+30.0 ps and nine in ten within 32 ps (``make fast-gate-lead``). With
 ``gate_clock_lead`` set (32 ps in ``flow/fast.tcl``), the constraints give
 every clock gate outside the clock switch that lead as clock latency before
 the tree, and hold the registers' clock pins at the ideal arrival, because

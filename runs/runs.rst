@@ -428,3 +428,9 @@ Derivative runs
        update's pair was split 51 um, and 516.2 ps at 678.1 ps; no MTBF
        (no documented time constant)
      - ``sync-01.rst``
+   * - ``fast-bench-01``
+     - the sign-off's lock, design and bench checks of the grade on release
+       2.1's sources at 0.6781 ns, before and with the testbench patch
+     - before: bench FAIL on the 407 ps width rule (case F1); with the
+       patch: 18 of 18 bench items, 4 and 8 cycles a sample, RX latency 2
+     - ``fast-bench-01.rst``
