@@ -188,6 +188,13 @@ its first flop beside the APB registers and its second among its loads in
 the core, and read 395.6 ps (run ``sync-01``). The physical design document
 gives the table at both grades.
 
+Rebuilt
+-------
+
+In a fresh clone of c463f1d, after its CI run, ``make fast-route`` (4 min
+56 s at eight threads) gave the working build's placed and routed DEFs byte
+for byte (sha256 b186a765... and 9524a610...).
+
 Not run
 -------
 

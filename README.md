@@ -60,8 +60,10 @@ No release is signed off, although the sign-off command passed each one
 
 The grade has its testbench patch, constraints, configuration
 (`signoff/im2c_fast.toml`) and a first layout; it is not released and not
-signed off. Run `fast-01` (working build of commit 378aee3: `make fast`, then the first tree,
-global route and route) established where the time comes from:
+signed off. Run `fast-01` (working build of commit 378aee3: `make fast`,
+then the first tree, global route and route; a fresh clone of c463f1d gave
+the same placed and routed DEFs byte for byte) established where the time
+comes from:
 
 - 1474.56 MHz is 678.17 ps, and the constraints set 678.1 ps: an early
   sign-off at 678.2 ps failed the limit of 0.6781 ns, and at 678.1 ps it
