@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# the 1474.56 MHz grade of the block: clk_a and clk_core in func_A at 678.2 ps,
-# everything else as the 1228.8 MHz grade
+# the 1474.56 MHz grade of the block: clk_a and clk_core in func_A at 678.17 ps,
+# held at 0.6781 ns at most; everything else as the 1228.8 MHz grade
 
 # twice the planned 50,000 instances, since synthesis settings alone move the count by half
 cells = 100000
