@@ -10,7 +10,7 @@ fast_make = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) FLOW_VARIANT=$(FAS
 fast_synth_key = $(call content_key,$(ECO_RELEASED) $(ECO_PATCHES) $(COMPACT_LP_PATCHES) $(FAST_PATCHES) \
 	$(ECO_TOOL_FILES) $(TOOL_FILES))
 
-.PHONY: fast fast-synth fast-place fast-cts fast-global-route fast-route
+.PHONY: fast fast-synth fast-place fast-cts fast-global-route fast-route fast-final
 
 fast-synth: fast-source
 	@$(MAKE) --no-print-directory $(FAST_DIR)/synth/key.$(fast_synth_key)
@@ -24,11 +24,8 @@ $(FAST_DIR)/synth/key.%:
 fast-place: fast-synth
 	$(fast_make) place
 
-# through placement until the grade's tree and routing are set
-fast: fast-place
+fast: fast-final
 
-# the first tree and its global routes, with release 2.1's tree settings, to
-# see what the closure must take on after placement
 fast-cts: fast-synth
 	$(fast_make) cts
 
@@ -37,6 +34,10 @@ fast-global-route: fast-cts
 
 fast-route: fast-cts
 	$(fast_make) route
+
+# the last repair on the routed database, then the GDS and the picture
+fast-final: fast-synth
+	$(fast_make) final
 
 # the grade's setup endpoints by unit and kind, as endpoint_report takes
 # them (ENDPOINT_STAGE, ENDPOINT_SLACK)
