@@ -14,6 +14,15 @@ source constraints/im2c_crossings.sdc
 set_input_delay {*}$core_reference -max 200 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
+# scan_en is held by case analysis in every sign-off mode, and the registers
+# on pclk and scan_clk see it only through the one-period crossing bound from
+# clk_core, 478 ps after its 200 ps at the grade's period. With
+# scan_en_core_only set, that bound is dropped, so that repair spends no
+# buffers on a path that no mode times.
+if {[info exists ::scan_en_core_only] && $::scan_en_core_only} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks {pclk scan_clk}]
+}
+
 # The pclk test multiplexer passes pclk or scan_clk to the APB registers,
 # never both, so paths launched by one and caught by the other exist in no
 # mode.

@@ -68,3 +68,12 @@ fast-gate-lead:
 		openroad -exit -no_splash scripts/gate_lead.tcl > $(FAST_DIR)/reports/gate_lead_SS.log 2>&1 \
 		|| { tail -n 5 $(FAST_DIR)/reports/gate_lead_SS.log; exit 1; }
 	grep '^FIGURE' $(FAST_DIR)/reports/gate_lead_SS.log
+
+# nominal shift arrivals of both trees at FF on the grade's routed layout,
+# beside release 2.1's (make compact-lp-shift-balance)
+.PHONY: fast-shift-balance
+fast-shift-balance:
+	mkdir -p $(FAST_DIR)/reports
+	FLOW_DIR=$(FAST_DIR) STAGE=final CORNER=FF \
+		$(call compact_lp_report,scripts/shift_balance.tcl,$(FAST_DIR)/reports/shift_balance_final.log)
+	grep '^FIGURE' $(FAST_DIR)/reports/shift_balance_final.log

@@ -61,6 +61,39 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 \
     -max_skew 40
 
+# The tree builder puts a root buffer on clk_a and clk_b at the clock switch,
+# where it drives only the switch's gate and the source's synchronizers,
+# about 3 fF, while its own input adds to the long wire from the pin. With
+# remove_switch_root_buffers set, the pin drives them itself: on the grade's
+# tree that took 20 ps off every clk_core sink at SS.
+if {[flow_setting remove_switch_root_buffers 0]} {
+    foreach port {clk_a clk_b} {
+        set port_net [[$block findBTerm $port] getNet]
+        foreach load [$port_net getITerms] {
+            set buffer [$load getInst]
+            if {![string match "BUF*" [[$buffer getMaster] getName]]} {
+                continue
+            }
+            set output_net [[$buffer findITerm Y] getNet]
+            set moved 0
+            foreach sink [$output_net getITerms] {
+                if {[$sink isInputSignal]} {
+                    set sink_inst [$sink getInst]
+                    set kept [$sink_inst isDoNotTouch]
+                    $sink_inst setDoNotTouch 0
+                    $sink disconnect
+                    $sink connect $port_net
+                    $sink_inst setDoNotTouch $kept
+                    incr moved
+                }
+            }
+            puts "clock tree: [$buffer getName] removed, $moved pins on $port"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+        }
+    }
+}
+
 # Each SRAM gets a leaf buffer of its own, driven from the net that feeds
 # the register leaf nearest to its clock pin, so it sits at the depth of the
 # register leaves. Hung straight on a register leaf, its pin and wire slowed
@@ -70,6 +103,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -si
 # edge 2 ps ahead of the register leaves at SS.
 set db [ord::get_db]
 set index 0
+set gate_parents {}
 dict for {name neighbours} $sram_clocks {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
@@ -103,6 +137,7 @@ dict for {name neighbours} $sram_clocks {
         $gate swapMaster [$db findMaster [flow_setting sram_gate_cell ICGx4_ASAP7_75t_SL]]
         $gate setDoNotTouch $kept
         [$gate findITerm CLK] connect $parent
+        dict set gate_parents [$parent getName] $parent
         $gate setLocation $pin_x $pin_y
         $gate setPlacementStatus PLACED
         puts [format "clock tree: %s behind %s (%s) from %s, beside %s (%.1f um)" \
@@ -121,6 +156,33 @@ dict for {name neighbours} $sram_clocks {
     puts [format "clock tree: %s on its own leaf from %s, beside %s (%.1f um)" \
         $name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     incr index
+}
+
+# The tree builder sizes a leaf's parent for that leaf alone. With
+# sram_gate_parent_cell set, a parent smaller than that cell is resized once
+# SRAM gates hang on it: on the grade's first tree two gates and their wires
+# on a BUFx4 slowed it to 48 ps at SS and put the macros' clock pins and its
+# registers 40 ps above the mean arrival.
+set parent_cell [flow_setting sram_gate_parent_cell ""]
+if {$sram_clock_gates && $parent_cell ne ""} {
+    set rank [lsearch -exact $clock_buffers $parent_cell]
+    if {$rank < 0} {
+        error "clock tree: sram_gate_parent_cell $parent_cell is not a clock buffer"
+    }
+    dict for {net_name net} $gate_parents {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set buffer [$driver getInst]
+            set old_cell [[$buffer getMaster] getName]
+            set old_rank [lsearch -exact $clock_buffers $old_cell]
+            if {$old_rank >= 0 && $old_rank < $rank} {
+                $buffer swapMaster [$db findMaster $parent_cell]
+                puts "clock tree: [$buffer getName] resized from $old_cell to $parent_cell for the SRAM gates on $net_name"
+            }
+        }
+    }
 }
 detailed_placement
 
@@ -293,6 +355,12 @@ if {$trim_inverter ne ""} {
 # Port budgets follow the tree: the constraints are read again with the
 # tree built, so the port delays refer to the mean clock arrival.
 set ::clock_tree_built 1
+if {[info exists ::gate_clock_lead]} {
+    # the placement's latencies on the gates and registers would hold their
+    # clock pins ideal, so the tree's arrivals replace them
+    unset_clock_latency [all_registers -clock_pins]
+    unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+}
 read_sdc constraints/im2c_flow.sdc
 estimate_parasitics -placement
 

@@ -32,6 +32,78 @@ global_placement -timing_driven -routability_driven -density [flow_setting place
 foreach inst $switch_cells {
     $inst setPlacementStatus PLACED
 }
+
+# Synchronizers
+# The timing-driven placer follows a synchronizer's second flop towards its
+# loads, and on the grade's first trial it put one pair 51 um apart, about
+# 120 ps of resolution time at 678.2 ps. With sync_pairs_together set, the
+# two flops and the inverter between them go to the midpoint of the pair
+# here, and legalization puts them side by side.
+proc sync_pairs {} {
+    set pairs {}
+    set block [ord::get_db_block]
+    foreach first [$block getInsts] {
+        if {![regexp {^((?:.*\.)?u_[a-z_]*sync[a-z_]*)\.stage\$} [$first getName] -> prefix]} {
+            continue
+        }
+        set second ""
+        set between {}
+        foreach output [$first getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $first || ![$load isInputSignal]} {
+                    continue
+                }
+                if {[[$inst getMaster] isSequential]} {
+                    set second $inst
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {![$next isOutputSignal] || [$next getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach far [[$next getNet] getITerms] {
+                        set far_inst [$far getInst]
+                        if {[$far isInputSignal] && [string match "$prefix.*" [$far_inst getName]]
+                                && [[$far_inst getMaster] isSequential]} {
+                            set second $far_inst
+                            lappend between $inst
+                        }
+                    }
+                }
+            }
+        }
+        if {$second eq "" || ![string match "$prefix.*" [$second getName]]} {
+            error "placement: no second flop found for the synchronizer $prefix"
+        }
+        lappend pairs [list $prefix $first $second $between]
+    }
+    return $pairs
+}
+
+proc pair_distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [ord::dbu_to_microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+
+if {[flow_setting sync_pairs_together 0]} {
+    set sync_list [sync_pairs]
+    foreach pair $sync_list {
+        lassign $pair prefix first second between
+        lassign [$first getLocation] x1 y1
+        lassign [$second getLocation] x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        foreach inst [concat [list $first $second] $between] {
+            $inst setLocation $x $y
+        }
+    }
+    puts "placement: [llength $sync_list] synchronizer pairs moved to their midpoints"
+}
 source flow/scan_stitch.tcl
 
 # a buffer at every port that switches, as the block's pins need
@@ -56,6 +128,12 @@ if {[flow_setting place_setup_repair 0]} {
 }
 detailed_placement
 check_placement
+if {[flow_setting sync_pairs_together 0]} {
+    foreach pair $sync_list {
+        lassign $pair prefix first second
+        puts [format "placement: synchronizer %s, flops %.2f um apart" $prefix [pair_distance $first $second]]
+    }
+}
 
 # supply pins of the buffers and resized cells that repair added
 global_connect
