@@ -22,9 +22,9 @@ floorplan_key = $(call content_key,$(FLOW_DIR)/synth/im2c.v $(SDC) $(FLOW_COMMON
 	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
 	flow/clock_cells.tcl)
 place_key = $(call content_key,$(FLOW_DIR)/floorplan/im2c.odb $(SDC) $(FLOW_COMMON) \
-	flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/picture.tcl)
+	flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/sync_pairs.tcl flow/timing_report.tcl flow/picture.tcl)
 cts_key = $(call content_key,$(FLOW_DIR)/place/im2c.odb $(SDC) $(FLOW_COMMON) \
-	flow/cts.tcl flow/clock_cells.tcl flow/timing_report.tcl)
+	flow/cts.tcl flow/clock_cells.tcl flow/sync_pairs.tcl flow/timing_report.tcl)
 route_key = $(call content_key,$(FLOW_DIR)/cts/im2c.odb $(SDC) $(FLOW_COMMON) \
 	flow/route.tcl flow/clock_cells.tcl flow/timing_report.tcl)
 # the stage that the final views are written from: a derivative may fix its

@@ -184,6 +184,51 @@ if {$sram_clock_gates && $parent_cell ne ""} {
         }
     }
 }
+
+# Synchronizers
+# The tree builder can put a pair's two flops on different leaves however
+# close they stand, and the repair then pads the skew between them with hold
+# buffers inside the pair: on the grade's first closure run two buffers and
+# 25 ps of skew took 54 ps of resolution time from u_apb_reset_sync_core.
+# With sync_pairs_together set, the second flop joins the first flop's leaf
+# where both hang on buffers of the tree.
+if {[flow_setting sync_pairs_together 0]} {
+    source flow/sync_pairs.tcl
+    set joined 0
+    foreach pair [sync_pairs] {
+        lassign $pair prefix first second
+        set first_net [[$first findITerm CLK] getNet]
+        set second_clock [$second findITerm CLK]
+        set second_net [$second_clock getNet]
+        if {$first_net eq $second_net} {
+            continue
+        }
+        if {$first_net eq "NULL" || $second_net eq "NULL"} {
+            error "clock tree: synchronizer $prefix has a flop without a clock net"
+        }
+        set drivers {}
+        foreach net [list $first_net $second_net] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [[[$iterm getInst] getMaster] getName]
+                }
+            }
+        }
+        if {[llength $drivers] != 2 || ![string match "BUF*" [lindex $drivers 0]]
+                || ![string match "BUF*" [lindex $drivers 1]]} {
+            puts "clock tree: synchronizer $prefix left on its two clock nets, driven by [join $drivers { and }]"
+            continue
+        }
+        set kept [$second isDoNotTouch]
+        $second setDoNotTouch 0
+        $second_clock disconnect
+        $second_clock connect $first_net
+        $second setDoNotTouch $kept
+        puts "clock tree: synchronizer $prefix, second flop moved from [$second_net getName] to [$first_net getName]"
+        incr joined
+    }
+    puts "clock tree: $joined synchronizer pairs joined on one leaf"
+}
 detailed_placement
 
 # Shift balance
