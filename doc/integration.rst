@@ -12,6 +12,60 @@ the layout of run ``final-07`` and the sign-off run ``signoff-05``, which
 built it again from a clean checkout of commit e725318 and signed it off,
 unless a table names another run.
 
+Release 3.0 (``im2c_fast``)
+---------------------------
+
+Release 3.0 is release 2.1 closed for the radio's 1474.56 MHz clock: the
+same function, die, pins, supply pins and scan ports, so the block drops
+into release 2.1's place. Its figures come from the layout of run
+``fast-02`` and the sign-off run ``signoff-14``, with the project's own
+checks on the same layout (``make fast-signoff``).
+
+**Period.** 1474.56 MHz is 678.17 ps. The grade's constraints set
+``clk_a`` to 678.1 ps, rounded down so that the block is timed at a clock
+never slower than the chip's (``constraints/im2c_fast.sdc``). ``clk_b``
+stays at 983.04 MHz, ``pclk`` and ``scan_clk`` at 100 MHz. The grade's
+constraints are ``constraints/im2c_fast_func_A.sdc``,
+``im2c_fast_func_B.sdc`` and ``im2c_fast_shift.sdc``. They read the period
+first and then release 2.1's files, so every bound below follows it.
+
+.. list-table:: What release 3.0 changes for the chip
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 3.0
+   * - crossing and reset bounds
+     - 678.1 ps of data path delay with the clock latency left out, one
+       ``clk_a`` period, in place of 813.8 ps. The reason is release 1.0's:
+       every bit of a held bundle settles within one cycle of the fastest
+       receiving clock. ``core_rst_n`` and ``presetn`` must reach every reset
+       synchronizer within 678.1 ps.
+   * - port budgets inside the block
+     - the same input and output delays as release 2.1 (TX reference in
+       370 ps, RX in 360 ps, RX out 410 ps, scan data 400 ps), which leave
+       283, 293 and 243 ps inside the block for TX in, RX in and RX out
+       after 25 ps of setup uncertainty, less each port register's offset
+       from the mean arrival (at most 13.1 ps at SS)
+   * - insertion that the DFE neighbours balance against
+     - mean arrival at the port registers 273.9 ps at SS and 173.5 ps at FF
+       in func_A, 271.1 and 171.6 ps in func_B; latest ``clk_core`` sink
+       323.1 ps (SS) and 204.2 ps (FF) in func_A, 320.6 and 202.4 ps in
+       func_B, skew 30.3 and 24.9 ps (``make fast-clock-report
+       FAST_CLOCK_STAGE=final``)
+   * - synchronizers
+     - shortest resolution time 526.3 ps on ``clk_core`` in func_A and
+       538.1 ps on ``clk_a`` at SS, against 663.1 ps in release 2.1; no MTBF
+       is given (physical design, section "Synchronizers" of release 3.0)
+   * - clock phase after a switch
+     - the floor is ``clk_a``'s own phase at 1474.56 MHz, 339 ps; the
+       shortest phase at a register clock pin is 335 ps in whole ps in the
+       switch simulation's delays (physical design, release 3.0, "Closure")
+   * - timing models
+     - written from release 3.0's own layout with the grade's constraints
+       (``make fast-views``); the chip must read them in place of release
+       2.1's, since the port timing follows the grade's tree
+
 Release 2.1 (``im2c_compact_lp``)
 ---------------------------------
 

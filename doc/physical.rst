@@ -1407,6 +1407,71 @@ No unit needs retiming, and the RTL is unchanged in this step.
   the APB-side registers and gates then fall under the 678.1 ps bound of
   the core-to-APB crossing. They were the worst endpoints of the repair at
   global route, and -124.9 ps after it. In every sign-off mode ``scan_en``
-  is constant, so these paths are the flow's alone. The closure gives them a
-  bound of their own in the flow's constraints, with its reason, ahead of
-  the tree.
+  is constant, so these paths are the flow's alone. The closure drops the
+  bound (see Closure below).
+
+Closure
+~~~~~~~
+
+The grade closes with release 2.1's sources, synthesis script and flow, and
+five settings of ``flow/fast.tcl`` that earlier releases do not set (run
+``fast-02``). No RTL patch was needed: the routed layout meets setup in
+every mode, so no path called for retiming.
+
+Synthesis reads the grade's flow constraints at 678.1 ps, the constraints'
+own period, with release 2.1's script and options unchanged. The estimate of
+the grade's synthesis moved by tens of ps between 678.2 and 678.1 ps
+(``fast-01``), which is the noise of a heuristic mapping and not a property
+of either period. The release therefore keeps 678.1 ps and the released
+script, and no synthesis setting was tuned to that noise.
+
+.. list-table:: Flow settings of the grade
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Effect
+   * - ``gate_clock_lead`` 32
+     - at placement, each register clock gate's clock pin leads by 32 ps, the
+       ninetieth percentile of release 2.1's routed gates; the tree stage
+       removes this latency before its own repair
+   * - ``remove_switch_root_buffers``
+     - the ``clk_a`` and ``clk_b`` pins drive the clock switch and their
+       synchronizers without the tree builder's root buffer
+   * - ``sram_gate_parent_cell`` BUFx12f
+     - a tree buffer that gets an SRAM clock gate is sized up to BUFx12f
+   * - ``sync_pairs_together``
+     - each synchronizer's flops go to their midpoint after global
+       placement, and its second flop onto the first flop's clock leaf
+   * - ``scan_en_core_only``
+     - the flow's constraints drop the bound of ``scan_en`` into the
+       registers on ``pclk`` and ``scan_clk``
+
+The first tree's latest sink, the clock pin of ``u_capture.banks[2]``'s
+SRAM at 390.6 ps, took 168.6 ps to the trim's output (31.7 ps of them in
+the pin's wire into the root buffer, 26.4 ps in that buffer), 147.3 ps in
+the trunk and leaves and 45.9 ps in its gate. Its parent buffer, a BUFx4
+that the tree builder had sized for one leaf, carried two SRAM gates and
+their wires, and took 47.6 ps. With the parent sized up and the root buffers
+gone, the routed tree reaches 323.1 ps at SS (204.2 ps at FF) in func_A,
+56.9 ps inside the 380 ps limit, with 30.3 ps of skew and the port
+registers within 13.1 ps of their mean. On release 2.1's tree the same
+figures were 354.6, 40.0 and 24.9 ps. The trim's inverter stays INVx8, the
+size with the smallest worst distortion on the grade's routed tree
+(3.87 ps).
+
+Every synchronizer's wire costs at most 0.3 ps on the routed layout, and
+the skew inside a pair is at most 0.5 ps. The shortest resolution time is
+526.3 ps on ``clk_core`` in func_A (``u_core_access.u_request_sync``) and
+538.1 ps on ``clk_a``, against 663.1 ps in release 2.1.
+
+``scan_en`` is held by case analysis in every sign-off mode, so its bound
+into the APB-side registers, a side effect of its input delay counting from
+``clk_core``, was the flow's alone and is dropped with ``scan_en_core_only``.
+
+The last repair, in the shift constraints, adds 886 hold buffers (634 in
+release 2.1) for a shift hold of +3.8 ps at FF before it, with the trees'
+means 7.6 ps apart in shift at FF. Most end at scan inputs of chains that
+pass between the two trees, and at the crossing units' registers, whose
+hold between the trees the flow's constraints leave to this repair. The
+plan's 12 ps and 100 buffers are missed, as in release 2.1.

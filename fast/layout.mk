@@ -77,3 +77,11 @@ fast-shift-balance:
 	FLOW_DIR=$(FAST_DIR) STAGE=final CORNER=FF \
 		$(call compact_lp_report,scripts/shift_balance.tcl,$(FAST_DIR)/reports/shift_balance_final.log)
 	grep '^FIGURE' $(FAST_DIR)/reports/shift_balance_final.log
+
+# the README's picture of the grade: the routed layout by unit, as
+# flow/unit_picture.py draws it; RUN_NAME names the run that made the DEF
+.PHONY: fast-unit-picture
+fast-unit-picture:
+	test -f $(FAST_DIR)/final/im2c.def || { echo "fast-unit-picture: the grade is not routed in $(FAST_DIR)"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/unit_picture.py -rd def=$(FAST_DIR)/final/im2c.def \
+		-rd png=doc/im2c_fast_routed.png -rd run=$(RUN_NAME)
