@@ -1157,8 +1157,11 @@ of the figure, and the skew is reported beside it.
 both flops of each in the DEF and fails on one that it cannot find or
 time. ``make compact-lp-sync-resolution`` times release 2.1's routed layout
 with its SPEF, and ``make fast-sync-resolution`` the grade's placement with
-the grade's constraints; ``make sync-resolution-negative`` shows it failing
-on a renamed synchronizer and on a missing SPEF.
+the grade's constraints. ``make sync-resolution-negative`` shows it failing
+on a renamed synchronizer and on a missing SPEF, ``make
+sync-resolution-unnamed-negative`` on a pair of flops that no RTL module
+names, and ``make sync-resolution-untimed-negative`` on a pair that the
+constraints leave untimed.
 
 .. list-table:: Resolution time at SS, func_A / func_B (ps; runs ``sync-01`` and ``fast-01``)
    :header-rows: 1

@@ -11,12 +11,12 @@ SYNC_REPORT_DIR ?= $(FLOW_DIR)/$(SYNC_STAGE)
 PRELUDE_SDC ?=
 SDC_ROOT ?= .
 
-# $(call sync_resolution,MODE,STAGE,FLOW,REPORT_DIR)
+# $(call sync_resolution,MODE,STAGE,FLOW,REPORT_DIR[,MORE_PRELUDE])
 sync_resolution = MODE=$(1) STAGE=$(2) FLOW_DIR=$(3) REPORT_DIR=$(4) SYNC_RTL=$(SYNC_RTL) \
-	PRELUDE_SDC='$(PRELUDE_SDC)' SDC_ROOT=$(SDC_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PRELUDE_SDC='$(strip $(PRELUDE_SDC) $(5))' SDC_ROOT=$(SDC_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	openroad -exit -no_splash -threads 2 scripts/sync_resolution.tcl > $(4)/sync_resolution_$(1).log 2>&1
 
-.PHONY: sync-resolution sync-resolution-negative
+.PHONY: sync-resolution sync-resolution-negative sync-resolution-unnamed-negative sync-resolution-untimed-negative
 
 sync-resolution:
 	mkdir -p $(SYNC_REPORT_DIR)
@@ -47,6 +47,46 @@ sync-resolution-negative:
 		echo "sync-resolution-negative: the routed stage without its SPEF passed"; exit 1; fi
 	grep 'im2c.spef not found' $(sync_negative_dir)/no_spef/sync_resolution_func_A.log
 	echo "sync-resolution-negative: the renamed synchronizer and the missing SPEF each failed, as they must"
+
+# $(call sync_failed_alone,LOG,MESSAGE): the run's one message is MESSAGE
+sync_failed_alone = grep -F '$(2)' $(1) && test "$$(grep -c 'sync resolution: ' $(1))" -eq 1 && ! grep -q '^FIGURE' $(1)
+
+# A copy of the placed DEF with a second pair of SYNC_RENAMED's flops under a
+# name that no RTL module gives must fail as a synchronizer that the RTL
+# does not name, and on nothing else.
+SYNC_UNNAMED := u_clk_mux.u_select_sync_spare
+sync_unnamed_dir = $(sync_negative_dir)/unnamed
+
+sync-resolution-unnamed-negative:
+	rm -rf $(sync_unnamed_dir)
+	mkdir -p $(sync_unnamed_dir)/place
+	count=$$(grep -c '^    - $(subst .,\.,$(SYNC_RENAMED))\.' $(FLOW_DIR)/place/im2c.def); \
+	test "$$count" -eq 2 || { echo "sync-resolution-unnamed-negative: $$count cells of $(SYNC_RENAMED), 2 expected"; exit 1; }; \
+	awk -v from='    - $(SYNC_RENAMED).' -v to='    - $(SYNC_UNNAMED).' -v added=$$count ' \
+		/^COMPONENTS [0-9]+ ;$$/ { print "COMPONENTS " $$2 + added " ;"; inside = 1; next } \
+		/^END COMPONENTS/ { inside = 0 } \
+		{ print } \
+		inside && index($$0, from) == 1 { print to substr($$0, length(from) + 1) }' \
+		$(FLOW_DIR)/place/im2c.def > $(sync_unnamed_dir)/place/im2c.def
+	test "$$(grep -c '^    - $(subst .,\.,$(SYNC_UNNAMED))\.' $(sync_unnamed_dir)/place/im2c.def)" -eq 2
+	if $(call sync_resolution,func_A,place,$(sync_unnamed_dir),$(sync_unnamed_dir)); then \
+		echo "sync-resolution-unnamed-negative: the DEF with $(SYNC_UNNAMED) passed"; exit 1; fi
+	$(call sync_failed_alone,$(sync_unnamed_dir)/sync_resolution_func_A.log,does not name: $(SYNC_UNNAMED))
+	echo "sync-resolution-unnamed-negative: the pair that the RTL does not name failed, as it must"
+
+# The placed DEF with a prelude that takes SYNC_RENAMED's second flop out of
+# timing must fail as a pair that cannot be timed, and on nothing else.
+sync_untimed_dir = $(sync_negative_dir)/untimed
+
+sync-resolution-untimed-negative:
+	rm -rf $(sync_untimed_dir)
+	mkdir -p $(sync_untimed_dir)/place
+	ln -s $(abspath $(FLOW_DIR))/place/im2c.def $(sync_untimed_dir)/place/im2c.def
+	printf '%s\n' 'set_false_path -to [get_cells {$(SYNC_RENAMED).data_out$$*}]' > $(sync_untimed_dir)/untimed.sdc
+	if $(call sync_resolution,func_A,place,$(sync_untimed_dir),$(sync_untimed_dir),$(sync_untimed_dir)/untimed.sdc); then \
+		echo "sync-resolution-untimed-negative: the pair without its timing passed"; exit 1; fi
+	$(call sync_failed_alone,$(sync_untimed_dir)/sync_resolution_func_A.log,sync resolution: $(SYNC_RENAMED) cannot be timed from)
+	echo "sync-resolution-untimed-negative: the untimed pair failed, as it must"
 
 # both grades: release 2.1's routed layout at 813.8 ps, and the grade's
 # placed layout (routed once its final stage exists) at 678.1 ps
