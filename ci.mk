@@ -2,17 +2,22 @@
 # sources and on the patched sources of release 1.1, the flow through
 # placement, equivalence of its netlist, the early sign-off on its database, the
 # project's own checks, the derivative through placement with its
-# floorplan checks and early sign-off, and release 3.0's testbench at the
-# grade's period on release 2.1's sources. Each sign-off run gets its own
-# folder.
+# floorplan checks and early sign-off, and release 3.0's testbench and
+# release 2.1's enable mutants at the grade's period on release 2.1's sources.
+# Each sign-off run gets its own folder, and each step prints its run time.
 
 CI_DIR ?= build/ci
 CI_CORES ?= 8
+CI_STEPS := ci-function ci-eco-function-and-mutants place equiv ci-early ci-own ci-compact ci-fast
 
-.PHONY: ci ci-function ci-eco-function ci-early ci-own ci-compact ci-fast
+.PHONY: ci ci-function ci-eco-function ci-eco-function-and-mutants ci-early ci-own ci-compact ci-fast
 
-ci: ci-function ci-eco-function place equiv ci-early ci-own ci-compact ci-fast
-	@echo "ci: 11 passed, 0 failed"
+ci:
+	@passed=0; for step in $(CI_STEPS); do start=$$(date +%s); \
+		if ! $(MAKE) --no-print-directory $$step; then \
+			echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
+		echo "ci: $$step: run time $$(( $$(date +%s) - start )) s"; passed=$$(( passed + 1 )); done; \
+	echo "ci: $$passed passed, 0 failed"
 
 ci-function:
 	signoff run signoff/im2c.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/function
@@ -20,6 +25,29 @@ ci-function:
 # release 1.1: the lock, design and bench checks on the patched sources
 ci-eco-function: eco-source
 	signoff run signoff/im2c_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/eco-function
+
+# The sign-off's bench of release 1.1 runs its builds and runs one after
+# another on one core, so the grade's mutants take the other cores beside it.
+# The patched sources are written first, so that neither rewrites them under
+# the other.
+CI_MUTANT_JOBS ?= $(shell echo $$(( $(CI_CORES) > 2 ? $(CI_CORES) - 1 : 1 )))
+CI_SIDE_DIR = $(CI_DIR)/side
+
+# $(call ci_side,NAME,TARGETS): one make in the background, its output in
+# CI_SIDE_DIR/NAME.log with its run time and the processor time of its
+# processes (user, then system)
+ci_side = (start=$$(date +%s); $(MAKE) --no-print-directory $(2); status=$$?; \
+	echo "ci: $(1): run time $$(( $$(date +%s) - start )) s, exit $$status, processor time:"; times; \
+	exit $$status) > $(CI_SIDE_DIR)/$(1).log 2>&1
+
+ci-eco-function-and-mutants: eco-source fast-source
+	rm -rf $(CI_SIDE_DIR)
+	mkdir -p $(CI_SIDE_DIR)
+	$(call ci_side,ci-eco-function,ci-eco-function) & eco=$$!; \
+	$(call ci_side,fast-mutants,FAST_MUTANT_JOBS=$(CI_MUTANT_JOBS) fast-mutants) & mutants=$$!; \
+	wait $$eco; eco_status=$$?; wait $$mutants; mutants_status=$$?; \
+	cat $(CI_SIDE_DIR)/ci-eco-function.log $(CI_SIDE_DIR)/fast-mutants.log; \
+	test $$eco_status -eq 0 && test $$mutants_status -eq 0
 
 # release 3.0: the sign-off's bench runs at the grade's period in the
 # simulator and Verilator, the valid width negative and the lockstep bench
@@ -29,6 +57,8 @@ ci-early: place
 	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early
 
 ci-own: place xcheck xcheck-negative check-floorplan check-slvt
+	$(MAKE) --no-print-directory SYNC_STAGE=place sync-resolution-negative sync-resolution-unnamed-negative \
+		sync-resolution-untimed-negative
 
 # the derivative's placed database
 ci-compact: compact-place

@@ -132,7 +132,7 @@ The test command is `make ci`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, the project's own checks, the derivative through placement with its floorplan and SLVT checks and early sign-off, and release 3.0's testbench at its period on release 2.1's sources with its width negative and lockstep bench |
+| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, the project's own checks, the derivative through placement with its floorplan and SLVT checks and early sign-off, and release 3.0's testbench at its period on release 2.1's sources with its width negative, lockstep bench and release 2.1's enable mutants |
 | `make final` | release 1.0: synthesis to routed DEF, GDS, netlist and SPEF in `build/flow/final/` |
 | `make signoff` | `make final`, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views from the routed database: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode |
