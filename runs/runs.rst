@@ -434,3 +434,10 @@ Derivative runs
      - before: bench FAIL on the 407 ps width rule (case F1); with the
        patch: 18 of 18 bench items, 4 and 8 cycles a sample, RX latency 2
      - ``fast-bench-01.rst``
+   * - ``sync-02``
+     - the synchronizer table's negatives on release 1.0's placement: a
+       spare flop pair that no RTL names, and a pair false-pathed by a
+       prelude
+     - each failed on its own message alone (36 s and 72 s); the first
+       negative failed as in ``sync-01``
+     - ``sync-02.rst``
