@@ -441,3 +441,10 @@ Derivative runs
      - each failed on its own message alone (36 s and 72 s); the first
        negative failed as in ``sync-01``
      - ``sync-02.rst``
+   * - ``ci-01``
+     - ``.ci/run`` in a fresh clone of e07a9a1 on four cores, with the
+       grade's mutants beside release 1.1's bench
+     - passed in 6,972 s; the mutants 3,163 s on three jobs beside 1,164 s
+       of release 1.1's bench (1.09 cores); about 66 min estimated on eight
+       cores, against 58 min before
+     - ``ci-01.rst``
