@@ -434,3 +434,17 @@ Derivative runs
      - before: bench FAIL on the 407 ps width rule (case F1); with the
        patch: 18 of 18 bench items, 4 and 8 cycles a sample, RX latency 2
      - ``fast-bench-01.rst``
+   * - ``sync-02``
+     - the synchronizer table's negatives on release 1.0's placement: a
+       spare flop pair that no RTL names, and a pair false-pathed by a
+       prelude
+     - each failed on its own message alone (36 s and 72 s); the first
+       negative failed as in ``sync-01``
+     - ``sync-02.rst``
+   * - ``ci-01``
+     - ``.ci/run`` in a fresh clone of e07a9a1 on four cores, with the
+       grade's mutants beside release 1.1's bench
+     - passed in 6,972 s; the mutants 3,163 s on three jobs beside 1,164 s
+       of release 1.1's bench (1.09 cores); about 66 min estimated on eight
+       cores, against 58 min before
+     - ``ci-01.rst``
