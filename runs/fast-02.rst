@@ -143,18 +143,29 @@ crossing bound, which read -124.9 ps after the global-route repair of
 ``fast-01``. The setting ``scan_en_core_only`` drops that bound. The
 comparison is the same flow with the bound kept (``build/fast-scanen``):
 
-.. list-table:: Cells at the route stage
+.. list-table:: The route stage, with and without the bound
    :header-rows: 1
 
    * - Figure
-     - Bound kept
+     - Bound kept (``build/fast-scanen``)
      - Bound dropped (``fast-02``)
+   * - cells without fillers and taps
+     - 54,903
+     - 55,615
    * - buffers on the ``scan_en`` network
-     - see below
-     - see below
-   * - cells
-     - see below
-     - see below
+     - 823 (96.2 um2)
+     - 1,800 (130.9 um2)
+   * - setup, func_A at SS
+     - -5.9 ps
+     - +14.5 ps
+
+Dropping the bound did not lower the repair's cell count. The two runs
+place differently from global placement on, since the timing-driven placer
+reads the bound, and almost every buffer on the network is the repair's
+rebuffering (815 and 1,787 cells named ``rebuffer``). The bound that remains,
+200 ps of input delay on ``clk_core`` into the core's scan enables,
+sets that network, and no sign-off mode needs it either; it was left as it
+stands in this release.
 
 Routing and the last repair
 ---------------------------
