@@ -1471,6 +1471,12 @@ the skew inside a pair is at most 0.5 ps. The shortest resolution time is
 ``scan_en`` is held by case analysis in every sign-off mode, so its bound
 into the APB-side registers, a side effect of its input delay counting from
 ``clk_core``, was the flow's alone and is dropped with ``scan_en_core_only``.
+That did not lower the repair's cell count: the route stage holds 55,615
+cells against 54,903 for the same flow with the bound kept, whose placement
+differs from global placement on and which misses setup by 5.9 ps there.
+The ``scan_en`` network's buffers follow from its remaining flow bound, 200
+ps after ``clk_core`` into the core's scan enables, which no sign-off mode
+needs either.
 
 The last repair, in the shift constraints, adds 886 hold buffers (634 in
 release 2.1) for a shift hold of +3.8 ps at FF before it, with the trees'
