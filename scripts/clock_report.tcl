@@ -62,19 +62,32 @@ if {[info exists ::env(SRAM_CLOCK_GATE_BYPASS)] && $::env(SRAM_CLOCK_GATE_BYPASS
     puts "clock report: $::env(SRAM_CLOCK_GATE_BYPASS)/clk moved to [$gate_input getName], ahead of its gate"
 }
 
+# PRELUDE_SDC names files read ahead of the mode's constraints, such as a
+# grade's clk_a period.
+proc read_mode_constraints {mode} {
+    set prelude [expr {[info exists ::env(PRELUDE_SDC)] ? $::env(PRELUDE_SDC) : ""}]
+    foreach file $prelude {
+        read_sdc $file
+    }
+    read_sdc constraints/im2c_$mode.sdc
+    if {[llength $prelude] > 0} {
+        puts "clock report: $prelude read first, clk_a at [format %.1f [get_property [get_clocks clk_a] period]] ps"
+    }
+}
+
 # The port budgets in the constraints refer to the mean arrival, which needs
 # the parasitics; the SPEF is read again after the loads that the
 # constraints set.
 set ::clock_tree_built 1
 if {$stage eq "final"} {
     read_spef $stage_dir/im2c.spef
-    read_sdc constraints/im2c_$mode.sdc
+    read_mode_constraints $mode
     read_spef $stage_dir/im2c.spef
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    read_sdc constraints/im2c_$mode.sdc
+    read_mode_constraints $mode
     estimate_parasitics -placement
 }
 

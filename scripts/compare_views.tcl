@@ -17,6 +17,8 @@ set views_dir [setting VIEWS_DIR build/flow/views]
 set work_dir [setting COMPARE_DIR $views_dir/compare]
 set model_lib [setting MODEL_LIB $views_dir/im2c_${mode}_$corner.lib]
 set tolerance [setting COMPARE_TOLERANCE 5.0]
+# files read ahead of the mode's constraints, such as a grade's clk_a period
+set prelude [setting PRELUDE_SDC ""]
 if {$step ni {mode plain opensta model}} {
     error "compare views: COMPARE_STEP must be mode, plain, opensta or model"
 }
@@ -277,7 +279,13 @@ if {$step eq "mode"} {
     # the loads that the constraints set.
     set ::clock_tree_built 1
     read_spef $spef
+    foreach file $prelude {
+        read_sdc $file
+    }
     read_sdc constraints/im2c_$mode.sdc
+    if {[llength $prelude] > 0} {
+        puts "compare views: $prelude read first, clk_a at [format %.1f [get_property [get_clocks clk_a] period]] ps"
+    }
     set_propagated_clock [all_clocks]
     read_spef $spef
     write_sdc -digits 4 $work_dir/mode_$run.sdc

@@ -66,9 +66,17 @@ if {[llength $missing] > 0} {
     error "write sdf: [llength $missing] loaded drivers have no parasitics: [lrange $missing 0 9]"
 }
 
-# propagated clocks, as on the built tree
+# propagated clocks, as on the built tree; PRELUDE_SDC names files read
+# ahead of the constraints, such as a grade's clk_a period
 set ::clock_tree_built 1
+set prelude [expr {[info exists ::env(PRELUDE_SDC)] ? $::env(PRELUDE_SDC) : ""}]
+foreach file $prelude {
+    read_sdc $file
+}
 read_sdc constraints/im2c_func_A.sdc
+if {[llength $prelude] > 0} {
+    puts "write sdf: $prelude read first, clk_a at [format %.1f [get_property [get_clocks clk_a] period]] ps"
+}
 
 write_sdf -digits 3 -no_timestamp -no_version $sdf_file
 puts "write sdf: $sdf_file at $corner"
