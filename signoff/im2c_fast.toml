@@ -89,7 +89,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.6781"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Feed points only where the chip's M8 straps, assumed horizontal with each
