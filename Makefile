@@ -228,17 +228,20 @@ include fast/function.mk
 include fast/layout.mk
 include fast/checks.mk
 include fast/synchronizers.mk
+include fast/own_checks.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's
 # SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)
 CLOCK_SIDES := --side u_clk_mux.u_gate_a.u_cell/ENA=1 --side u_clk_mux.u_gate_a.u_cell/SE=0 \
 	--side u_clk_mux.u_branch_or.u_cell/B=1 --side u_clk_mux.u_core_test_mux.u_path0/B=1 \
 	--side u_clk_mux.u_core_test_mux.u_cell/A=1 --side u_clk_mux.u_core_trim.u_stage/B=0
+# clk_a's high and low phase in ps, against which the sinks' phases are read
+CLOCK_HALF_PS ?= 407
 
 .PHONY: clock_stages
 clock_stages: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/im2c_$(corner).sdf)
 	for corner in $(SWITCH_CORNERS); do \
-		python3 scripts/clock_stages.py $(SWITCH_DIR)/im2c_$$corner.sdf --corner $$corner $(CLOCK_SIDES) \
+		python3 scripts/clock_stages.py $(SWITCH_DIR)/im2c_$$corner.sdf --corner $$corner --half $(CLOCK_HALF_PS) $(CLOCK_SIDES) \
 		> $(SWITCH_DIR)/clock_stages_$$corner.txt || exit 1; \
 		grep '^FIGURE' $(SWITCH_DIR)/clock_stages_$$corner.txt; done
 
