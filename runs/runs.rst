@@ -434,3 +434,12 @@ Derivative runs
      - before: bench FAIL on the 407 ps width rule (case F1); with the
        patch: 18 of 18 bench items, 4 and 8 cycles a sample, RX latency 2
      - ``fast-bench-01.rst``
+   * - ``fast-checks-01``
+     - the grade's own checks (``make fast-views``, ``make fast-checks``,
+       ``make fast-trim-sizes``) and one sign-off on a development layout
+       of the grade at 6e0f84a, func_A setup -2.7 ps in the flow
+     - every check read clk_a at 678.1 ps; passed but the switch
+       simulation (337 ps against the 339 ps floor); insertion 356.8 ps,
+       skew 52.0 ps; equivalent; models within 2.3 ps; trim INVx5 best by
+       0.2 ps; sign-off: see the record
+     - ``fast-checks-01.rst``
