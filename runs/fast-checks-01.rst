@@ -175,9 +175,8 @@ The grade's bench runs carry ``+period_ns=0.6781``, so the configuration's
 ``workload = "test=workload"`` named no run and the power and drop checks
 could not start. Commit 4a3cb25 names the run as the design description
 lists it, and ``signoff run signoff/im2c_fast.toml -D flow=build/fast
---only power,ir -j 1 --out build/fast/signoff-dev-power`` was started on
-the same layout; ``make fast-power-table FAST_SIGNOFF_DIR=...`` reads its
-report. Slack, electrical, rtl, bench, gatesim, mutants, coverage, drc and
+--only power,ir -j 1 --out build/fast/signoff-dev-power`` ran on the same
+layout (below). Slack, electrical, rtl, bench, gatesim, mutants, coverage, drc and
 goals had not ended when this record was written.
 
 Power and drop
@@ -185,11 +184,45 @@ Power and drop
 
 The sign-off measures power and drop in func_A only: the locked limits set
 ``[power] mode = "func_A"``, and the workload runs ``clk_core`` on
-``clk_a``. ``make fast-power-table`` prints the grade's parts beside release
-2.1's recorded ones (run ``signoff-13``) and gives func_B as an estimate,
-every part but leakage scaled by the ratio of the clk_core periods and the
-drop by the total current. The table had no report to read when this record
-was written.
+``clk_a``. The run with the corrected workload name passed both (29 min 35 s
+for power, one job)::
+
+  PASS  power        6 of 6 items passed, 1774 s
+  PASS  ir           2 of 2 items passed, 2008 s
+  figures: power_mw=56.454
+
+``make fast-power-table FAST_SIGNOFF_DIR=build/fast/signoff-dev-power``
+puts the grade beside release 2.1's recorded parts (run ``signoff-13``).
+func_B is an estimate: every part but leakage scaled by the ratio of the
+clk_core periods, and the drop by the total current.
+
+.. list-table:: Workload power and static drop, SS
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0, development layout
+     - Release 2.1
+   * - power, func_A
+     - 56.45 mW (goal 63.0 mW)
+     - 45.62 mW
+   * - SRAMs, clock network, registers, logic
+     - 34.13, 6.11, 6.57, 9.65 mW
+     - 28.85, 4.39, 5.31, 7.06 mW
+   * - leakage, within the above
+     - 3.30 mW
+     - 2.79 mW
+   * - SRAM share, func_A
+     - 60.5%
+     - 63.2%
+   * - power and SRAM share, func_B (estimate)
+     - 38.73 mW, 58.7%
+     - 37.05 mW, 62.3%
+   * - worst drop, func_A: VDD, VSS
+     - 0.83% (5.26 mV), 0.72% (4.55 mV)
+     - passed, figure not recorded
+   * - worst drop, func_B (estimate)
+     - 0.57%
+     - not recorded
 
 Not run or not judged
 ---------------------
