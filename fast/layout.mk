@@ -50,7 +50,7 @@ fast-endpoint-report:
 FAST_CLOCK_STAGE ?= cts
 .PHONY: fast-clock-report
 fast-clock-report:
-	$(fast_make) SRAM_CLOCK_GATES=1 CLOCK_STAGE=$(FAST_CLOCK_STAGE) clock_report
+	PRELUDE_SDC=constraints/im2c_fast.sdc $(fast_make) SRAM_CLOCK_GATES=1 CLOCK_STAGE=$(FAST_CLOCK_STAGE) clock_report
 
 # the committed picture of the grade's first placement, as flow/picture.tcl
 # draws it, in 32 colours to stay small
