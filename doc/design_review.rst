@@ -13,7 +13,8 @@ pins) added the cases E1 to E4, and a review of the plan for the derivative
 added D1 to D5. A review of the plan for release 2.1 (the SRAM clocks gated
 by their own enables, more register gating and the shift trees balanced, on
 release 2.0's outline) added P1 to P3, and a review of the plan for
-release 3.0 (``im2c_fast``, release 2.1 at 1474.56 MHz) added F1 to F5. The
+release 3.0 (``im2c_fast``, release 2.1 at 1474.56 MHz) added F1 to F5, and
+the grade's first placement F6 to F8. The
 last column names the testbench
 run (``+test=NAME``)
 or the layout run that covers the case. A run that is not yet in place says
@@ -399,8 +400,9 @@ so.
        by the same rule (339 ps), with the existing sequence checks.
      - The patched switch bench's floor of 339 ps (F1); the switch
        simulation of the grade's routed layout at SS and FF with its
-       cut-interlock negative is not yet in place (the grade has no routed
-       layout in this step)
+       cut-interlock negative (``make fast-checks``, run ``fast-checks-02``),
+       which misses the floor by a few ps as in releases 1.0 to 2.1 and is
+       listed as pending
    * - F3
      - NLMS retiming. The tap multipliers are loaded in all eight slots (E0
        to E3 estimate, E4 to E7 update) and the first update load is at E4,
@@ -412,8 +414,10 @@ so.
        placement; retiming only where a unit's schedule has a free cycle.
      - First placement's endpoints by unit (run ``fast-01``: the taps
        +7.4 ps, the NLMS step +8.3 ps and the NLMS +12.9 ps at placement, no
-       RTL change); the NLMS latency check on the grade's routed netlist is
-       not yet in place
+       RTL change); the routed layout meets setup with no RTL change (run
+       ``fast-02``, sign-off ``signoff-14``); the NLMS latency check on the
+       grade's sources at 0.6781 ns, tied to the routed netlist by the
+       equivalence proofs (run ``fast-checks-02``)
    * - F4
      - Gate enables at placement. With ideal clocks a gate's enable reads
        its slack plus the gate-to-register offset, so a unit can pass
@@ -425,7 +429,8 @@ so.
      - ``scripts/gate_lead.tcl`` on release 2.1's routed tree (20.6 to
        67.1 ps, nine in ten within 32 ps); run ``fast-01``: gate enables
        +70.5 ps at placement and +59.9 ps on the first tree; the clock gate
-       report on the grade's routed tree is not yet in place
+       report on the grade's routed tree in func_A and func_B at SS and FF
+       (run ``fast-checks-02``)
    * - F5
      - Crossing bounds and synchronizers. The crossings' and resets'
        bounds are one ``clk_a`` period of 813.8 ps, whose reason (within one
@@ -442,6 +447,44 @@ so.
        (``make compact-lp-sync-resolution``, run ``sync-01``; ``make
        fast-sync-resolution`` on the first placements, run ``fast-01``:
        516.2 ps at worst, and 395.6 ps from a pair split on the 678.2 ps
-       placement), with no MTBF for want of a documented constant; sign-
-       off ``timing`` and
-       ``crossings`` on the grade are not yet in place
+       placement), with no MTBF for want of a documented constant; on the
+       routed layout 526.3 ps at worst (run ``fast-02``); sign-off
+       ``timing`` and ``crossings`` on the grade (``signoff-14``)
+   * - F6
+     - Tree insertion of the grade. The first tree read 390.6 ps at the
+       SRAM clock pin of ``u_capture.banks[2]``, over the 380 ps limit.
+     - high
+     - Read stage by stage: the SRAM gates hung on a BUFx4 that the tree
+       builder had sized for one leaf (47.6 ps), and the tree builder's root
+       buffer on ``clk_a`` at the switch (26.4 ps, with its input on the
+       pin's long wire). The flow sizes such a parent up and drops the root
+       buffers of ``clk_a`` and ``clk_b``; the limit is unchanged.
+     - Routed insertion 323.1 ps at SS in func_A, 56.9 ps inside the limit
+       (run ``fast-02``); the clock report in both modes at SS and FF (run
+       ``fast-checks-02``)
+   * - F7
+     - Split synchronizer. On the 678.2 ps placement the placer put the
+       flops of ``u_config_cdc.u_update_sync`` 51 um apart (395.6 ps of
+       resolution time against 516.2 ps for the others), and in a later
+       trial the tree hung the flops of ``u_apb_reset_sync_core`` on two
+       leaves, whose skew the repair padded with two hold buffers inside the
+       pair.
+     - medium
+     - The placement stage moves each pair to its midpoint after global
+       placement, and the tree stage puts its second flop on the first
+       flop's leaf.
+     - Every pair at most 0.3 ps of wire and 0.5 ps of skew on the routed
+       layout, no buffer inside a pair (run ``fast-02``); the table's
+       failure branches each seen to fail (run ``sync-02``)
+   * - F8
+     - Flow-only bound. The flow's constraints bounded ``scan_en`` into the
+       APB-side registers by the 678.1 ps crossing bound (-124.9 ps after
+       the global-route repair of ``fast-01``), a path that no sign-off mode
+       times.
+     - low
+     - The grade's flow drops that bound (``scan_en_core_only``), with its
+       reason in the flow's constraints.
+     - Run ``fast-02``: the route stage holds 55,615 cells against 54,903
+       with the bound kept, so dropping it did not lower the repair's
+       cells; the remaining bound into the core's scan enables is listed as
+       noticed
