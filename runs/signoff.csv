@@ -71,3 +71,21 @@ im2c_eco,setup_slack_ns,0.0282
 im2c_eco,synth_cells,47624
 im2c_eco,timed_endpoints,54322
 im2c_eco,wire_length_um,341142
+im2c_fast,bench_cycles_per_ref_sample,4
+im2c_fast,bench_cycles_per_rx_sample,8
+im2c_fast,bench_rx_latency_cycles,2
+im2c_fast,bench_workload_end_ns,6210
+im2c_fast,bench_workload_start_ns,190
+im2c_fast,cell_area_um2,8395.76
+im2c_fast,core_area_um2,24383
+im2c_fast,die_area_um2,25770.8
+im2c_fast,excepted_endpoints,2242
+im2c_fast,exceptions,24
+im2c_fast,hold_slack_ns,0.013518
+im2c_fast,max_delays_ns,0.6781
+im2c_fast,period_ns,0.6781
+im2c_fast,power_mw,56.7606
+im2c_fast,setup_slack_ns,0.011341
+im2c_fast,synth_cells,48882
+im2c_fast,timed_endpoints,54388
+im2c_fast,wire_length_um,330413
