@@ -457,3 +457,19 @@ Derivative runs
        skew 52.0 ps; equivalent; models within 2.3 ps; trim INVx5 best by
        0.2 ps; sign-off: see the record
      - ``fast-checks-01.rst``
+   * - ``fast-02``
+     - release 3.0 closed at 678.1 ps: the tree without the switch's root
+       buffers and with the SRAM gates' parents sized up, each
+       synchronizer together on one leaf, no flow bound on ``scan_en`` into
+       the APB-side registers; route and last repair
+     - flow: +0.3 ps setup (a scan input) and +14.5 ps hold after the last
+       repair, no overflow, no DRC; insertion 323.1 ps (SS), skew 30.3 ps;
+       synchronizers at least 526.3 ps; 886 shift hold buffers; trim stays
+       INVx8; byte for byte in a fresh clone
+     - ``fast-02.rst``
+   * - ``signoff-14``
+     - sign-off of release 3.0 with ``--record`` in a fresh clone of
+       fd32fb3, after the power workload's name was corrected
+     - SIGNOFF PASS (28 passed): setup +11.3 ps, hold +13.5 ps, 56.76 mW,
+       8,395.8 um2 of cells, drop 0.79% and 0.74%
+     - ``signoff-14.rst``
