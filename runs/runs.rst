@@ -473,3 +473,11 @@ Derivative runs
      - SIGNOFF PASS (28 passed): setup +11.3 ps, hold +13.5 ps, 56.76 mW,
        8,395.8 um2 of cells, drop 0.79% and 0.74%
      - ``signoff-14.rst``
+   * - ``fast-checks-02``
+     - the grade's own checks on the release layout (``fast-02``) in a fresh
+       clone of b1fdde3
+     - every check passed but the switch simulation (336 ps at SS and
+       338 ps at FF against 339 ps); insertion 323.1 ps, skew 30.3 ps;
+       equivalent; models within 2.2 ps; SLVT 17.47%; 56.76 mW in func_A,
+       func_B estimated at 38.95 mW
+     - ``fast-checks-02.rst``
