@@ -18,8 +18,9 @@ Release 3.0 (``im2c_fast``)
 Release 3.0 is release 2.1 closed for the radio's 1474.56 MHz clock: the
 same function, die, pins, supply pins and scan ports, so the block drops
 into release 2.1's place. Its figures come from the layout of run
-``fast-02`` and the sign-off run ``signoff-14``, with the project's own
-checks on the same layout (``make fast-signoff``).
+``fast-02`` and the sign-off runs ``signoff-14`` and ``release-06``, with
+the project's own checks on the same layout (``make fast-checks``, run
+``fast-checks-02``).
 
 **Period.** 1474.56 MHz is 678.17 ps. The grade's constraints set
 ``clk_a`` to 678.1 ps, rounded down so that the block is timed at a clock
@@ -58,13 +59,18 @@ first and then release 2.1's files, so every bound below follows it.
        538.1 ps on ``clk_a`` at SS, against 663.1 ps in release 2.1; no MTBF
        is given (physical design, section "Synchronizers" of release 3.0)
    * - clock phase after a switch
-     - the floor is ``clk_a``'s own phase at 1474.56 MHz, 339 ps; the
-       shortest phase at a register clock pin is 335 ps in whole ps in the
-       switch simulation's delays (physical design, release 3.0, "Closure")
+     - the floor is ``clk_a``'s own phase at 1474.56 MHz, 339 ps; a
+       register clock pin is low for 336 ps at SS and 338 ps at FF in the
+       switch simulation (run ``fast-checks-02``), under the floor as in
+       every release
    * - timing models
      - written from release 3.0's own layout with the grade's constraints
-       (``make fast-views``); the chip must read them in place of release
-       2.1's, since the port timing follows the grade's tree
+       (``make fast-views``), every judged group within 2.2 ps of flat
+       timing; the chip must read them in place of release 2.1's, since the
+       port timing follows the grade's tree. On the layout's own SPEF the
+       func_A setup of ``scan_in[9]`` reads -1.6 ps flat and -0.3 ps in the
+       model (+11.3 ps in sign-off); that port feeds only scan inputs, which
+       ``scan_en`` deselects in func_A
 
 Release 2.1 (``im2c_compact_lp``)
 ---------------------------------

@@ -620,19 +620,80 @@ power, plus about 1.7 mW for the delay-line banks' remaining edges and the
 gates. The workload starts no capture, so the capture banks' term is not in
 either figure.
 
-Release 3.0 (``im2c_fast``), in progress
-----------------------------------------
+Release 3.0 (``im2c_fast``)
+---------------------------
 
-Release 3.0 is release 2.1 with ``clk_a``, and ``clk_core`` in func_A, at
-1474.56 MHz (678.1 ps in its constraints), on release 2.1's outline, pins and SRAM places. Its
-configuration is ``signoff/im2c_fast.toml``, which includes the locked
-limits of the grade, with its own goals set before the first layout: die
-area at most 25,774.6 um2, cell area at most 8,906 um2 and func_A workload
-power at most 63.0 mW. So far the grade has its testbench patch, its
-constraints and a first placement (run ``fast-01``); it has no routed
-release and is not signed off. The physical design document (release 3.0)
-gives the budgets, the constraints, the synchronizers and the plan by
-unit.
+Release 3.0 is commit e90d20c: release 2.1 with ``clk_a``, and ``clk_core``
+in func_A, at 1474.56 MHz (678.1 ps in its constraints), on release 2.1's
+outline, pins, SRAM places and power grid, from release 2.1's sources with
+the grade's testbench patch and no RTL change. ``make fast`` builds it into
+``build/fast`` with the settings of ``flow/fast.tcl``, ``make fast-signoff``
+runs ``signoff/im2c_fast.toml`` and ``make fast-checks`` on it, and ``make
+fast-views`` writes its hand-off views. The physical design document
+(release 3.0) derives the budgets and the closure, and the integration notes
+(section "Release 3.0") give what the chip sees change. Its configuration
+includes the locked limits of the grade, with its own goals set before the
+first layout: die area at most 25,774.6 um2, cell area at most 8,906 um2 and
+func_A workload power at most 63.0 mW.
+
+A fresh clone of fd32fb3 with an empty build folder rebuilt the layout of
+run ``fast-02`` byte for byte (sha256 37cd049e...) and, after the one-line
+correction of the power workload's name (fb1e170), ran ``signoff run
+signoff/im2c_fast.toml --record`` (``signoff-14``): SIGNOFF PASS (28
+passed), with 56.76 mW of workload power and 8,395.8 um2 of cell area. The
+recorded figures were committed (e90d20c), and a fresh clone of that commit
+rebuilt the layout and ran the sign-off with ``--release`` (``release-06``).
+The own checks ran on the same layout in a third clone (``fast-checks-02``).
+CHECKSUMMARY
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.0 (``fast-02``)
+     - Release 2.1
+   * - Die area; cell area
+     - <= 25,774.6 um2; <= 8,906 um2 (goals)
+     - 25,770.8 um2; 8,395.8 um2
+     - 25,770.8 um2; 8,096.4 um2
+   * - Power, func_A workload at SS
+     - <= 63.0 mW (goal)
+     - 56.76 mW, the SRAMs 34.13 mW of it
+     - 45.62 mW
+   * - Setup, every mode, SS and FF
+     - slack >= 0
+     - +11.3 ps (func_A, SS, ``scan_in[9]``); +130.2 ps func_A at FF,
+       +191.8 ps func_B at SS
+     - +36.5 ps
+   * - Hold, every mode, SS and FF
+     - slack >= 0
+     - +13.5 ps (FF), +32.7 ps (SS)
+     - +13.6 ps
+   * - clk_core insertion
+     - <= 380 ps
+     - 323.1 ps func_A, 320.6 ps func_B (SS); 204.2 and 202.4 ps (FF)
+     - 354.6 ps
+   * - Clock skew; port registers about their mean
+     - <= 80 ps; <= 30 ps
+     - 30.3 and 24.9 ps; 13.1 and 10.3 ps (SS, FF)
+     - 40.0 ps; 24.9 ps
+   * - Static IR drop per rail
+     - <= 2%
+     - 0.79% VDD, 0.74% VSS
+     - 0.70%, 0.57%
+   * - SLVT share of instances
+     - <= 32%
+     - 17.47% (9,871 of 56,501)
+     - 8.79%
+   * - Synchronizers' resolution time at SS
+     - reported, no MTBF
+     - at least 526.3 ps (``clk_core``, func_A), 538.1 ps (``clk_a``)
+     - 663.1 ps
+   * - Shift hold before the last repair at FF; buffers it adds
+     - plan: >= 12 ps; <= 100
+     - +3.8 ps; 886 (pending)
+     - -0.5 ps; 634
 
 Rebuilding the earlier releases
 -------------------------------
@@ -655,7 +716,11 @@ of f6dd4c1 ran ``make final``, ``make eco``, ``make compact`` and ``make
 compact-lp`` at eight threads, about six minutes each, and the four DEFs
 came out byte for byte as released (sha256 1beb2376..., 7c94d6ad...,
 12ea2afa... and 2ffa677a...); ``make fast-sdc-unchanged`` compares the
-constraints themselves.
+constraints themselves. The grade's flow settings change nothing for them:
+a fresh clone of a893b4f, after the closure's flow changes, ran the same
+four targets at eight threads (1,394 s in all), the four DEFs came out
+byte for byte as released, and ``make fast-sdc-unchanged`` passed with its
+negative.
 
 Open items
 ----------

@@ -13,14 +13,15 @@ and each port buffer beside its pin), and release 2.0 (`im2c_compact`) lays
 release 1.1 out anew on a 189.8 x 135.8 um die. Release 2.1
 (`im2c_compact_lp`) keeps release 2.0's outline, pins and SRAM places and
 gates each SRAM's clock with its own enable, with six more register gates
-and the scan-shift trees balanced. Release 3.0 (`im2c_fast`), in progress,
-is release 2.1 with `clk_a`, and `clk_core` in func_A, at 1474.56 MHz
-(678.1 ps in the constraints) on the same outline.
+and the scan-shift trees balanced. Release 3.0 (`im2c_fast`) is release
+2.1 with `clk_a`, and `clk_core` in func_A, at 1474.56 MHz (678.1 ps in the
+constraints) on the same outline.
 
-![routed layout of release 2.1](doc/im2c_compact_lp_routed.png)
+![routed layout of release 3.0 by unit](doc/im2c_fast_routed.png)
 
-Release 2.1 routed (run `compact-lp-01`): the capture SRAMs in the north row,
-the delay-line SRAMs below them at the west, and the pins on all four edges.
+Release 3.0 routed (run `fast-02`), each cell coloured by its unit: the
+capture SRAMs in the north row, the delay-line SRAMs below them, the
+canceller in the south-east, and the pins on all four edges.
 
 ## Targets and results
 
@@ -29,94 +30,71 @@ build folder: release 1.0 from `signoff-06`, release 1.1 from `release-02`
 with its own checks from `eco-02` on the same layout, and release 2.0 from
 `signoff-12` and `release-04`, and release 2.1 (commit 7c7d696) from
 `signoff-13` and `release-05`, its own checks from the make of
-`signoff-13`. `doc/releases.rst` gives every figure with its run and source.
+`signoff-13`, and release 3.0 (commit e90d20c, layout of fd32fb3) from
+`signoff-14` and `release-06`, its own checks from `fast-checks-02`.
+`doc/releases.rst` gives every figure with its run and source.
 No release is signed off, although the sign-off command passed each one
 (see the open items).
 
-| Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 |
-| --- | --- | --- | --- | --- | --- |
-| Setup, every mode, SS and FF, 5% OCV | slack >= 0 | +28.2 ps | +28.2 ps | +27.4 ps | +36.5 ps |
-| Hold, every mode, SS and FF | slack >= 0 | +4.4 ps | +5.3 ps | +7.7 ps | +13.6 ps |
-| clk_core insertion, SS / FF | <= 380 ps | 317.8 / 197.4 ps | 317.7 / 197.5 ps | 328.4 / 203.3 ps | 354.6 / 222.1 ps |
-| Clock skew, SS / FF | <= 80 ps | 35.0 / 22.5 ps | 33.7 / 22.6 ps | 42.6 / 24.1 ps | 40.0 / 25.1 ps |
-| Port registers about their mean, SS / FF | <= 30 ps | 8.2 / 3.8 ps | 7.9 / 3.7 ps | 7.9 / 5.1 ps | 24.9 / 13.3 ps |
-| SLVT share of instances | <= 32% | 8.4% | 8.44% | 10.97% | 8.79% |
-| Static IR drop, VDD / VSS | <= 2% | 1.26% / 1.79% | 1.26% / 1.79% | 0.97% / 0.73% | 0.70% / 0.57% |
-| Cycles per reference / RX sample | <= 4 / <= 8 | 4 / 8 | 4 / 8 | 4 / 8 | 4 / 8 |
-| Error to last tap update | <= 16 cycles | 9 edges | 9 edges | 9 edges | 9 edges |
-| clk_core phase after A-to-B-to-A switches | >= 407 ps | **405 ps** (open) | **405 ps** (open) | **405 ps** (open) | **404 ps** (open) |
-| Output valid after a switch | <= 64 cycles | 5 to 12 | 5 to 12 | 5 to 12 | 5 to 12 |
-| Timing models against flat timing | within 5 ps | **5.3 ps** RX in hold, SS (open) | within 2.0 ps | within 2.6 ps | within 2.6 ps |
-| Workload power, func_A | goal of 2.0 <= 103.6 mW, of 2.1 <= 55.0 mW | 98.65 mW | 98.68 mW | 98.23 mW | 45.62 mW |
-| Die area | goal of 2.0 and 2.1 <= 25,774.6 um2 | 32,218.2 um2 | as 1.0 (outline frozen) | 25,770.8 um2 | 25,770.8 um2 |
-| Cell area, sign-off | goal of 2.1 <= 8,141.7 um2 | - | - | 8,141.7 um2 | 8,096.4 um2 |
-| SRAM clock pins behind their own gate | 16 of 16 (2.1) | - | - | - | 16, at most 12.0 ps from the registers |
-| Shift hold before the last repair at FF; buffers it adds | plan of 2.1: >= 12 ps; <= 100 | - | - | +2.9 ps; 960 | **-0.5 ps; 634** (open) |
-| Instances with the SRAMs, routed | about 50,000 plus 16 SRAMs | 54,731 | 54,904 | 54,261 | 53,287 |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
-| Sign-off command | SIGNOFF PASS | PASS (`signoff-06`, `release-01`) | PASS (`eco-03`, `release-02`) | PASS (`signoff-12`, `release-04`) | PASS (`signoff-13`, `release-05`) |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 2.1 | 3.0 |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup, every mode, SS and FF, 5% OCV | slack >= 0 | +28.2 ps | +28.2 ps | +27.4 ps | +36.5 ps | +11.3 ps |
+| Hold, every mode, SS and FF | slack >= 0 | +4.4 ps | +5.3 ps | +7.7 ps | +13.6 ps | +13.5 ps |
+| clk_core insertion, SS / FF | <= 380 ps | 317.8 / 197.4 ps | 317.7 / 197.5 ps | 328.4 / 203.3 ps | 354.6 / 222.1 ps | 323.1 / 204.2 ps |
+| Clock skew, SS / FF | <= 80 ps | 35.0 / 22.5 ps | 33.7 / 22.6 ps | 42.6 / 24.1 ps | 40.0 / 25.1 ps | 30.3 / 24.9 ps |
+| Port registers about their mean, SS / FF | <= 30 ps | 8.2 / 3.8 ps | 7.9 / 3.7 ps | 7.9 / 5.1 ps | 24.9 / 13.3 ps | 13.1 / 10.3 ps |
+| SLVT share of instances | <= 32% | 8.4% | 8.44% | 10.97% | 8.79% | 17.47% |
+| Static IR drop, VDD / VSS | <= 2% | 1.26% / 1.79% | 1.26% / 1.79% | 0.97% / 0.73% | 0.70% / 0.57% | 0.79% / 0.74% |
+| Cycles per reference / RX sample | <= 4 / <= 8 | 4 / 8 | 4 / 8 | 4 / 8 | 4 / 8 | 4 / 8 |
+| Error to last tap update | <= 16 cycles | 9 edges | 9 edges | 9 edges | 9 edges | 9 edges |
+| clk_core phase after A-to-B-to-A switches | >= 407 ps (3.0: >= 339 ps) | **405 ps** (open) | **405 ps** (open) | **405 ps** (open) | **404 ps** (open) | **336 ps** (open) |
+| Output valid after a switch | <= 64 cycles | 5 to 12 | 5 to 12 | 5 to 12 | 5 to 12 | 5 to 13 |
+| Timing models against flat timing | within 5 ps | **5.3 ps** RX in hold, SS (open) | within 2.0 ps | within 2.6 ps | within 2.6 ps | within 2.2 ps |
+| Workload power, func_A | goal of 2.0 <= 103.6 mW, of 2.1 <= 55.0 mW, of 3.0 <= 63.0 mW | 98.65 mW | 98.68 mW | 98.23 mW | 45.62 mW | 56.76 mW |
+| Die area | goal of 2.0 to 3.0 <= 25,774.6 um2 | 32,218.2 um2 | as 1.0 (outline frozen) | 25,770.8 um2 | 25,770.8 um2 | 25,770.8 um2 |
+| Cell area, sign-off | goal of 2.1 <= 8,141.7 um2, of 3.0 <= 8,906 um2 | - | - | 8,141.7 um2 | 8,096.4 um2 | 8,395.8 um2 |
+| SRAM clock pins behind their own gate | 16 of 16 (2.1, 3.0) | - | - | - | 16, at most 12.0 ps from the registers | 16, at most 8.8 ps |
+| Shift hold before the last repair at FF; buffers it adds | plan of 2.1 and 3.0: >= 12 ps; <= 100 | - | - | +2.9 ps; 960 | **-0.5 ps; 634** (open) | **+3.8 ps; 886** (open) |
+| Instances with the SRAMs, routed | about 50,000 plus 16 SRAMs | 54,731 | 54,904 | 54,261 | 53,287 | 56,501 |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass | pass |
+| Sign-off command | SIGNOFF PASS | PASS (`signoff-06`, `release-01`) | PASS (`eco-03`, `release-02`) | PASS (`signoff-12`, `release-04`) | PASS (`signoff-13`, `release-05`) | PASS (`signoff-14`, `release-06`) |
 
-## Release 3.0, in progress
+## Release 3.0
 
-The grade has its testbench patch, constraints, configuration
-(`signoff/im2c_fast.toml`) and a first layout; it is not released and not
-signed off. Run `fast-01` (working build of commit 378aee3: `make fast`,
-then the first tree, global route and route; a fresh clone of c463f1d gave
-the same placed and routed DEFs byte for byte) established where the time
-comes from:
-
-- 1474.56 MHz is 678.17 ps, and the constraints set 678.1 ps: an early
-  sign-off at 678.2 ps failed the limit of 0.6781 ns, and at 678.1 ps it
-  passes.
-- Synthesized at the grade's clock and placed with release 2.1's settings,
-  the placement misses setup in func_A at SS by 2.0 ps on one endpoint,
-  where release 2.1's own placement would miss on 1,319. SLVT is 14.4% of
-  instances and cell area 7,864.6 um2 (utilization 67.4%).
-- After the first tree +7.1 ps, but insertion at SS is 390.6 ps at an SRAM
-  clock pin, over the 380 ps limit (364.0 ps on an earlier tree). Global
-  routing leaves one M4 gcell one track over and +1.5 ps; routed once as it
-  stands, the flow's extraction reads +4.4 ps and no DRC violation.
-- No unit needs retiming. Besides the tree, the closure takes on the flow's
-  bound on `scan_en` into the APB-side registers (the crossing bound, in no
-  sign-off mode) and keeps each synchronizer's flops together (one pair
-  was split on an earlier placement, 395.6 ps of resolution time against
-  516.2 ps or more otherwise).
-- The grade's testbench patch (`fast/tb.patch`) derives the valid width,
-  the switch bench's `clk_a` phases, its 339 ps floor and its input drive
-  from the period. At 813.8 ps it prints exactly release 1.1's bench's
-  logs on release 2.1; at 0.6781 ns every sign-off run passes on release
-  2.1's sources, and a half-cycle valid fails (`make fast-source-checks`,
-  `fast/README.rst`). The switch simulation of the grade waits for its
-  routed layout.
-
-The physical design document (release 3.0) gives the budgets, the
-constraints, the synchronizers at both grades and the plan by unit.
+The grade closes with release 2.1's sources and flow and five settings of
+`flow/fast.tcl`; no RTL was changed. The clock pins drive the switch
+without the tree builder's root buffer, the SRAM gates' parent buffers are
+sized up, each synchronizer's flops sit together on one clock leaf, and the
+flow no longer bounds `scan_en` into the APB-side registers. Insertion fell
+from 390.6 ps on the first tree to 323.1 ps routed, 56.9 ps inside the
+limit, and every synchronizer resolves in at least 526.3 ps. Releases 1.0
+to 2.1 still rebuild byte for byte and read exactly their constraints. The
+physical design document (release 3.0, "Closure") and run `fast-02` give
+the causes and figures.
 
 ## Open items
 
-The first three stand in `signoff/pending` with their figures, and
+The first three stand in `signoff/pending` with their figures;
 `doc/releases.rst` (section "Open items") gives the history of each.
 
 - **Clock phase floor after a switch**, every release
   (`switch_sim_phase_floor`): 405 ps (404 ps on release 2.1) against
-  407 ps, which equals `clk_a`'s own phase, after three attempts on the clock
-  path (`clock-01` to `clock-03`).
-- **Shift trees of release 2.1** (`shift_hold_repair`): -0.5 ps of shift
-  hold before the last repair and 634 hold buffers added by it, against the
-  plan's 12 ps and 100 buffers; the crossing registers behind clock gates
-  spread more than one delay on one tree can take out (`compact-lp-01`).
+  407 ps, `clk_a`'s own phase, after three attempts on the clock path;
+  336 ps on release 3.0 against its own 339 ps.
+- **Shift trees** of releases 2.1 and 3.0 (`shift_hold_repair`): -0.5 and
+  +3.8 ps of shift hold before the last repair, which adds 634 and 886
+  hold buffers, against the plan's 12 ps and 100; most end at scan inputs
+  of chains that pass between the two trees (`compact-lp-01`, `fast-02`).
 - **Timing models, RX in hold at SS**, release 1.0 only
-  (`compare_views_rx_in_hold`): 5.3 ps (5.5 ps in shift) against a 5 ps
-  tolerance, from 17 ps of wire on `rx_in_i[1]`; release 1.1 meets it.
-- **Sign-off command, `rtl` check on a loaded machine**: its search for
-  register partners has a fixed time that `patience` does not scale, and in
-  the first `release-04` attempt it left `square_partial` unpaired and
-  failed (`rtlcheck-01`). `release-05` passed it in 5,008 s while sharing
-  the machine for its first hour.
+  (`compare_views_rx_in_hold`): 5.3 ps against a 5 ps tolerance.
+- **Sign-off `rtl` check on a loaded machine**: its partner search has a
+  fixed time that `patience` does not scale (`rtlcheck-01`).
+- **CI time on eight cores** with the grade's mutants is an estimate, about
+  66 to 70 minutes (`ci-01` measured 6,972 s on four cores).
 
-Mutant 98 is equivalent (proved by `make tll-load-proof`). SRAM timing,
-power and IR drop are estimates from typical-only views. What is not
-checked here, and the weaknesses found, are listed in `doc/releases.rst`.
+Mutant 98 is equivalent (`make tll-load-proof`). SRAM timing, power and IR
+drop are estimates from typical-only views. What is not checked here, and
+the weaknesses found, are listed in `doc/releases.rst`.
 
 ## Building and testing
 
@@ -132,12 +110,12 @@ The test command is `make ci`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, its lock, design and bench checks on the patched sources of release 1.1, the flow through placement, equivalence of its netlist with the RTL, the early sign-off on the placed database, the project's own checks, the derivative through placement with its floorplan and SLVT checks and early sign-off, and release 3.0's testbench at its period on release 2.1's sources with its width negative, lockstep bench and release 2.1's enable mutants |
+| `make ci` | the test command: the sign-off's function checks on releases 1.0 and 1.1, the flow through placement with equivalence, early sign-off and own checks, release 2.0 through placement, and release 3.0's testbench at its period with its width negative, lockstep bench and release 2.1's enable mutants |
 | `make final` | release 1.0: synthesis to routed DEF, GDS, netlist and SPEF in `build/flow/final/` |
 | `make signoff` | `make final`, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views from the routed database: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode |
 | `make clock_report`, `make clock_gate_report` | insertion, skew and port-register spread; setup and hold of every clock gate's enable; func_A and func_B at SS and FF |
-| `make unit_picture RUN_NAME=run`, `make pin_table RUN_NAME=run` | release 1.0's floorplan picture and the pin order table of the integration notes, from the routed DEF |
+| `make unit_picture`, `make fast-unit-picture`, `make pin_table` (each with `RUN_NAME=run`) | the pictures by unit of releases 1.0 and 3.0 and the integration notes' pin order, from the routed DEF |
 | `make eco`, `make eco-signoff` | release 1.1 into `build/eco/flow/final/`, then its views, the sign-off of `signoff/im2c_eco.toml` and `make eco-checks` |
 | `make eco-checks`, `make eco-views` | the project's own checks of the ECO layout, each with its negative; its hand-off views into `build/eco/flow/views/` |
 | `make eco-mutants`, `make eco-frozen`, `make eco-frozen-check` | the bench on each mutant in `tests/eco_mutants/`; the `[frozen]` table of the ECO's sign-off, and its comparison with the committed one |
@@ -145,9 +123,9 @@ The test command is `make ci`.
 | `make compact-checks`, `make compact-views`, `make compact-drop` | the own checks on release 2.0's layout, with its outline, regions and pin coordinates; its views into `build/compact/views/`; the drop estimate on its placed database |
 | `make compact-lp`, `make compact-lp-signoff` | release 2.1 into `build/compact_lp/final/`, then its views, the sign-off of `signoff/im2c_compact_lp.toml` and `make compact-lp-checks` |
 | `make compact-lp-checks`, `make compact-lp-views`, `make compact-lp-source-checks` | the own checks on release 2.1's layout, with every pin against release 2.0's table and the SRAM gate items; its views into `build/compact_lp/views/`; the X check, NLMS latency, lockstep bench and enable mutants on its patched sources |
-| `make fast`, `make fast-cts`, `make fast-global-route`, `make fast-route` | release 3.0 through placement into `build/fast/`, and its first tree, global routes and route |
-| `make fast-endpoint-report`, `make fast-clock-report`, `make fast-sync-resolution` | the grade's setup endpoints by unit and kind (`ENDPOINT_STAGE`, `ENDPOINT_SLACK`), insertion and skew on its tree, and the synchronizers' resolution time (`make compact-lp-sync-resolution` for release 2.1) |
-| `make fast-source-checks`, `make fast-sdc-unchanged` | the grade's testbench at 678.1 ps and its comparisons at 813.8 ps, lockstep bench and mutants; the constraints of releases 1.0 to 2.1 against those before the period setting |
+| `make fast`, `make fast-signoff` | release 3.0 into `build/fast/final/`, then its views, the sign-off of `signoff/im2c_fast.toml` and `make fast-checks` |
+| `make fast-checks`, `make fast-views`, `make fast-source-checks` | the own checks on the grade's layout at its period (`fast/own_checks.mk`); its views into `build/fast/views/`; its testbench at 678.1 ps, lockstep bench and mutants |
+| `make fast-clock-report`, `make fast-sync-resolution`, `make fast-sdc-unchanged` | the grade's tree (`FAST_CLOCK_STAGE`), the synchronizers' resolution time, and the constraints of releases 1.0 to 2.1 against those before the period setting |
 
 `build/` may be a link to a cache folder. Each stage restarts only when the
 content of its inputs changes.
@@ -165,8 +143,8 @@ content of its inputs changes.
 | `tools/` | the layer that names the synthesis, layout, simulation and equivalence tools; `tools/README.rst` gives their versions and steps |
 | `eco/` | release 1.1: the RTL and testbench patches, the ECO stage's Tcl and make files, and its own checks (`eco/README.rst`); `tests/eco_mutants/` holds the mutants of the new logic |
 | `compact/` | release 2.0: the make files of its layout and own checks; its flow settings are in `flow/compact.tcl` |
-| `compact_lp/` | release 2.1: its second RTL patch with its notes (`compact_lp/README.rst`), and the make files of its sources, layout and own checks; its flow settings are in `flow/compact_lp.tcl`, and `tests/compact_lp/` and `tests/compact_lp_mutants/` hold its lockstep bench and enable mutants |
-| `fast/` | release 3.0: the grade's testbench patch with its notes (`fast/README.rst`), and the make files of its sources, layout, reports and checks; its flow settings are in `flow/fast.tcl` and its constraints in `constraints/im2c_fast*.sdc` |
+| `compact_lp/` | release 2.1: its RTL patch with its notes (`compact_lp/README.rst`) and the make files of its sources, layout and checks; settings in `flow/compact_lp.tcl`; `tests/compact_lp*/` hold its lockstep bench and mutants |
+| `fast/` | release 3.0: the testbench patch with its notes (`fast/README.rst`) and the make files of its sources, layout and checks; settings in `flow/fast.tcl`, constraints in `constraints/im2c_fast*.sdc` |
 | `signoff/` | the sign-off configurations of releases 1.0 (`im2c.toml`), 1.1 (`im2c_eco.toml`, with its generated `[frozen]` table), 2.0 (`im2c_compact.toml`), 2.1 (`im2c_compact_lp.toml`) and 3.0 (`im2c_fast.toml`), the locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `runs/` | the table of runs and a record of each run that decided something |
