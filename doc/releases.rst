@@ -644,7 +644,17 @@ passed), with 56.76 mW of workload power and 8,395.8 um2 of cell area. The
 recorded figures were committed (e90d20c), and a fresh clone of that commit
 rebuilt the layout and ran the sign-off with ``--release`` (``release-06``).
 The own checks ran on the same layout in a third clone (``fast-checks-02``).
-CHECKSUMMARY
+Every own check passed except the switch simulation, which finds a register
+clock pin low for 336 ps at SS and 338 ps at FF against the grade's 339 ps
+floor, so release 3.0 is not signed off, and the shift trees miss the plan's
+target before the last repair (Open items). The power and drop of func_B
+are estimates scaled from func_A's, since the locked power table measures
+func_A alone.
+
+.. figure:: im2c_fast_routed.png
+
+   Release 3.0 routed (run ``fast-02``), each cell coloured by its unit,
+   drawn by ``make fast-unit-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +771,26 @@ trim was resized on the first compact tree (``compact-02``), and no further
 attempt on the floor was made. The ``route_eco`` stage added 960 hold
 buffers for 53 shift endpoints, which a shift-aware balance of the core and
 APB trees might avoid. It was not tried.
+
+Release 3.0 is not signed off for the same reason, against its own floor
+of 339 ps, ``clk_a``'s phase at 1474.56 MHz. In a fresh clone the sign-off
+command passed (``signoff-14``, ``release-06``), and ``make fast-checks``
+passed every own check except the switch simulation: a register clock pin
+low for 336 ps at SS and 338 ps at FF, with the switch output at 339/339 ps
+(``fast-checks-02``). On the routed tree the sinks' edge difference spreads
+from -2.50 to +2.26 ps at SS and from -0.60 to +3.87 ps at FF; the trim was
+sized again on that tree and stays INVx8, the size with the smallest worst
+pin (``fast-02``).
+
+The shift trees of releases 2.1 and 3.0 miss the plan's 12 ps and 100
+buffers before and in the last repair (key ``shift_hold_repair``): -0.5 ps
+and 634 buffers in release 2.1, +3.8 ps and 886 buffers in release 3.0.
+In release 3.0, 493 of the buffers end at scan inputs of chains that pass
+between the two trees, whose hold the flow's constraints leave to this
+repair, and 231 at the crossing units' registers. The same repair with the
+fast corner alone added 884, so the two corners in one session are not the
+cause (``fast-02``). Chains stitched within one tree would take most of
+these paths out; that was not tried.
 
 Timing models, RX in hold at SS, release 1.0 only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
