@@ -1484,3 +1484,9 @@ means 7.6 ps apart in shift at FF. Most end at scan inputs of chains that
 pass between the two trees, and at the crossing units' registers, whose
 hold between the trees the flow's constraints leave to this repair. The
 plan's 12 ps and 100 buffers are missed, as in release 2.1.
+
+Sign-off of the routed layout (run ``signoff-14``) reads +11.3 ps of setup
+in func_A at SS, on ``scan_in[9]`` into the first flop of its chain, with
+the register paths above +20 ps, and +13.5 ps of hold at FF in every mode.
+Workload power is 56.76 mW, cell area 8,395.8 um2 and SLVT 17.47% of the
+instances.
