@@ -481,3 +481,9 @@ Derivative runs
        equivalent; models within 2.2 ps; SLVT 17.47%; 56.76 mW in func_A,
        func_B estimated at 38.95 mW
      - ``fast-checks-02.rst``
+   * - ``release-06``
+     - sign-off of release 3.0 with ``--release`` in a fresh clone of e90d20c
+       with an empty build folder
+     - the layout byte for byte; SIGNOFF PASS (29 passed, the record among
+       them), figures equal to ``signoff-14``'s
+     - ``release-06.rst``
