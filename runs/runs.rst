@@ -487,3 +487,8 @@ Derivative runs
      - the layout byte for byte; SIGNOFF PASS (29 passed, the record among
        them), figures equal to ``signoff-14``'s
      - ``release-06.rst``
+   * - ``ci-02``
+     - ``.ci/run`` in a fresh clone of d84521b on eight cores, empty ``HOME``
+     - passed in 2,987 s; the grade's mutants 1,063 s beside release 1.1's
+       bench
+     - ``ci-02.rst``

@@ -89,8 +89,6 @@ The first three stand in `signoff/pending` with their figures;
   (`compare_views_rx_in_hold`): 5.3 ps against a 5 ps tolerance.
 - **Sign-off `rtl` check on a loaded machine**: its partner search has a
   fixed time that `patience` does not scale (`rtlcheck-01`).
-- **CI time on eight cores** with the grade's mutants is an estimate, about
-  66 to 70 minutes (`ci-01` measured 6,972 s on four cores).
 
 Mutant 98 is equivalent (`make tll-load-proof`). SRAM timing, power and IR
 drop are estimates from typical-only views. What is not checked here, and
@@ -106,7 +104,7 @@ versions and which tool runs each step), OpenROAD, Verilator, KLayout,
 Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`.
 
-The test command is `make ci`.
+The test command is `make ci`; with the grade's mutants it passed in 50 minutes on eight cores (`ci-02`).
 
 | Command | What it does |
 | --- | --- |
