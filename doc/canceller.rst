@@ -201,8 +201,8 @@ power P of positions 1 to K moves on at every E7 shift by adding
 exact and starts at zero after a core reset, as does the regressor. From the
 power of the next frame's update window, D = EPS + P + |x[0]|^2 - |x[K]|^2
 (36 bits), the step unit finds L, the position of the leading one of D (0 when
-D is 0 or 1), takes the eight bits below it as the index i, and reads the
-reciprocal table
+D is 0 or 1), takes the eight bits below it as the index i (with zeros below
+bit 0 when L is under 8), and reads the reciprocal table
 
    T[i] = floor(2^25 / (513 + 2 i) + 1/2)   (32,800 to 65,408),
 
@@ -272,9 +272,10 @@ offset at 2 or less.
 its detector inputs arrive (cycle 2); with ``TLL_HOLD`` set the frame changes
 neither the integrator nor the delay. A configuration load with ``TLL_HOLD``
 set loads ``DELAY_INIT`` (clamped to 0x2_FFFF) into the delay and
-``DELAY_INIT`` times 2^16 into the integrator, and drops the detector
-sequences still in flight. After a core reset the delay is 0x1_8000 (1.5
-samples), the reset value of ``DELAY_INIT``.
+``DELAY_INIT`` times 2^16, clamped to 0x2_FFFF_FFFF, into the integrator, and
+drops the detector sequences still in flight. After a core reset the delay is
+0x1_8000 (1.5 samples), the reset value of ``DELAY_INIT``, and the integrator
+0x1_8000_0000.
 
 RX path and overrun
 -------------------
@@ -295,10 +296,11 @@ E7 or before an E0, and every value that a frame reads from them in cycles 0
 to 6 is that frame's. ``cfg_load`` is high in the first cycle in which the new
 shadows are seen.
 
-A tap request is held until no update of an adapting frame can still write a
+A tap write is held until no update of an adapting frame can still write a
 weight (from cycle 0 to cycle 9 of a frame whose update enables are set), and
-is then served in one cycle; ``tap_ack`` follows in the next cycle with
-``tap_rdata``, the working weight before any write of that cycle. A write
+is then served in one cycle; a read, or a write that is refused, is served at
+once. ``tap_ack`` follows in the next cycle with ``tap_rdata``, the working
+weight before any write of that cycle. A write
 lands in the working weight and reaches the estimate at the next E7 copy.
 ``tap_error`` is set, and nothing is written, for an index at or above K or
 for a write while ``ADAPT_EN`` is set.

@@ -23,7 +23,10 @@ A latency is counted in ``clk_core`` cycles from the cycle in which the
 unit's input strobe is high to the cycle in which its output strobe is high.
 Each configuration input is read in the cycle given relative to the input
 strobe in cycle t, so a shadow load that falls between that cycle and the
-output can reach a sample that is already in the unit.
+output can reach a sample that is already in the unit. Here cycle t lies
+between edges t and t+1: a strobe in cycle t is taken at edge t+1 (cycle t+1
+in the canceller's numbering), and a configuration input read in cycle c is
+the value held during that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +122,12 @@ Firmware derives ``COARSE_DELAY`` from the TX-to-RX latency L, in
 ``clk_core`` cycles from ``tx_valid`` of a TX sample at the port to
 ``rx_in_valid`` of the RX sample that carries that sample's IM2 product.
 The aligned reference must reach the regressor's main tap c (``MAIN_TAP``)
-with the reference leading the RX stream by at least two frames, with the
-Farrow at the middle of its range:
+with the Farrow at the middle of its range:
 
-   COARSE_DELAY = floor((L - 8 c - 144) / 4)
+   COARSE_DELAY = floor((L - 8 c - 136) / 4)
 
-The constant 144 is the sum of the following terms, at one TX sample every 4
-cycles.
+The constant 136 is the sum of the following terms, at one TX sample every 4
+cycles and one RX sample every 8.
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +140,11 @@ cycles.
      - 62
    * - Farrow at 1.5 samples (``DELAY_INIT`` reset value), 1 + 1.5 RX samples
      - 20
-   * - two frames of lead at the regressor
-     - 16
-   * - half a frame for the unknown phase of ``x_valid`` in the RX frame
-     - 4
+   * - lead of the main tap's sample over the RX sample beyond 8c: 10 to
+       17 cycles, mean 13.5
+     - 13.5
+   * - mean of the floor
+     - -1.5
 
 The result must lie between 0 and 2,047. L is measured in cycles and
 changes with the rate mode, so firmware writes ``COARSE_DELAY`` again with

@@ -445,9 +445,12 @@ picoseconds the shortest phase at a sink is 401 ps at both corners. This is
 an open item of the block.
 
 Writes of ``CLK_SEL`` must be further apart than one switch. A branch whose
-clock stops while it is active cannot turn off, and only both resets recover
-from that. A request for a branch whose clock is not running turns the old
-branch off and leaves ``clk_core`` stopped until ``CLK_SEL`` is written back.
+clock stops while it is active cannot turn off, because its gate needs its
+own clock, so ``clk_core`` stays stopped until that clock runs again.
+Asserting both resets does not recover it if the clock stopped high, and
+``CLK_STATUS`` then shows branch A alone while ``clk_core`` is stopped. A
+request for a branch whose clock is not running turns the old branch off and
+leaves ``clk_core`` stopped until ``CLK_SEL`` is written back.
 ``clk_a``, ``clk_b`` and ``pclk`` must run while both resets are asserted.
 
 Timing at the ports

@@ -46,7 +46,9 @@ Ports
      - clk_core
      - east
      - residual to the channel filter, two's complement, 1.15, registered;
-       held between strobes and not cleared by a reset
+       held between strobes and not cleared by a reset, except that a
+       sample in flight when ``core_rst_n`` asserts, or when both resets
+       stop ``clk_core``, may still load them while ``rx_out_valid`` is low
    * - ``rx_out_valid``
      - out
      - 1
@@ -194,7 +196,8 @@ copy, so firmware can change several fields and commit them together.
      - 0
      - [0] ``CAPTURE_DONE``; [1] ``CAPTURE_BUSY``; [2] ``CORE_RESET``, the
        core or the pclk end of its handshake is in reset; [3] ``ABANDONED``,
-       an abandoned core access has not yet been acknowledged
+       a core access, ``OVERRUN`` clear, ``CONFIG_UPDATE`` or
+       ``CAPTURE_START`` has timed out and its answer has not yet arrived
    * - 0x0018
      - ``OVERRUN``
      - RO, W1C core
@@ -286,13 +289,16 @@ the access handshake. ``PREADY`` stays low until the core answers. A write of
 the core has taken it, with the same 64-cycle time-out. Writing 0 to either
 ends OKAY and does nothing. Writes to ``ID``, ``CLK_STATUS``, ``STATUS`` and
 ``TLL_STATUS`` end OKAY and are ignored, and so do writes to ``OVERRUN`` in
-release 1.0. A write to the capture window ends with PSLVERR.
+release 1.0. A write to the capture window ends with PSLVERR. A request that
+ends with PSLVERR at once does so after at most two wait states.
 
 ``STATUS.CORE_RESET`` is the core reset carried into pclk, ORed with the APB
 reset. The pclk copy of ``OVERRUN``, ``STATUS.CAPTURE_DONE``,
-``STATUS.CAPTURE_BUSY`` and ``TLL_STATUS`` is refreshed every few pclk cycles
-and cleared by either reset. Once ``CAPTURE_START`` is accepted, ``STATUS``
-reads ``CAPTURE_BUSY`` = 1 and ``CAPTURE_DONE`` = 0 at once.
+``STATUS.CAPTURE_BUSY`` and ``TLL_STATUS`` is renewed while ``clk_core``
+runs, so that a read returns a value that the core held within the last 8
+pclk cycles, and it is cleared by either reset. Once ``CAPTURE_START`` is
+accepted, ``STATUS`` reads ``CAPTURE_BUSY`` = 1 and ``CAPTURE_DONE`` = 0 at
+once.
 
 Overrun clear
 -------------
@@ -362,12 +368,14 @@ Where requests meet
    * - core access in flight when either reset asserts
      - ends with PSLVERR; an abandoned write may or may not take effect
    * - core access without an answer after 64 pclk cycles
-     - ends with PSLVERR; ``STATUS.ABANDONED`` is set and every core access
-       ends with PSLVERR until the late answer has arrived and been dropped,
-       or a reset clears both ends of the handshake; an abandoned write may
-       still take effect. The same holds for ``CONFIG_UPDATE`` and
-       ``CAPTURE_START``, and until the late answer arrives writes to
-       shadowed registers end with PSLVERR
+     - ends with PSLVERR, and ``STATUS.ABANDONED`` is set until the late
+       answer has arrived and been dropped, or a reset clears both ends of
+       the handshake; an abandoned write may still take effect. After an
+       abandoned core access or ``OVERRUN`` clear, core accesses and
+       ``OVERRUN`` clears end with PSLVERR at once; after an abandoned
+       ``CONFIG_UPDATE``, ``CONFIG_UPDATE`` and writes to shadowed registers
+       do; after an abandoned ``CAPTURE_START``, ``CAPTURE_START`` does.
+       Other requests go to the core as usual
    * - ``CLK_SEL`` written while an access is in flight
      - the write completes; the access completes or times out as above
    * - ``OVERRUN`` clear meeting a dropped strobe of the cleared stream in

@@ -242,8 +242,10 @@ request is ``CLK_SEL`` (pclk). ``CLK_STATUS`` reports the enables,
 synchronized to ``pclk``. A switch takes 3 edges of the old clock to turn off
 and then 3 edges of the new one to turn on. Writes of ``CLK_SEL`` must
 therefore be further apart than one switch. A branch whose clock stops while
-it is active cannot turn off, because its gate needs its own clock, and only
-both resets recover from that. A request for a branch whose clock is not
+it is active cannot turn off, because its gate needs its own clock, so
+``clk_core`` stays stopped until that clock runs again. Asserting both resets
+does not recover it if the clock stopped high, and ``CLK_STATUS`` then shows
+branch A alone while ``clk_core`` is stopped. A request for a branch whose clock is not
 running turns the old branch off and leaves ``clk_core`` stopped until
 ``CLK_SEL`` is written back, and the data path's output
 is valid again within 64 ``clk_core`` cycles of the switch. Firmware
@@ -277,6 +279,10 @@ integrator and delay, the delay line's write pointer and the overrun counts)
 are cleared by a copy of the core reset taken from the first of the two plain
 flops by a third one, which has no asynchronous set. It equals the core reset
 except at the first edge after the clock switch starts.
+
+After ``core_rst_n`` alone is released, ``tx_valid`` and ``rx_in_valid`` are
+taken from the fifth ``clk_core`` edge on (the sixth when the release meets an
+edge). Earlier strobes are ignored and not counted.
 
 The clock switch and ``CLK_SEL`` are reset only while both resets are
 asserted, which is the power-on case. Both ``clk_a`` and ``clk_b`` must run
