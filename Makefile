@@ -229,6 +229,7 @@ include fast/layout.mk
 include fast/checks.mk
 include fast/synchronizers.mk
 include fast/own_checks.mk
+include fast31/release.mk
 
 # rise and fall delay of every clk_core stage from the switch simulation's
 # SDF, with the switch set as in func_A (gate a on, gate b off, test_mode low)

@@ -2,8 +2,9 @@
 # sources and on the patched sources of release 1.1, the flow through
 # placement, equivalence of its netlist, the early sign-off on its database, the
 # project's own checks, the derivative through placement with its
-# floorplan checks and early sign-off, and release 3.0's testbench and
-# release 2.1's enable mutants at the grade's period on release 2.1's sources.
+# floorplan checks and early sign-off, release 3.0's testbench and release
+# 2.1's enable mutants at the grade's period on release 2.1's sources, and
+# release 3.1's handshake reset test.
 # Each sign-off run gets its own folder, and each step prints its run time.
 
 CI_DIR ?= build/ci
@@ -50,8 +51,9 @@ ci-eco-function-and-mutants: eco-source fast-source
 	test $$eco_status -eq 0 && test $$mutants_status -eq 0
 
 # release 3.0: the sign-off's bench runs at the grade's period in the
-# simulator and Verilator, the valid width negative and the lockstep bench
-ci-fast: fast-bench fast-valid-negative fast-lockstep
+# simulator and Verilator, the valid width negative and the lockstep bench;
+# release 3.1: the handshake reset test with its negatives
+ci-fast: fast-bench fast-valid-negative fast-lockstep fast31-reset-test
 
 ci-early: place
 	signoff run signoff/im2c.toml --early $(FLOW_DIR)/place/im2c.def -j $(CI_CORES) --out $(CI_DIR)/early

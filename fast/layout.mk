@@ -2,12 +2,14 @@
 # the grade's clock and laid out by the release flow with release 2.1's
 # settings and those of flow/fast.tcl, into a build folder of its own.
 
-FAST_VARIANT := flow/fast.tcl
+FAST_VARIANT ?= flow/fast.tcl
 fast_make = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) FLOW_VARIANT=$(FAST_VARIANT) \
-	FLOW_COMMON="flow/setup.tcl $(TOOL_FILES) $(COMPACT_VARIANT) $(COMPACT_LP_VARIANT) $(FAST_VARIANT)" \
+	FLOW_COMMON="flow/setup.tcl $(TOOL_FILES) $(COMPACT_VARIANT) $(COMPACT_LP_VARIANT) $(sort flow/fast.tcl $(FAST_VARIANT))" \
 	FINAL_FROM=route_eco -o synth
 
-fast_synth_key = $(call content_key,$(ECO_RELEASED) $(ECO_PATCHES) $(COMPACT_LP_PATCHES) $(FAST_PATCHES) \
+# a later release of the grade leaves its testbench patch out of the key
+FAST_SYNTH_PATCHES ?= $(FAST_PATCHES)
+fast_synth_key = $(call content_key,$(ECO_RELEASED) $(ECO_PATCHES) $(COMPACT_LP_PATCHES) $(FAST_SYNTH_PATCHES) \
 	$(ECO_TOOL_FILES) $(TOOL_FILES))
 
 .PHONY: fast fast-synth fast-place fast-cts fast-global-route fast-route fast-final

@@ -12,7 +12,11 @@ FAST_CHECK_JOBS ?= 2
 FAST_UNGATED_FLOW ?= $(COMPACT_DIR)
 # release 2.1's routed layout, the comparison in the tables
 FAST_REFERENCE_FLOW ?= $(COMPACT_LP_DIR)
-FAST_SIGNOFF_DIR ?= build/signoff/im2c_fast
+FAST_REFERENCE_RELEASE ?= 2.1
+FAST_SIGNOFF_CONFIG ?= signoff/im2c_fast.toml
+FAST_SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(FAST_SIGNOFF_CONFIG)))
+FAST_DESIGN ?= fast/design.json
+FAST_RELEASE ?= 3.0
 
 # clk_a's phase in whole ps, as the testbench makes it from the period
 FAST_HALF_PS := $(shell python3 -c 'print(int($(FAST_PERIOD_NS) * 1000 + 0.5) // 2)')
@@ -22,7 +26,7 @@ FAST_HALF_PS := $(shell python3 -c 'print(int($(FAST_PERIOD_NS) * 1000 + 0.5) //
 fast_check_make = $(MAKE) --no-print-directory COMPACT_CHECK_FLOW=$(FAST_CHECK_FLOW) \
 	COMPACT_CHECK_DIR=$(FAST_CHECK_DIR) COMPACT_VIEWS_DIR=$(FAST_VIEWS_DIR) COMPACT_CHECK_JOBS=$(FAST_CHECK_JOBS) \
 	COMPACT_SYNTH_STAGES=$(FAST_CHECK_FLOW)/synth/stages COMPACT_CHECK_VARIANT=$(FAST_VARIANT) \
-	COMPACT_SOURCE=fast-source COMPACT_SRC=$(FAST_SRC) COMPACT_DESIGN=fast/design.json \
+	COMPACT_SOURCE=fast-source COMPACT_SRC=$(FAST_SRC) COMPACT_DESIGN=$(FAST_DESIGN) \
 	COMPACT_PIN_TABLE=doc/pin_order_compact.rst COMPACT_PIN_OPTIONS=--all-edges SRAM_CLOCK_GATES=1 \
 	PRELUDE_SDC=$(FAST_PRELUDE_SDC) SWITCH_PLUSARGS=+period_ns=$(FAST_PERIOD_NS) CLOCK_HALF_PS=$(FAST_HALF_PS)
 
@@ -140,7 +144,7 @@ fast-checks:
 # --record or --release
 fast-signoff: fast-final
 	$(MAKE) --no-print-directory fast-views
-	status=0; signoff run signoff/im2c_fast.toml -D flow=$(FAST_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run $(FAST_SIGNOFF_CONFIG) -D flow=$(FAST_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	exit $$status
 
@@ -152,9 +156,9 @@ fast-gated-registers:
 	@$(call compact_lp_done,$(FAST_CHECK_FLOW))
 	mkdir -p $(FAST_CHECK_DIR)/gating
 	$(call fast_gated_registers,$(FAST_CHECK_FLOW)/final/im2c.def,$(FAST_CHECK_DIR)/gating/fast.log)
-	$(call fast_gated_registers,$(FAST_REFERENCE_FLOW)/final/im2c.def,$(FAST_CHECK_DIR)/gating/compact_lp.log)
-	echo "FIGURE release 3.0 $$(grep -h '^FIGURE' $(FAST_CHECK_DIR)/gating/fast.log | cut -d ' ' -f 2-)"
-	echo "FIGURE release 2.1 $$(grep -h '^FIGURE' $(FAST_CHECK_DIR)/gating/compact_lp.log | cut -d ' ' -f 2-)"
+	$(call fast_gated_registers,$(FAST_REFERENCE_FLOW)/final/im2c.def,$(FAST_CHECK_DIR)/gating/reference.log)
+	echo "FIGURE release $(FAST_RELEASE) $$(grep -h '^FIGURE' $(FAST_CHECK_DIR)/gating/fast.log | cut -d ' ' -f 2-)"
+	echo "FIGURE release $(FAST_REFERENCE_RELEASE) $$(grep -h '^FIGURE' $(FAST_CHECK_DIR)/gating/reference.log | cut -d ' ' -f 2-)"
 
 # Workload power by part and the worst drop, from the grade's sign-off
 # report, beside release 2.1's recorded figures (run signoff-13, whose parts
@@ -163,10 +167,13 @@ fast-gated-registers:
 FAST_REFERENCE_PARTS ?= macro_power_mw=28.85 clock_power_mw=4.39 sequential_power_mw=5.31 \
 	combinational_power_mw=7.06 leakage_power_mw=2.79
 
+FAST_REFERENCE_NAME ?= im2c_compact_lp
+FAST_REFERENCE_PERIOD_NS ?= 0.8138
+
 fast-power-table:
 	python3 scripts/power_table.py --report $(FAST_SIGNOFF_DIR)/report.json --period-ns $(FAST_PERIOD_NS) \
-		--mode-b-period-ns 1.01725 --reference runs/signoff.csv --reference-name im2c_compact_lp \
-		--reference-period-ns 0.8138 --recorded $(FAST_REFERENCE_PARTS)
+		--mode-b-period-ns 1.01725 --reference runs/signoff.csv --reference-name $(FAST_REFERENCE_NAME) \
+		--reference-period-ns $(FAST_REFERENCE_PERIOD_NS) --recorded $(FAST_REFERENCE_PARTS)
 
 # The trim inverter swapped in copies of the routed DEF, each timed with the
 # routed SPEF, and the distortion of every clk_core sink read for each; the
