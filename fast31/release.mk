@@ -10,7 +10,7 @@ FAST31_PATCHES := fast/tb.patch fast31/rtl.patch $(wildcard fast31/tb.patch)
 FAST31_SYNTH_PATCHES := fast/tb.patch fast31/rtl.patch
 
 fast31_make = $(MAKE) --no-print-directory FAST_DIR=$(FAST31_DIR) FAST_PATCHES="$(FAST31_PATCHES)" \
-	FAST_SYNTH_PATCHES="$(FAST31_SYNTH_PATCHES)" FAST_DESIGN=fast31/design.json \
+	FAST_SYNTH_PATCHES="$(FAST31_SYNTH_PATCHES)" FAST_VARIANT=flow/fast31.tcl FAST_DESIGN=fast31/design.json \
 	FAST_BENCH_DESIGN=fast31/design.json FAST_SIGNOFF_CONFIG=signoff/im2c_fast31.toml FAST_RELEASE=3.1 \
 	FAST_REFERENCE_FLOW=$(FAST_DIR) FAST_REFERENCE_RELEASE=3.0 FAST_REFERENCE_NAME=im2c_fast \
 	FAST_REFERENCE_PERIOD_NS=0.6781 FAST_REFERENCE_PARTS=macro_power_mw=34.13

@@ -8,6 +8,14 @@ read_db $::env(FLOW_DIR)/route/im2c.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/im2c_shift.sdc
+
+# Here setup is guarded at scan_clk's period alone, while func_A times the
+# core's ports at clk_a's. A layout that sets shift_hold_ports to 0 leaves the
+# port paths to the earlier repairs, which had func_A's setup in view.
+if {![flow_setting shift_hold_ports 1]} {
+    set_false_path -hold -from [all_inputs -no_clocks]
+    set_false_path -hold -to [all_outputs]
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
