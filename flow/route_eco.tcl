@@ -11,10 +11,14 @@ read_sdc constraints/im2c_shift.sdc
 
 # Here setup is guarded at scan_clk's period alone, while func_A times the
 # core's ports at clk_a's. A layout that sets shift_hold_ports to 0 leaves the
-# port paths to the earlier repairs, which had func_A's setup in view.
+# core's port paths to the earlier repairs, which had func_A's setup in view.
+# The last scan chain is the APB registers', timed on pclk in func_A.
 if {![flow_setting shift_hold_ports 1]} {
-    set_false_path -hold -from [all_inputs -no_clocks]
-    set_false_path -hold -to [all_outputs]
+    set apb_chain [get_ports {scan_in[15] scan_out[15]}]
+    set core_inputs [delete_from_list [get_ports {tx_* rx_in_* scan_in*}] $apb_chain]
+    set core_outputs [delete_from_list [get_ports {rx_out_* scan_out*}] $apb_chain]
+    set_false_path -hold -from $core_inputs
+    set_false_path -hold -to $core_outputs
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

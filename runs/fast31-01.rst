@@ -13,7 +13,7 @@ comparison.
    * - Stage
      - ``fast-02`` (3.0)
      - ``fast31-01``
-     - ``fast31-02``
+     - ``fast31-03``
    * - placement
      - -69.5
      - -54.6
@@ -29,7 +29,7 @@ comparison.
    * - after the last repair (shift hold)
      - +0.3
      - -15.0
-     - +12.3
+     - +12.4
 
 The routed layout met every mode. The last repair, which repairs hold in the
 shift constraints on the routed database, added 688 hold buffers and left
@@ -49,12 +49,21 @@ in the shift constraints only, where the scan inputs are timed against
 ``scan_clk``'s 10 ns, while func_A times the same port paths at 678.1 ps.
 In release 3.0 the same repair had left +0.3 ps on ``scan_in[9]``.
 
-The port paths' hold had already been repaired before routing, in the
-flow's constraints, with func_A's setup in view. The flow setting
-``shift_hold_ports`` (``flow/fast31.tcl``) now takes the port paths out of
-the last repair's hold in its own session; the sign-off and the stage's
-timing reports still check them in shift. Run ``fast31-02`` is the same
-flow with that setting, from the floorplan on: every stage up to routing
-came out as in ``fast31-01``, and after the last repair func_A reads
-+12.3 ps at SS, shift hold +11.0 ps at FF, with 645 hold buffers added. Its
-DEF has sha256 206110dc….
+The core's port paths (``tx``, ``rx_in``, ``rx_out`` and the scan ports of
+the 15 core chains) had their hold repaired before routing, in the flow's
+constraints, with func_A's setup in view. The flow setting
+``shift_hold_ports`` (``flow/fast31.tcl``) takes those paths out of the last
+repair's hold in its own session; the stage's timing reports and the
+sign-off still check them in shift.
+
+Run ``fast31-02`` took every port out. Its stages up to routing came out as
+in ``fast31-01``, and after the last repair func_A read +12.3 ps at SS and
+shift hold +11.0 ps at FF, with 645 hold buffers. The sign-off's timing
+checks on it (``signoff run --only`` the timing group) passed with +18.1 ps
+of setup, but shift hold at FF fell to +6.0 ps on ``apb_pwdata[16]``: in
+shift the APB ports count from ``scan_clk``, which the flow's constraints do
+not time, and their paths have no func_A conflict, since func_A times them
+on ``pclk``. Run ``fast31-03`` therefore leaves the APB ports and the APB
+chain's scan ports in the repair. After the last repair it reads +12.4 ps in
+func_A at SS and +14.5 ps of hold at FF in every mode, with 662 hold
+buffers. Its DEF has sha256 f880b14e….
