@@ -80,7 +80,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload +period_ns=0.6781",
-   "+test=resets +period_ns=0.6781",
+   "+test=resets +then=reset_handshake +period_ns=0.6781",
    "+test=reset_sweep +access=write +seed=1 +period_ns=0.6781",
    "+test=reset_sweep +access=read +seed=2 +period_ns=0.6781",
    "+test=clock_switch +seed=3 +period_ns=0.6781",
@@ -90,8 +90,7 @@
    "+test=apb_errors +seed=5 +period_ns=0.6781",
    "+test=timing_step +period_ns=0.6781",
    "+test=max_step +period_ns=0.6781",
-   "+test=overrun_clear +seed=6 +period_ns=0.6781",
-   "+test=reset_handshake +period_ns=0.6781"
+   "+test=overrun_clear +seed=6 +period_ns=0.6781"
   ]
  },
  "spec": "doc/specification.rst",
