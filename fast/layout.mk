@@ -82,8 +82,10 @@ fast-shift-balance:
 
 # the README's picture of the grade: the routed layout by unit, as
 # flow/unit_picture.py draws it; RUN_NAME names the run that made the DEF
+FAST_PICTURE ?= doc/im2c_fast_routed.png
+
 .PHONY: fast-unit-picture
 fast-unit-picture:
 	test -f $(FAST_DIR)/final/im2c.def || { echo "fast-unit-picture: the grade is not routed in $(FAST_DIR)"; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/unit_picture.py -rd def=$(FAST_DIR)/final/im2c.def \
-		-rd png=doc/im2c_fast_routed.png -rd run=$(RUN_NAME)
+		-rd png=$(FAST_PICTURE) -rd run=$(RUN_NAME)
