@@ -173,7 +173,8 @@ FAST_REFERENCE_PERIOD_NS ?= 0.8138
 fast-power-table:
 	python3 scripts/power_table.py --report $(FAST_SIGNOFF_DIR)/report.json --period-ns $(FAST_PERIOD_NS) \
 		--mode-b-period-ns 1.01725 --reference runs/signoff.csv --reference-name $(FAST_REFERENCE_NAME) \
-		--reference-period-ns $(FAST_REFERENCE_PERIOD_NS) --recorded $(FAST_REFERENCE_PARTS)
+		--reference-period-ns $(FAST_REFERENCE_PERIOD_NS) --recorded $(FAST_REFERENCE_PARTS) \
+		--release "release $(FAST_RELEASE)"
 
 # The trim inverter swapped in copies of the routed DEF, each timed with the
 # routed SPEF, and the distortion of every clk_core sink read for each; the

@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--mode-b-period-ns", type=float, required=True, help="clk_b")
     parser.add_argument("--reference", required=True, help="recorded sign-off figures (runs/signoff.csv)")
     parser.add_argument("--reference-name", required=True)
+    parser.add_argument("--release", default="release 3.0", help="the grade's column heading")
+    parser.add_argument("--reference-release", default="release 2.1", help="the reference's column heading")
     parser.add_argument("--reference-period-ns", type=float, required=True)
     parser.add_argument("--recorded", nargs="*", default=[],
                         help="FIGURE=VALUE of the reference run that the table does not hold")
@@ -106,7 +108,7 @@ def main():
         ("worst static drop, func_A (%)", "ir_drop_pct", "{:.2f}"),
         ("worst static drop, func_B, estimate (%)", "ir_drop_b_pct", "{:.2f}"),
     ]
-    print(f"{'figure':42} {'release 3.0':>12} {'release 2.1':>12}")
+    print(f"{'figure':42} {args.release:>12} {args.reference_release:>12}")
     for label, key, form in rows:
         cells = [form.format(col[key]) if key in col else "not recorded" for col in (grade, reference)]
         print(f"{label:42} {cells[0]:>12} {cells[1]:>12}")
