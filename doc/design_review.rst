@@ -14,7 +14,9 @@ added D1 to D5. A review of the plan for release 2.1 (the SRAM clocks gated
 by their own enables, more register gating and the shift trees balanced, on
 release 2.0's outline) added P1 to P3, and a review of the plan for
 release 3.0 (``im2c_fast``, release 2.1 at 1474.56 MHz) added F1 to F5, and
-the grade's first placement F6 to F8. The
+the grade's first placement F6 to F8. The cases R1 and R2 come from
+release 3.1: a defect of the handshakes' reset found after release 3.0 was
+released, and the last repair on release 3.1's first layout. The
 last column names the testbench
 run (``+test=NAME``)
 or the layout run that covers the case. A run that is not yet in place says
@@ -488,3 +490,27 @@ so.
        with the bound kept, so dropping it did not lower the repair's
        cells; the remaining bound into the core's scan enables is listed as
        noticed
+   * - R1
+     - Handshake reset order. After a TAP read, ``CONFIG_UPDATE`` or
+       ``CAPTURE_START`` had ended OKAY, ``core_rst_n`` made ``STATUS`` read
+       ``ABANDONED`` for about one ``pclk`` cycle, and a shadowed write in
+       that cycle ended with PSLVERR: the core end of each handshake was
+       cleared within three ``clk_core`` edges, the pclk end at the third
+       ``pclk`` edge. Releases 1.0 to 3.0.
+     - high
+     - Release 3.1 masks the three pending signals with the pclk end's
+       handshake reset (release 3.1 patch notes).
+     - ``+test=reset_handshake``, which fails on release 3.0 and on each of
+       four mutants of the mend (``make fast31-reset-test``); sign-off of
+       release 3.1 (``signoff-15``)
+   * - R2
+     - Scan inputs after the last repair. On release 3.1's first layout the
+       shift hold repair on the routed database added hold buffers behind
+       the scan inputs, which func_A times at 678.1 ps and the repair's
+       session at 10 ns, and func_A fell from +13.5 to -15.0 ps at SS.
+     - high
+     - The grade's flow leaves the core's port paths, whose hold was
+       repaired before routing with func_A in view, out of that repair
+       (``shift_hold_ports``).
+     - +12.4 ps after the last repair (run ``fast31-03``); sign-off of
+       release 3.1 (``signoff-15``)

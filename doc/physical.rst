@@ -1490,3 +1490,69 @@ in func_A at SS, on ``scan_in[9]`` into the first flop of its chain, with
 the register paths above +20 ps, and +13.5 ps of hold at FF in every mode.
 Workload power is 56.76 mW, cell area 8,395.8 um2 and SLVT 17.47% of the
 instances.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the handshake reset mend, an RTL patch of
+the core access and configuration handshakes that adds no register (patch
+notes, ``fast31/README.rst``). It is synthesized at the grade's flow
+constraints and laid out anew by release 3.0's flow into ``build/fast31``
+(``make fast31``), on release 3.0's die, pins, SRAM places, grid and tree
+settings. Its sign-off configuration is ``signoff/im2c_fast31.toml``, with
+release 3.0's locked limits and goals.
+
+The first layout (run ``fast31-01``) routed at +13.5 ps in func_A at SS,
+and the last repair, which repairs shift hold on the routed database,
+took it to -15.0 ps. That repair guards setup in the shift constraints
+alone, where the scan inputs count from ``scan_clk``'s 10 ns, and it added
+hold buffers behind the scan inputs of eight chains, which func_A times at
+678.1 ps. The core's port paths (``tx``, ``rx_in``, ``rx_out`` and the scan
+ports of the 15 core chains) have their hold repaired before routing with
+func_A in view, so the grade's flow for release 3.1 (``flow/fast31.tcl``)
+leaves them out of that repair with ``shift_hold_ports``. The APB ports and
+the APB chain stay in it, since in shift they count from ``scan_clk``, which
+the flow's constraints do not time, and func_A times them on ``pclk``.
+
+.. list-table:: Release 3.1 against release 3.0, routed
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (``fast-02``)
+     - Release 3.1 (``fast31-03``)
+   * - setup in func_A at SS, flow's extraction after the last repair
+     - +0.3 ps
+     - +12.4 ps
+   * - hold buffers added by the last repair
+     - 886
+     - 662
+   * - ``clk_core`` insertion, func_A, SS / FF
+     - 323.1 / 204.2 ps
+     - 316.8 / 200.3 ps
+   * - skew, SS / FF
+     - 30.3 / 24.9 ps
+     - 27.3 / 20.6 ps
+   * - port registers about their mean, SS / FF
+     - 13.1 / 10.3 ps
+     - 8.4 / 5.5 ps
+   * - SLVT share of instances
+     - 17.47%
+     - 16.89%
+   * - instances with the SRAMs
+     - 56,501
+     - 56,318
+   * - shift: the trees' means at FF; hold before the last repair
+     - 7.6 ps apart; +3.8 ps
+     - 2.0 ps apart; -0.0 ps
+
+The placement differs from release 3.0's from global placement on, since
+the netlist differs, so the figures move by a few ps either way. The
+shift trees' means now lie about as close as the plan asks, and the last
+repair still adds 662 buffers against the plan's 100 (``shift_hold_repair``,
+pending). The switch simulation finds 338 ps at SS and at FF against the
+339 ps floor (``switch_sim_phase_floor``, pending).
+
+Sign-off of the routed layout reads +18.1 ps of setup in func_A at SS, on a
+register path of the envelope, and +11.9 ps of hold at FF in shift, on
+``apb_pwdata[5]``. Workload power is 56.69 mW, cell area 8,356.1 um2 and the
+static drop 0.84% on VDD and 0.80% on VSS (``signoff-16``).

@@ -3,8 +3,10 @@ Releases
 
 The block ``im2c`` is one flat hardened level on ASAP7. Release 1.0 is its
 first layout, release 1.1 an ECO on that layout, release 2.0 the same
-function as 1.1 laid out anew on a smaller outline, and release 2.1 release
-2.0 with its SRAM clocks and more registers gated. Each release is built by
+function as 1.1 laid out anew on a smaller outline, release 2.1 release
+2.0 with its SRAM clocks and more registers gated, release 3.0 release 2.1
+at 1474.56 MHz, and release 3.1 release 3.0 with the handshakes' reset
+mended. Each release is built by
 its own make target from one checkout and judged by its own sign-off
 configuration.
 
@@ -705,6 +707,89 @@ func_A alone.
      - +3.8 ps; 886 (pending)
      - -0.5 ps; 634
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the reset of the three handshakes from
+``pclk`` to ``clk_core`` mended. In releases 1.0 to 3.0 a core reset clears
+the ``clk_core`` end of the core access, configuration and capture-start
+handshakes within three ``clk_core`` edges, and their ``pclk`` end only at
+the third ``pclk`` edge. After a request has ended OKAY, ``STATUS`` then
+reads ``ABANDONED`` for about one ``pclk`` cycle after ``core_rst_n``
+asserts, and a write to a shadowed register in that cycle ends with
+PSLVERR and is lost. Releases 1.0 to 3.0 keep this defect, since their
+sources stay as released; firmware that writes shadowed registers while it
+asserts ``core_rst_n`` must read them back.
+
+The mend is an RTL patch applied after release 3.0's testbench patch, with a
+testbench patch that adds ``+test=reset_handshake`` (release 3.1 patch
+notes, ``fast31/README.rst``). ``make fast31`` synthesizes and lays it out
+anew into ``build/fast31`` with release 3.0's flow and one more setting
+(``flow/fast31.tcl``, physical design, release 3.1), ``make fast31-signoff``
+runs ``signoff/im2c_fast31.toml``, which includes release 3.0's locked limits
+and goals, and then ``make fast31-checks``. No ECO was made, so no ECO
+script or metal-change patch belongs to this release.
+
+A fresh clone of c9f617d rebuilt the layout of run ``fast31-03`` byte for
+byte (sha256 f880b14e...) and ran the sign-off with ``--record``
+(``signoff-15``): 27 checks passed, and the design check failed on 13 bench
+runs against its 12. The new test now runs after ``resets`` in one bench
+run, and a fresh clone of 1fb43a2 rebuilt the same layout and ran the
+sign-off with ``--record`` (``signoff-16``). The own checks ran on the same
+layout (``fast31-checks-01``), and every one passed except the switch
+simulation, which finds 338 ps at SS and at FF against the grade's 339 ps
+floor, so release 3.1 is not signed off either, and the shift trees still
+miss the plan's target before the last repair (Open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.1 (``fast31-03``)
+     - Release 3.0
+   * - Die area; cell area
+     - <= 25,774.6 um2; <= 8,906 um2 (goals)
+     - 25,770.8 um2; 8,356.1 um2
+     - 25,770.8 um2; 8,395.8 um2
+   * - Power, func_A workload at SS
+     - <= 63.0 mW (goal)
+     - 56.69 mW, the SRAMs 34.13 mW of it
+     - 56.76 mW
+   * - Setup, every mode, SS and FF
+     - slack >= 0
+     - +18.1 ps (func_A, SS, a register path); +139.9 ps func_A at FF,
+       +197.2 ps func_B at SS
+     - +11.3 ps
+   * - Hold, every mode, SS and FF
+     - slack >= 0
+     - +11.9 ps (shift, FF, ``apb_pwdata[5]``), +14.2 ps in func_A at FF
+     - +13.5 ps
+   * - clk_core insertion
+     - <= 380 ps
+     - 316.8 ps func_A, 313.8 ps func_B (SS); 200.3 ps func_A (FF)
+     - 323.1 ps
+   * - Clock skew; port registers about their mean
+     - <= 80 ps; <= 30 ps
+     - 27.3 and 20.6 ps; 8.4 and 5.5 ps (SS, FF)
+     - 30.3 ps; 13.1 ps
+   * - Static IR drop per rail
+     - <= 2%
+     - 0.84% VDD, 0.80% VSS
+     - 0.79%, 0.74%
+   * - SLVT share of instances
+     - <= 32%
+     - 16.89% (9,513 of 56,318)
+     - 17.47%
+   * - Phase after A-to-B-to-A switches
+     - >= 339 ps
+     - 338 ps at SS and FF (pending)
+     - 336 ps
+   * - Shift hold before the last repair at FF; buffers it adds
+     - plan: >= 12 ps; <= 100
+     - -0.0 ps; 662, with the trees' means 2.0 ps apart (pending)
+     - +3.8 ps; 886
+
 Rebuilding the earlier releases
 -------------------------------
 
@@ -791,6 +876,14 @@ repair, and 231 at the crossing units' registers. The same repair with the
 fast corner alone added 884, so the two corners in one session are not the
 cause (``fast-02``). Chains stitched within one tree would take most of
 these paths out; that was not tried.
+
+Release 3.1 is not signed off for the same two reasons. Its switch
+simulation finds 338 ps at SS (the switch output high and a register clock
+pin low) and at FF (the switch output low) against 339 ps, with the sinks'
+edge difference from -2.03 to +3.52 ps at SS and from -0.32 to +2.22 ps at
+FF (``fast31-checks-01``). Its shift trees' means lie 2.0 ps apart at FF,
+about the plan's 2 ps, but shift hold before the last repair is -0.0 ps
+and the repair adds 662 hold buffers (``fast31-03``).
 
 Timing models, RX in hold at SS, release 1.0 only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -492,3 +492,26 @@ Derivative runs
      - passed in 2,987 s; the grade's mutants 1,063 s beside release 1.1's
        bench
      - ``ci-02.rst``
+   * - ``fast31-01``
+     - release 3.1's first layout: release 3.0's flow on the mended sources
+     - routed +13.5 ps; the last repair added hold buffers behind eight scan
+       inputs and left -15.0 ps in func_A at SS
+     - ``fast31-01.rst``
+   * - ``fast31-02``
+     - as ``fast31-01`` with every port out of the last repair
+     - +12.3 ps after the last repair; the sign-off's timing checks passed
+       with +18.1 ps of setup, but shift hold fell to +6.0 ps on an APB
+       input
+     - ``fast31-01.rst``
+   * - ``fast31-03``
+     - as ``fast31-02`` with the APB ports kept in the last repair
+     - +12.4 ps setup and +14.5 ps hold after the last repair, 662 hold
+       buffers; insertion 316.8 ps (SS), skew 27.3 ps; byte for byte in
+       fresh clones
+     - ``fast31-01.rst``
+   * - ``fast31-checks-01``
+     - release 3.1's own checks on ``fast31-03``
+     - every check passed but the switch simulation (338 ps at SS and FF
+       against 339 ps); equivalent to release 3.1's RTL; models within
+       2.6 ps; SLVT 16.89%; 56.69 mW in func_A
+     - ``fast31-checks-01.rst``
