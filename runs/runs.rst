@@ -515,3 +515,16 @@ Derivative runs
        against 339 ps); equivalent to release 3.1's RTL; models within
        2.6 ps; SLVT 16.89%; 56.69 mW in func_A
      - ``fast31-checks-01.rst``
+   * - ``signoff-15``, ``signoff-16``
+     - sign-off of release 3.1 with ``--record`` in fresh clones of c9f617d
+       and 1fb43a2
+     - ``signoff-15`` failed ``design`` on 13 bench runs; ``signoff-16``:
+       SIGNOFF PASS (28 passed), setup +18.1 ps, hold +11.9 ps, 56.69 mW,
+       8,356.1 um2 of cells, drop 0.84% and 0.80%
+     - ``signoff-16.rst``
+   * - ``ci-03``
+     - ``.ci/run`` in a fresh clone of 1fb43a2 on six cores beside a
+       sign-off, empty ``HOME``
+     - passed in 2,743 s, the handshake reset test and its negatives in
+       ``ci-fast``
+     - ``ci-03.rst``

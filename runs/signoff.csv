@@ -89,3 +89,21 @@ im2c_fast,setup_slack_ns,0.011341
 im2c_fast,synth_cells,48882
 im2c_fast,timed_endpoints,54388
 im2c_fast,wire_length_um,330413
+im2c_fast31,bench_cycles_per_ref_sample,4
+im2c_fast31,bench_cycles_per_rx_sample,8
+im2c_fast31,bench_rx_latency_cycles,2
+im2c_fast31,bench_workload_end_ns,6210
+im2c_fast31,bench_workload_start_ns,190
+im2c_fast31,cell_area_um2,8356.1
+im2c_fast31,core_area_um2,24383
+im2c_fast31,die_area_um2,25770.8
+im2c_fast31,excepted_endpoints,2242
+im2c_fast31,exceptions,24
+im2c_fast31,hold_slack_ns,0.011862
+im2c_fast31,max_delays_ns,0.6781
+im2c_fast31,period_ns,0.6781
+im2c_fast31,power_mw,56.691
+im2c_fast31,setup_slack_ns,0.018091
+im2c_fast31,synth_cells,48975
+im2c_fast31,timed_endpoints,54388
+im2c_fast31,wire_length_um,329575
