@@ -502,7 +502,7 @@ so.
        handshake reset (release 3.1 patch notes).
      - ``+test=reset_handshake``, which fails on release 3.0 and on each of
        four mutants of the mend (``make fast31-reset-test``); sign-off of
-       release 3.1 (``signoff-15``)
+       release 3.1 (``signoff-16``, ``release-07``)
    * - R2
      - Scan inputs after the last repair. On release 3.1's first layout the
        shift hold repair on the routed database added hold buffers behind
@@ -513,4 +513,4 @@ so.
        repaired before routing with func_A in view, out of that repair
        (``shift_hold_ports``).
      - +12.4 ps after the last repair (run ``fast31-03``); sign-off of
-       release 3.1 (``signoff-15``)
+       release 3.1 (``signoff-16``, ``release-07``)

@@ -43,6 +43,18 @@ configuration.
      - ``make compact-lp``, ``make compact-lp-signoff``
      - ``signoff/im2c_compact_lp.toml``
      - ``signoff-13``, ``release-05``
+   * - 3.0 (``im2c_fast``)
+     - e90d20c
+     - ``fast-02`` on release 2.1's die
+     - ``make fast``, ``make fast-signoff``
+     - ``signoff/im2c_fast.toml``
+     - ``signoff-14``, ``release-06``
+   * - 3.1
+     - cf71d99
+     - ``fast31-03`` on release 2.1's die
+     - ``make fast31``, ``make fast31-signoff``
+     - ``signoff/im2c_fast31.toml``
+     - ``signoff-16``, ``release-07``
 
 No release is signed off. The sign-off command passed every release, and
 each misses at least one of the project's own checks (see Open items).
@@ -735,8 +747,14 @@ byte (sha256 f880b14e...) and ran the sign-off with ``--record``
 (``signoff-15``): 27 checks passed, and the design check failed on 13 bench
 runs against its 12. The new test now runs after ``resets`` in one bench
 run, and a fresh clone of 1fb43a2 rebuilt the same layout and ran the
-sign-off with ``--record`` (``signoff-16``). The own checks ran on the same
-layout (``fast31-checks-01``), and every one passed except the switch
+sign-off with ``--record`` (``signoff-16``): SIGNOFF PASS (28 passed). The
+recorded figures were committed (cf71d99), and a fresh clone of that
+commit rebuilt the layout byte for byte and ran the sign-off with
+``--release`` (``release-07``): SIGNOFF PASS (29 passed, record 20 of 20).
+The own checks ran on the same layout in the working tree
+(``fast31-checks-01``) and in a third fresh clone of cf71d99, which also
+rebuilt releases 2.0, 2.1 and 3.0 byte for byte (``fast31-checks-02``).
+Every own check passed except the switch
 simulation, which finds 338 ps at SS and at FF against the grade's 339 ps
 floor, so release 3.1 is not signed off either, and the shift trees still
 miss the plan's target before the last repair (Open items).

@@ -528,3 +528,15 @@ Derivative runs
      - passed in 2,743 s, the handshake reset test and its negatives in
        ``ci-fast``
      - ``ci-03.rst``
+   * - ``release-07``
+     - sign-off of release 3.1 with ``--release`` in a fresh clone of cf71d99
+       with an empty build folder
+     - the layout byte for byte; SIGNOFF PASS (29 passed, record 20 of 20),
+       figures equal to ``signoff-16``'s
+     - ``release-07.rst``
+   * - ``fast31-checks-02``
+     - release 3.1's own checks in a fresh clone of cf71d99, releases 2.0
+       to 3.1 rebuilt there
+     - the four DEFs byte for byte; every figure and verdict as in
+       ``fast31-checks-01``, the switch simulation at 338 ps against 339 ps
+     - ``fast31-checks-02.rst``
